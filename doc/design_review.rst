@@ -1,0 +1,104 @@
+Evaporite-ARE design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+from the requirements and the plan alone. Each finding below came with a
+failing case worked through the plan, and the plan was changed for each one.
+A second set of cases from a later reading of the plan follows (S1 to S4).
+The last column names the bench run or flow run that covers the finding; the
+bench runs are described in *Evaporite-ARE verification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Reference GCAAAT, read GCCCAT: the positions share a context word, and with a bypass keyed on the index alone and one bin deep, later bins read states that miss the last two updates, so the record does not decode.
+     - serious
+     - The context is read for every bin. The bypass compares index and bin type with the two bins before, newest first, and a read in the cycle of a write returns the old word, in the specification and the model.
+     - bench run ``context``, compared byte for byte with the model
+   * - R2
+     - Held byte 0x5A with partial bits 1010 pending, and an LPS carries: adding the carry to the held byte gives two wrong bytes. A 0xFF byte with a carry was also lost.
+     - serious
+     - Low keeps the unfinished byte, so only whole bytes leave, each as a 9-bit value with its carry. Only exactly 0xFF increments the run count.
+     - bench run ``carry`` (a carry at every pending bit count, with and without a run, and a 0x1FF value); every case is decoded by the model
+   * - R3
+     - Eight lanes share 16 bytes a cycle, so a 256-byte run leaves in about 128 cycles, and with all lanes flushing about eight times that. The flush bound ignored the packer.
+     - serious
+     - The bound is stated at the port, F = 10 + LANES x (4 + ceil(M / 16)). The output buffer stays small and a full buffer stops the binarizer, never the coder.
+     - bench run ``latency_flush`` (every lane ending a long 0xFF run together), FIGURE flush_cycles against F
+   * - R4
+     - 8 x 150 / (150 + g) >= 7.5 gives g <= 10 cycles, not about 6.
+     - minor
+     - The gap between records is budgeted at 8 cycles, and 7 is designed.
+     - bench run ``workload``, FIGURE bins_per_cycle
+   * - R5
+     - A read 3S147M starting with N, or an H or N operation: two base bins give four symbols, so the N decodes as a real base.
+     - serious
+     - 4-bit base codes and every CIGAR operation are restored. Other codes than A, C, G and T go through an escape of bypass bins.
+     - bench run ``alphabet`` (every IUPAC code in clips, insertions and substitutions, every operation)
+   * - R6
+     - A first position at offset 31 needs word k+1 for its following base, which arrives too late when fetched on demand.
+     - minor
+     - The first fetch reads words k and k+1 back to back.
+     - bench run ``latency_offsets`` over all 32 offsets, FIGURE first_bin_cycles
+   * - R7
+     - Banks hold W5 and W6, the next record names W8, and W6 and W7 have no reads: no bank drains and both inputs stall for good. W0, W1, W0 hung the same way.
+     - serious
+     - A bank older than the head record's window drains whether that record is dealt or waiting. Windows compare as serial numbers, and a record older than both banks is coded without a reference, flagged and counted.
+     - bench run ``windows`` (skipped windows, an out-of-order record, a corrupt window field)
+   * - R8
+     - About 2,450 macro inputs would sit near zero hold slack in A0, so B0's extra 5 ps of hold uncertainty would use almost all of its 2,500 cells.
+     - serious
+     - The A0 flow repairs to B0's numbers (about 100 ps of transition, hold at 10 ps of uncertainty plus margin, shift included) and signs off on A0's limits.
+     - a count on the routed A0 database of what B0 would change, then the B0 ECO run
+   * - R9
+     - A beat offered as ``rst_n`` falls is accepted by a still-high registered ``tready`` and dropped by the reset. ASAP7's scan flip-flops have no asynchronous reset.
+     - serious
+     - Synchronous resets behind a two-stage synchronizer; the port handshake registers enter reset one cycle before the logic and leave one cycle after.
+     - bench runs ``reset_core`` and ``reset_ring``, with a transfer at the reset edge and an access in the first cycle after
+   * - R10
+     - A core register holds 6 and ``ring_rst_n`` pulses: reads return the default until the next refresh. After a core reset the shadows show old values.
+     - minor
+     - Shadows read NOT_VALID until refreshed after either reset, and every shadow is refreshed continually.
+     - bench runs ``reset_core`` and ``reset_ring``, reading every register first thing
+   * - R11
+     - The lane regions were at 84% while the west strip sat at 20%, and overflow after growth to routing.
+     - serious
+     - Narrow west strip, parser and loader in the middle band, banks in the middle band, lane pitch of about 35 um; every region is budgeted from the first synthesis, no lane above about 65% at the start.
+     - placed runs with per-region utilization from ``scripts/region_utilization.tcl`` and the congestion map
+   * - R12
+     - An early-clocked macro can't capture an address from a register loaded at the same edge, so the first bin would land at cycle 7.
+     - minor
+     - The bank address and the context index run from decode logic straight into the macros; write-side inputs come from registers.
+     - placed timing of those paths, and bench run ``latency_offsets``
+   * - R13
+     - A 10 um channel less halos leaves rows of 6 um, which get no taps, and the hub channel was 3.4 um.
+     - minor
+     - Channels of at least 14 um, a hub channel of about 8 um, and taps placed by script in every row segment.
+     - ``signoff run --early`` tap rule on the placed database
+   * - S1
+     - Lane 0 alone has 200 outstanding 0xFF bytes when a carry arrives. While the 13 beats of the run leave, more bins produce bytes, and the one held byte can't keep them in order without stalling the coder.
+     - serious
+     - An 8-entry value queue sits behind the coder, and the binarizer issues a bin only while the queue has room for every entry that the bins in flight can produce. A run is released by the byte stage while later values wait in the queue.
+     - bench run ``latency_flush`` (long runs with bins still coming) and ``backpressure``
+   * - S2
+     - Nothing initializes the context macros, so the first record after power-up or a reset is coded with arbitrary states and can't be decoded.
+     - serious
+     - After a core reset every lane writes zeros to all 128 words of both macros, and ``rec_tready`` stays low until that is done. Contexts persist between a lane's records otherwise.
+     - every bench run (each starts from reset, and ``reset_core`` again in mid-traffic), since the model starts from zeroed contexts
+   * - S3
+     - The port reset was the OR of stages 1 and 2 of the synchronizer, so it used the metastable first stage, and a late-settling stage 1 could leave ``rec_tready`` high for a cycle in which the logic is in reset.
+     - serious
+     - The synchronizer's first stage drives only its second. The logic is reset from a first delayed stage and the ports from the OR of the synchronizer's last stage and two delayed stages.
+     - the crossings check of sign-off on the reset synchronizers, and bench run ``reset_core``
+   * - S4
+     - A core reset of 5 ns between two ``ring_clk`` edges is never seen by the ring domain, which keeps stale shadows marked valid and can take an old acknowledge for a new value.
+     - minor
+     - ``rst_n`` must stay low for at least four ``ring_clk`` periods. While the ring domain sees the core reset it clears its shadow valid bits and its side of both handshakes.
+     - bench run ``reset_core`` with a 40 ns reset

@@ -1,0 +1,568 @@
+Evaporite-ARE specification
+===========================
+
+Evaporite-ARE codes aligned sequencing reads against a reference window as
+they are written to flash. A record parser walks each read's CIGAR, deals the
+read to one of eight coding lanes and starts its reference fetch. Each lane
+compares its read with the reference, turns every position into binary
+decisions (bins), looks up an adaptive 8-bit probability state for each bin
+and codes it with a binary arithmetic coder, one bin per cycle. A packer
+merges the lanes' coded bytes onto one 128-bit stream whose beats carry their
+lane number. The block runs at 850 MHz in ASAP7 and is implemented flat.
+
+This document is the plan that the RTL, the reference model
+(``model/evaporite_model.py``) and the testbench are built from. The ports
+and registers are specified in *Evaporite-ARE interface*.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   rec_* --> record_parser --deal--> lane 0..7 --> packer --> cod_*
+                  |                    ^   |
+                  | first fetch        |   | refill requests
+                  v                    |   v
+   ref_* --> ref_loader --write--> ref_hub (bank 0, bank 1) --broadcast--+
+
+   ring_* <--> ring_node (ring_clk) <--handshake--> csr (clk)
+
+A record is accepted at the west edge, decoded and dealt to a lane. The lane
+holds its record's bases in a record buffer, its reference words in a
+reference buffer, and its contexts in two context macros. Its coded bytes
+leave through a small output buffer to the packer, which sits in each half of
+the middle band and at the east edge.
+
+Records
+-------
+
+A record is one AXI4-Stream packet on ``rec_*``. Beat 0 is the header.
+If the record has more than four CIGAR operations, beat 1 holds operations
+5 to 12. The bases follow, 32 to a beat, and the packet ends with ``tlast``.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - window
+     - reference window that the position refers to
+   * - 11:8
+     - op_count
+     - number of CIGAR operations, 0 to 12
+   * - 15:12
+     - reserved
+     - ignored
+   * - 31:16
+     - position
+     - first reference base of the alignment, 0 to 8,191 in the window
+   * - 47:32
+     - length
+     - read length in bases, 0 to 1,023
+   * - 63:48
+     - reserved
+     - ignored
+   * - 127:64
+     - ops 1 to 4
+     - operation k at bits 64+16(k-1) upward
+
+An operation is 16 bits: the code in bits 3:0 and the length (1 to 4,095) in
+bits 15:4. The codes are those of BAM: M 0, I 1, D 2, N 3, S 4, H 5, P 6,
+= 7, X 8. Beat 1, when present, holds operation 5 + j at bits 16j upward.
+
+Bases are 4-bit codes in BAM order (= 0, A 1, C 2, M 3, G 4, R 5, S 6, V 7,
+T 8, W 9, Y 10, H 11, K 12, D 13, B 14, N 15). Base i of a base beat is at
+bits 4i+3:4i, and base beats hold bases 32k to 32k+31 of the read. A record
+has ceil(length / 32) base beats. ``rec_tkeep`` is not interpreted.
+
+The parser checks each header. A record is a format error when op_count is
+above 12, when length is above 1,023, when an operation code is above 8 or
+an operation length is 0, or when the query length (the sum of the lengths of
+M, I, S, = and X) differs from length. A format error is coded as its raw
+header with the format flag set and no bins, its remaining beats are consumed,
+and FORMAT_ERRORS counts it. The parser takes the record's end from ``tlast``:
+missing base beats read as zero and extra beats are dropped, and both count as
+format errors (counted once per record).
+
+The longest record therefore has 1,023 bases and 12 operations.
+
+Reference windows
+-----------------
+
+A window is 8,192 bases at 2 bits each (A 0, C 1, G 2, T 3), loaded as 256
+beats of 64 bits on ``ref_*``; beat j is word j, and base i of a word is at
+bits 2i+1:2i. Windows are numbered in load order from 0 after reset, modulo
+256. A load ends at ``tlast``. A load of fewer than 256 beats leaves the rest
+of the bank as it was, and extra beats up to ``tlast`` are dropped. Both count
+in LOAD_ERRORS.
+
+Window numbers compare as serial numbers: a is newer than b when
+(a - b) mod 256 lies in 1 to 127.
+
+Each of the two banks is free, loading, ready or draining, and holds a window
+number when it is not free. N is the newest window whose load has completed.
+
+- The loader takes a free bank (bank 0 first), marks it loading with number
+  N + 1 (0 for the first load), writes it, and marks it ready at ``tlast``.
+  ``ref_tready`` is low while no bank is free.
+- The head record is the oldest record that has been accepted and not dealt.
+  While the head record names a window w, every ready bank whose number is
+  older than w is marked draining, whether w is loaded or not.
+- A draining bank becomes free in the first cycle in which no lane holds a
+  record that uses it and no record is being dealt against it.
+- The head record is dealt against a ready bank that holds w. If none does and
+  w is newer than N, or no window has been loaded since reset, the record
+  waits. Otherwise the record is coded without a reference: every reference
+  base reads as A, its coded header carries the no-reference flag, and
+  NO_REFERENCE counts it.
+
+So a window with no records never blocks the next load, a record waits only
+for a newer window that has not been loaded, and the outcome for every record
+follows from the record and load order alone, whatever the timing. A record
+whose alignment runs past base 8,191 reads A beyond the end. Format errors
+are not checked against windows.
+
+Dealing
+-------
+
+The parser deals each record to a lane, which holds at most two records
+(the one it codes and the next). It keeps a work count for each lane, the sum
+of the work of the records dealt to it, where a record's work is its length
+plus 8 (format errors count 8). The record goes to the enabled lane with the
+smallest work count, the lowest lane number among equals; the parser waits
+until that lane can take a record. Counts are reduced together by their
+minimum so that they stay small. The assignment therefore depends only on the
+records and the lane-enable mask, and the reference model predicts it. The
+parser numbers records in acceptance order from 0 after reset, modulo 65,536.
+
+When the chosen lane holds no record, the parser also reads the first two
+reference words of the record (words k and k+1, k = position / 32) in the
+cycle it deals and the next one, with priority over lane requests. A lane that
+already holds a record fetches its next record's words itself when it starts
+it.
+
+Binarization
+------------
+
+A record is coded as a sequence of bins. The operations are taken in order.
+Each operation codes its kind and length at the current position and then its
+positions.
+
+Kind: one context bin of type KIND, 0 for M and 1 otherwise. For any other
+operation three bypass bins follow, the operation code minus 1, most
+significant bit first.
+
+Length: for i in 0 to 3, one context bin of type LENGTH, 1 while length - 1
+is greater than i, stopping after the first 0. After four 1 bins, length - 5
+follows as 12 bypass bins, most significant bit first.
+
+M, = and X: for each of the operation's bases, with b the read base code and
+r the reference base,
+
+- one context bin of type MATCH, 1 when b is the code of r (A 1, C 2, G 4,
+  T 8);
+- on a mismatch, a substitution symbol s: for b in A, C, G and T, s =
+  (index(b) - index(r)) mod 4 - 1 (0 to 2), otherwise s = 3. Context bins of
+  type SUB_HIGH (s bit 1) and SUB_LOW (s bit 0) follow;
+- when s = 3, the base code b as four bypass bins, most significant first.
+
+The reference and read positions then advance by one.
+
+I and S: for each base, one context bin of type ESCAPE, 1 when b is not A, C,
+G or T. Then either two context bins BASE_HIGH and BASE_LOW with index(b), or
+b as four bypass bins. Only the read position advances.
+
+D and N: the reference position advances by the length. H and P code only
+kind and length.
+
+The record ends with an end step that flushes the coder (below). A format
+error has only the end step.
+
+Context index
+-------------
+
+Every context bin uses the context word of its position's neighborhood, an
+8-bit index made of four 2-bit fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:6
+     - reference base at the reference position
+   * - 5:4
+     - index of the preceding read base (A if there is none or it is not A, C, G or T)
+   * - 3:2
+     - reference base at the reference position plus one
+   * - 1:0
+     - position band, min(read position / 64, 3)
+
+The read position is the number of bases already coded in the record, and the
+reference position starts at the record's position. Kind and length bins use
+the position at which their operation starts. Bit 7 of the index selects one of
+the lane's two context macros and bits 6:0 the word. A word holds eight
+states, the state of bin type t in bits 8t+7:8t. The types are MATCH 0,
+SUB_HIGH 1, SUB_LOW 2, KIND 3, LENGTH 4, BASE_HIGH 5, BASE_LOW 6, ESCAPE 7.
+
+Contexts persist from one record to the next in a lane. After a core reset
+every word of every context macro is written with zeros before
+``rec_tready`` can rise (128 cycles).
+
+Probability states
+------------------
+
+A state byte holds the more probable symbol (MPS) in bit 7 and the
+probability index sigma (0 to 62) in bits 5:0. Bit 6 is written as 0.
+Index sigma stands for an LPS probability p = 0.5 a^sigma, with
+a = (0.01875 / 0.5)^(1/62). The tables are computed in double precision by
+``model/tables.py``, which also writes the RTL's table module:
+
+- LPS range: rlps(sigma, q) = max(2, floor(p (288 + 64 q) + 0.5)), for the
+  range quarter q = range bits 7:6.
+- After an MPS: sigma + 1, at most 62.
+- After an LPS: at sigma = 0 the MPS is inverted and sigma stays 0. Otherwise
+  sigma becomes the index nearest to the updated probability a p + (1 - a),
+  floor(log((a p + 1 - a) / 0.5) / log(a) + 0.5), kept within 0 and sigma.
+
+The RTL takes both tables from the generated modules ``lps_range_table`` and
+``lps_state_table``. Index 63 never occurs and reads as 62.
+
+Arithmetic coder
+----------------
+
+The coder of a lane holds range (9 bits), low and the count of pending bits c.
+At a record's start range = 510, low = 0 and c = 0. For a context bin with
+value v and state (MPS m, index sigma), q = range bits 7:6:
+
+#. r = rlps(sigma, q), and range_mps = range - r.
+#. If v = m: range = range_mps. Otherwise low = low + range_mps and range = r.
+#. The state is updated as above.
+#. Renormalization: d is the number of leading zeros of the 9-bit range, so
+   range = range << d lies in 256 to 511, low = low << d, c = c + d. d is at
+   most 6.
+#. If c >= 8, one byte leaves: the 9-bit value u = low >> (c + 2) (the
+   carry and 8 bits), low keeps its low c + 2 bits, and c = c - 8.
+
+A bypass bin uses r = range >> 1 and m = 0, and no state. So d = 1.
+
+The low register holds at most 10 + c bits plus one carry bit, so only whole
+bytes leave it. At most one byte leaves per bin.
+
+The end step shifts low left by 14 - c and hands the result (25 bits) to the
+byte stage as three values: bits 24:16 (carry and byte), 15:8 and 7:0. Then
+range, low and c return to their start values for the next record.
+
+Byte stage
+----------
+
+The byte stage resolves carries by counting outstanding 0xFF bytes, as the JBIG
+core does in *Performance as a function of compression*, section "JBIG
+latency", but it never stalls the coder. It holds one byte h (or none) and a
+run count n. For each 9-bit value u (carry k = u bit 8, byte b):
+
+- with no held byte, b becomes h;
+- else if u = 0x0FF, n = n + 1;
+- else it releases h + k, then n bytes of 0xFF (k = 0) or 0x00 (k = 1), sets
+  n = 0, and b becomes h.
+
+At the end step, after the three flush values, h and its n bytes of 0xFF are
+released without a carry. h + k never overflows, because the interval below
+a held byte can't carry twice. n is at most 5,553 for the longest record, so
+the count is 13 bits wide and never saturates.
+
+Coded records
+-------------
+
+Each record leaves as one packet on ``cod_*`` with ``cod_tid`` set to its lane.
+The packet is an 8-byte raw header followed by the coded bytes. Byte 0 of a
+beat is in bits 7:0, ``cod_tkeep`` marks the valid bytes (all but the last
+beat are full), and ``cod_tlast`` marks the packet's last beat.
+
+.. list-table:: Coded header
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0, 1
+     - record sequence number, low byte first
+   * - 2
+     - window
+   * - 3
+     - bit 0 no reference, bit 1 format error, bits 7:4 op_count
+   * - 4, 5
+     - position, low byte first
+   * - 6, 7
+     - length, low byte first
+
+A lane's packets leave in the order the lane received its records. Packets of
+different lanes interleave beat by beat. The decoder follows each lane's
+packets in order, with that lane's contexts, from zeroed contexts after a core
+reset.
+
+A coded record has at most 8 + 5,550 + 3 = 5,561 bytes: 12 operations of at
+most 20 bins and 1,023 bases of at most 7 bins give 7,401 bins of at most 6
+bits each (5,550 whole bytes), and the end step adds 3 bytes.
+
+Lane
+----
+
+.. code-block:: text
+
+   record buffer --> binarizer --index--> context macros --> coder --> value queue
+   (8 beats)          ^    ^                   ^    |          |        (8)
+   reference buffer --+    |                   +----+ write    v
+   (words k, k+1, k+2)     +---- stop while queue or        byte stage --> output buffer --> packer
+                                 output buffer can't take                  (4 beats)
+                                 the bins in flight
+
+**Record buffer.** The lane holds two record descriptors (current and next)
+and an 8-beat FIFO of base beats shared by them. ``lane_free`` is high while
+the lane holds fewer than two records, and ``base_ready`` while the FIFO has
+room.
+
+**Reference buffer.** Three words of the record's bank, the one holding the
+reference position and the two after it. When the reference position leaves a
+word, the lane requests the word two ahead. A jump (D or N) requests the new
+words and stalls the binarizer until they arrive. The lane captures a word
+from the hub's broadcast when bank and word address match an outstanding
+request of its own, or the parser's first fetch for it.
+
+**Binarizer.** Issues at most one bin per cycle: its type, value, bypass flag
+and context index. The index is driven from decode logic straight into both
+context macros' read ports; the other fields are registered for the coder.
+
+**Context store and bypass.** The coder reads the word of the bin's index in
+the cycle after the binarizer issued it (218 ps after the macro's clock) and
+writes the updated byte back with its byte mask from registers one cycle
+later, so a state is written two edges after its own read. A read in the cycle
+of a write to the same word returns the old word. The coder therefore compares
+each bin's index and type with those of the two bins before it and takes the
+newest matching state. Bypass bins neither read nor write.
+
+**Coder loop.** State select, LPS lookup, subtraction, interval select and
+renormalization form one cycle and are not retimed, since consecutive bins
+often share a context.
+
+**Value queue.** Eight entries between the coder and the byte stage, each a
+9-bit value or an end step. The binarizer issues a bin only while the queue
+has room for every entry that the bins already in flight can produce. A full
+output buffer stops the byte stage, which fills the queue, which stops the
+binarizer; the coder loop and its renormalization never stop.
+
+**Byte stage and output buffer.** The byte stage emits the raw header when a
+record's first value reaches it, then its bytes. It writes at least one byte a
+cycle and a run or a header at up to 16 bytes a cycle. The output buffer holds
+four 16-byte beats. A record starts in a fresh beat.
+
+Timing of a record
+------------------
+
+With no contention, a record's first bin is coded 6 cycles after its header
+beat is accepted at the pins, for every start offset in a word (the
+requirement allows 7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Unit
+   * - 0
+     - header beat accepted into the input skid buffer
+     - record_parser
+   * - 1
+     - header decoded, lane chosen, bank address of word k driven into the bank
+     - record_parser, ref_hub
+   * - 2
+     - word k read and registered in the hub, word k+1 addressed
+     - ref_hub
+   * - 3
+     - word k broadcast and captured in the lane
+     - lane
+   * - 4
+     - word k+1 broadcast and captured in the lane
+     - lane
+   * - 5
+     - binarizer forms bin 0 and drives its index into the context macros
+     - lane
+   * - 6
+     - context read, bypass and coder update registered
+     - lane
+
+The bank address runs from the parser's decode logic straight into the bank,
+and the context index from the binarizer straight into the macros, so each
+has about 1,000 ps after the macros' early clock and setup. The macros'
+write-side inputs come from registers. The lane uses broadcast words only from
+its own reference buffer, which costs the cycle that the plan's slack of two
+allowed for. FIRST_BIN reads 6 for such a record.
+
+A lane that holds its next record starts it after the end step of the current
+one. The gap between the last bin of one record and the first bin of the next
+is at most 8 cycles, including the end step, the next record's reference
+fetch, and dealing and refill stalls. With 150-base reads that all match
+(167 bins), a lane that starts its next record right after the end step
+fetches words k and k+1 itself and codes the first bin 7 cycles after the
+last bin of the record before, one record every 173 cycles. Eight lanes then
+code 8 x 167 / 173 = 7.72 bins per cycle, and 7.68 at the full budget of 8,
+above the 7.5 that the requirements ask for.
+
+Flush latency is measured from the cycle of a record's end step to the cycle
+in which its last beat is transferred on ``cod_*`` with ``cod_tready`` high.
+Its worst case, with every lane ending a record in the same cycle, is
+
+   F = 10 + LANES x (4 + ceil(M / 16))
+
+where M is the largest coded record among them in bytes and the 4 beats are a
+previous record's leftovers in the output buffer. For the longest record
+(M = 5,561) that is 2,826 cycles at eight lanes. The constant 10 covers the
+end step, the byte stage, the two merge stages and the output register.
+
+Packer
+------
+
+Lanes 0, 1, 4 and 5 feed the west merge stage and lanes 2, 3, 6 and 7 the east
+one; each picks round robin among its lanes with a beat and registers it. A
+final stage at the east edge picks round robin between the two merge stages
+and drives the output register. So with every lane busy each gets one beat in
+eight. A merge stage passes one beat a cycle.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (1.176 ns) runs everything but the ring node, which runs on ``ring_clk``
+(10 ns). The two are asynchronous and exchange only handshakes (see
+*Evaporite-ARE interface*, section "Control ring").
+
+Each domain has an active-low reset pin. It is sampled by a two-stage
+synchronizer of plain scan flip-flops, since ASAP7's scan flip-flops have no
+asynchronous reset, and its output is delayed by two more flip-flops. The
+logic of the domain is reset synchronously by the first delayed stage, and the
+port handshake registers by the OR of the synchronizer's last stage and both
+delayed stages. So a port enters reset one cycle before the logic behind it
+and leaves it one cycle after, and the synchronizer's first stage drives only
+its second. The clocks must run during reset. ``rst_n`` must stay low for at
+least four ``ring_clk`` periods (40 ns) so that the ring domain sees every core
+reset. In ``test_mode`` the pins reset their domains directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - scan_en
+     - test_mode
+   * - func
+     - clk 850 MHz, ring_clk 100 MHz
+     - 0
+     - 0
+   * - shift
+     - both 100 MHz from the tester
+     - 1
+     - 1
+
+Every flip-flop is on one of 16 chains, stitched by placement. A chain that
+passes from ``ring_clk`` to ``clk`` flip-flops gets a lockup latch, and no chain
+ends on a synchronizer's first stage. Clock gates sit behind the wrapper
+``clock_gate`` with the test enable on ``scan_en``.
+
+Sizes
+-----
+
+.. list-table:: Planned cells
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+   * - record_parser
+     - 1
+     - 3,000
+   * - ref_loader
+     - 1
+     - 800
+   * - ref_hub
+     - 1
+     - 900
+   * - lane
+     - 8
+     - 5,500 each
+   * - packer
+     - 1
+     - 1,500
+   * - ring_node and csr
+     - 1
+     - 800
+
+The total is about 51,000 cells. LANES is set from the first synthesis to the
+value nearest 51,000 cells and not below 8, since fewer lanes can't reach 7.5
+bins per cycle.
+
+Loop budget at SS, from the context macro's clock: read 240 ps (218 ps with
+10% derate), byte select and bypass 40 ps, LPS lookup 180 ps, subtraction
+120 ps, select 40 ps and renormalization 150 ps, about 770 ps of the 1,141 ps
+left after 35 ps of uncertainty. The macros are clocked about 50 ps ahead of
+the lane's registers, which the loop gains.
+
+Unit interfaces
+---------------
+
+The units meet on these signals (``rtl/evaporite.sv``). All are on ``clk`` and
+registered at their source unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - From, to
+     - Meaning
+   * - ``deal_valid[i]``, ``deal_record``
+     - parser, lanes
+     - one-cycle strobe: lane i takes the record descriptor (``record_t``), which carries the sequence number, window, bank, no-reference and format flags, position, length and all operations
+   * - ``lane_free[i]``, ``lane_idle[i]``
+     - lanes, parser
+     - lane holds fewer than two records; lane holds none. A deal in cycle t shows in both from cycle t+1
+   * - ``base_valid[i]``, ``base_data``, ``base_ready[i]``
+     - parser, lanes
+     - base beats of the record last dealt to lane i, in order, exactly ceil(length / 32) of them (none for a format error); a beat moves when valid and ready are high
+   * - ``head_valid``, ``head_window``
+     - parser, loader
+     - the head record's window, for the drain rule
+   * - ``bank_ready``, ``bank_window``, ``newest_valid``, ``newest_window``
+     - loader, parser
+     - ready banks and their windows, and N
+   * - ``deal_bank_use``
+     - parser, loader
+     - combinational: the bank a record is being dealt against in this cycle
+   * - ``lane_bank_use[2i+1:2i]``
+     - lanes, loader
+     - lane i holds a record that uses bank 1 or 0 (no-reference records use none)
+   * - ``first_fetch_*``
+     - parser, hub
+     - combinational bank address for the first two words of a record dealt to an idle lane, driven straight into the bank; it has priority
+   * - ``fetch_valid[i]``, ``fetch_bank``, ``fetch_word``, ``fetch_ready[i]``
+     - lanes, hub
+     - refill requests; a request moves when valid and ready are high (ready is combinational)
+   * - ``bcast_valid``, ``bcast_bank``, ``bcast_word``, ``bcast_data``
+     - hub, lanes
+     - the word read in the cycle before, from the hub's output register; every lane that waits for it captures it
+   * - ``load_*``
+     - loader, hub
+     - one word written into a loading bank
+   * - ``out_*[i]``
+     - lanes, packer
+     - lane i's coded beats (valid, data, keep, last, ready)
+   * - ``init_done[i]``
+     - lanes, parser, csr
+     - lane i has cleared its context macros since reset
+   * - ``first_bin[i]``, ``record_end[i]``, ``busy[i]``
+     - lanes, csr
+     - pulses when a record's first bin is coded and at its end step; lane holds a record
+   * - ``stat_*``
+     - parser, loader, csr
+     - one-cycle event pulses for the statistics registers
+   * - ``write_*``, ``shadow_*``, ``core_in_reset``
+     - ring node, csr
+     - the two handshakes across the clock domains and the core's reset state; request and acknowledge are levels, and data is held while the request is high
