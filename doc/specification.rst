@@ -121,8 +121,9 @@ number when it is not free. N is the newest window whose load has completed.
 So a window with no records never blocks the next load, a record waits only
 for a newer window that has not been loaded, and the outcome for every record
 follows from the record and load order alone, whatever the timing. A record
-whose alignment runs past base 8,191 reads A beyond the end. Format errors
-are not checked against windows.
+whose alignment runs past base 8,191 reads A beyond the end. A format error
+takes no part in the window rules: it drains nothing and is dealt as soon as
+its lane can take it.
 
 Dealing
 -------
@@ -246,7 +247,8 @@ value v and state (MPS m, index sigma), q = range bits 7:6:
 #. If c >= 8, one byte leaves: the 9-bit value u = low >> (c + 2) (the
    carry and 8 bits), low keeps its low c + 2 bits, and c = c - 8.
 
-A bypass bin uses r = range >> 1 and m = 0, and no state. So d = 1.
+A bypass bin uses r = range >> 1 and m = 0, and no state. Range never
+exceeds 510, so d = 1.
 
 The low register holds at most 10 + c bits plus one carry bit, so only whole
 bytes leave it. At most one byte leaves per bin.
