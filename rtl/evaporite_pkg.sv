@@ -61,7 +61,7 @@ package evaporite_pkg;
 
   // a record as dealt to a lane
   typedef struct packed {
-    logic [15:0] sequence;
+    logic [15:0] sequence_number;
     logic [7:0] window;
     logic bank;
     logic no_reference;
