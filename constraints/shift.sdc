@@ -1,0 +1,38 @@
+# Evaporite-ARE scan shift mode: both clocks at 100 MHz from the tester
+
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# scan chains
+# Found ahead of the case analysis, because the timer passes no clock through a gate whose test enable is held at 1.
+source [file join [file dirname [info script]] scan_chains.sdc]
+set chains [chain_clocks]
+
+# test controls
+# Held at 1 while shifting, so that every flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Held at 1 while shifting, so that reset_sync hands the reset pins to the tester.
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] interface.sdc]
+
+# scan ports
+# The specification gives the tester 4 ns each way on the scan ports, against the chain's own clock.
+scan_port_budget 4000 $chains $core_clock $ring_clock
+
+# asynchronous resets
+# The reset pins reach the logic straight through reset_sync in this mode, and the tester holds them for half a period.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# No hold check on an asynchronous pin.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# clock domain crossings
+# Functional inputs are not selected while shifting, and the one chain step from ring_clk to clk registers passes a
+# lockup latch that opens half a period later, so hold from ring_clk to clk is not checked.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
