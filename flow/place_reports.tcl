@@ -1,0 +1,45 @@
+# Reports after placement: timing at the slow corner, scan enable tree, regions, congestion, drop
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+estimate_parasitics -placement
+
+puts "Timing at SS after placement (ideal clocks):"
+report_worst_slack -max
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 10 -format full -fields {slew cap fanout} > $report_dir/2_place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/2_place_limits.rpt
+
+# scan_en must reach its loads through a tree of buffers or inverter pairs, not one net
+proc fanout_tree {net depth} {
+  set buffers 0
+  set levels $depth
+  set widest 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[is_buffer_or_inverter [$inst getMaster]]} {
+      lassign [fanout_tree [[$inst findITerm Y] getNet] [expr {$depth + 1}]] below_buffers below_levels below_widest
+      incr buffers [expr {1 + $below_buffers}]
+      set levels [expr {max($levels, $below_levels)}]
+      set widest [expr {max($widest, $below_widest)}]
+    }
+  }
+  return [list $buffers $levels [expr {max($widest, $loads)}]]
+}
+lassign [fanout_tree [[$block findBTerm scan_en] getNet] 0] tree_buffers tree_levels tree_fanout
+puts "Scan enable tree: $tree_buffers buffers and inverters in $tree_levels levels, largest fanout $tree_fanout"
+
+source scripts/region_utilization.tcl
+
+# Congestion from a trial global route with the platform's usual capacity margin; the routes are not kept
+set_global_routing_layer_adjustment $signal_layers $routing_layer_adjustment
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/2_place_congestion.rpt
+
+source flow/ir_estimate.tcl
