@@ -34,6 +34,10 @@ if {$in_flow} {
     # The layout flow times scan_en like a core input, so that it gets a buffer tree and its paths get hold repair.
     set_input_delay {*}$core_clock -max 600 [get_ports scan_en]
     set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+    # scan_en only switches while shifting at 10 ns, eight core periods, and sign-off times it in shift.sdc, so
+    # the layout flow gives its setup eight periods and keeps the hold check at the launch edge.
+    set_multicycle_path -setup 8 -from [get_ports scan_en]
+    set_multicycle_path -hold 7 -from [get_ports scan_en]
 }
 
 # asynchronous resets
