@@ -73,6 +73,7 @@ module evaporite
   logic [LANES-1:0] base_valid;
   logic [127:0] base_data;
   logic [LANES-1:0] base_ready;
+  logic [4*LANES-1:0] base_space;
 
   logic [1:0] bank_ready;
   logic [15:0] bank_window;
@@ -128,6 +129,7 @@ module evaporite
     .base_valid         (base_valid),
     .base_data          (base_data),
     .base_ready         (base_ready),
+    .base_space         (base_space),
     .bank_ready         (bank_ready),
     .bank_window        (bank_window),
     .newest_valid       (newest_valid),
@@ -217,6 +219,7 @@ module evaporite
       .base_valid   (base_valid[lane_index]),
       .base_data    (base_data),
       .base_ready   (base_ready[lane_index]),
+      .base_space   (base_space[4*lane_index +: 4]),
       .fetch_valid  (fetch_valid[lane_index]),
       .fetch_bank   (fetch_bank[lane_index]),
       .fetch_word   (fetch_word[8*lane_index +: 8]),
