@@ -150,10 +150,11 @@ Coded output
 
 A coded record leaves as one packet with ``cod_tid`` equal to its lane. Beats
 of different lanes interleave; within a lane, packets leave in the order in
-which the lane was dealt its records. Which lane codes a record follows from
-the record order and the lane-enable mask alone (*Evaporite-ARE
-specification*, section "Dealing"), so the coded bytes of every record are
-fixed by the inputs and the reset history. When ``cod_tready`` is low, lanes
+which the lane was dealt its records. The parser deals each record to the lane that can take it soonest
+(*Evaporite-ARE specification*, section "Dealing"), so which lane codes a
+record depends on timing; the packet's header gives its sequence number, and
+its bytes follow from the record and the earlier packets of the same lane.
+When ``cod_tready`` is low, lanes
 fill their output buffers and then stop taking bins; nothing is lost.
 
 Control ring

@@ -128,15 +128,23 @@ its lane can take it.
 Dealing
 -------
 
-The parser deals each record to a lane, which holds at most two records
-(the one it codes and the next). It keeps a work count for each lane, the sum
-of the work of the records dealt to it, where a record's work is its length
-plus 8 (format errors count 8). The record goes to the enabled lane with the
-smallest work count, the lowest lane number among equals; the parser waits
-until that lane can take a record. Counts are reduced together by their
-minimum so that they stay small. The assignment therefore depends only on the
-records and the lane-enable mask, and the reference model predicts it. The
-parser numbers records in acceptance order from 0 after reset, modulo 65,536.
+The parser deals each record to a lane, which holds at most two records (the
+one it codes and the next) and an 8-beat FIFO of their base beats. A lane can
+take the head record when it is enabled, holds fewer than two records, and
+either holds none or has room in its FIFO for all the record's base beats.
+Among those lanes the parser picks one that holds no record, the lowest number
+first, and otherwise the one with the most free FIFO beats, whose current
+record is nearest its end, the lowest number among equals. A record of more
+than eight base beats therefore goes to a lane that holds none and streams
+into it. A lane's next record arrives while it codes the current one, and the
+input never waits on one lane while another could take the record. The parser
+numbers records in acceptance order from 0 after reset, modulo 65,536.
+
+Which lane codes a record depends on timing. The bins of every record do not,
+since the window rules don't, so the coded bytes of a record follow from its
+bins and the contexts of its lane, which the lane's earlier records leave. The
+decoder (and the testbench) follow each lane's packets in order, by
+``cod_tid``, and find each record by its sequence number.
 
 When the chosen lane holds no record, the parser also reads the first two
 reference words of the record (words k and k+1, k = position / 32) in the
