@@ -115,7 +115,7 @@ module record_parser
   logic [15:0] held_position;
   logic [15:0] held_length;
   logic [63:0] held_ops;
-  logic [15:0] held_remaining;
+  logic [15:0] held_query;
   logic held_error;
 
   logic in_extra;
@@ -166,7 +166,7 @@ module record_parser
 
   // A header that ends the packet before its beat 1 has zero operations 5 on,
   // so it fails on the operation length.
-  assign query_mismatch = in_extra ? high_query != held_remaining : low_query != length;
+  assign query_mismatch = (in_extra ? held_query + high_query : low_query) != length;
   assign op_error = in_extra ? (held_error || high_error) : (low_error || op_count > 4'd4);
   assign format_error = op_count > 4'd12 || length[15:10] != 6'd0 || op_error || query_mismatch;
 
@@ -178,9 +178,7 @@ module record_parser
   assign record_ready = beat_valid && (in_extra || (state == HEADER && (!needs_extra || beat_last)));
   assign capture = beat_valid && state == HEADER && needs_extra && !beat_last;
 
-  // Operations 1 to 4 are checked when the header is held, so beat 1 only has
-  // to match the rest of the length. Where they already exceed the length the
-  // rest wraps above any sum of eight operations, which then cannot match.
+  // operations 1 to 4 are checked when the header is held
   always_ff @(posedge clk) begin
     if (capture) begin
       held_window <= beat_data[7:0];
@@ -188,7 +186,7 @@ module record_parser
       held_position <= beat_data[31:16];
       held_length <= beat_data[47:32];
       held_ops <= beat_data[127:64];
-      held_remaining <= beat_data[47:32] - low_query;
+      held_query <= low_query;
       held_error <= low_error;
     end
   end
@@ -270,7 +268,11 @@ module record_parser
   logic second_bank_q;
   logic [7:0] second_word_q;
 
-  assign fetch_first = deal_now && |bank_match && position[15:13] == 3'd0 && lane_idle[chosen_lane];
+  // The dealer picks an idle lane whenever one can take the record, so the
+  // fetch looks for such a lane directly and keeps the dealer's tree off the
+  // path into the banks.
+  assign fetch_first = record_ready && !dealt_q && |(lane_enable & lane_free & lane_idle)
+                       && |bank_match && position[15:13] == 3'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
