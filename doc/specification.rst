@@ -481,34 +481,73 @@ ends on a synchronizer's first stage. Clock gates sit behind the wrapper
 Sizes
 -----
 
-.. list-table:: Planned cells
+The plan counted about 5,500 cells a lane and 7,000 shared, 51,000 in all. The
+first synthesis of the full RTL at SS (the flow's synthesis step, scan flops
+not yet swapped in) counted 76,540 cells:
+
+.. list-table:: Cells at the first full synthesis
    :header-rows: 1
 
    * - Unit
      - Instances
+     - Planned cells
      - Cells
+     - Flip-flops
    * - record_parser
      - 1
      - 3,000
+     - 2,621
+     - 840
    * - ref_loader
      - 1
      - 800
+     - 683
+     - 252
    * - ref_hub
      - 1
      - 900
+     - 349
+     - 87
    * - lane
      - 8
      - 5,500 each
+     - 8,049 each
+     - 2,935 each
    * - packer
      - 1
      - 1,500
+     - 2,752
+     - 913
    * - ring_node and csr
      - 1
      - 800
+     - 4,214
+     - 1,414
+   * - resets and glue
+     - 1
+     -
+     - 1,529
+     - 8
 
-The total is about 51,000 cells. LANES is set from the first synthesis to the
-value nearest 51,000 cells and not below 8, since fewer lanes can't reach 7.5
-bins per cycle.
+A lane is mostly storage: 1,024 flip-flops of base FIFO (8 beats), about 500
+of record descriptors (two records with twelve operations each), 512 of output
+buffer, about 210 of value queue and 192 of reference words. The plan's count
+left these out. LANES may range from 6 to 10, and the value nearest 51,000
+cells would be 6, but fewer than 8 lanes can't reach 7.5 bins per cycle, so
+LANES stays 8. The planned size is corrected to 77,000 cells. Nothing was
+added or cut to reach a size.
+
+The outline follows from the scan netlist's standard-cell area at 54%
+starting utilization, here the cell area over the core less the macros and
+the keep-out:
+
+- scan netlist cells 14,878 um2 (12,790 um2 from synthesis and 2,088 um2 of scan flops),
+- 18 macros 5,899 um2, keep-out 900 um2,
+- core 234.4 x 146.9 um (1.60 to 1), 34,431 um2.
+
+The lane pitch is the core width less the west port strip and the keep-out,
+over four, about 49 um, which leaves a context channel of about 32 um between
+the two macros of a lane. The outline is fixed at RTL freeze.
 
 Loop budget at SS, from the context macro's clock: read 240 ps (218 ps with
 10% derate), byte select and bypass 40 ps, LPS lookup 180 ps, subtraction
