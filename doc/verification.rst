@@ -1,0 +1,283 @@
+Evaporite-ARE verification
+==========================
+
+We verify Evaporite-ARE at its pins with one self-checking testbench,
+``evaporite_tb``. It treats the block as a black box with the ports of
+*Evaporite-ARE interface*, section "Ports", and was written from the two
+design documents without the RTL of the units. Every run plays one case of the
+reference model, predicts every coded packet and compares it beat by beat, and
+reads the statistics back over the ring. Some runs add resets, back-pressure
+or ring traffic on top.
+
+Which lane codes a record depends on timing (*Evaporite-ARE specification*,
+section "Dealing"), but its bins do not. A case therefore gives every record's
+bins and raw header, and the bench codes them itself. When a packet starts on
+``cod_tid`` = L, the sequence number in its header names the record, and the
+bench codes that record's bins with lane L's contexts, which the earlier
+packets of lane L have left. The packet must then match beat for beat. The
+generator decodes every packet it writes back to its record and bins, and
+before each run the bench codes the whole case under the generator's
+round-robin assignment and must reproduce its beats exactly. A mismatch at the
+pins is then a fault in the design and not in the vectors or the bench's
+coder.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Role
+   * - ``evaporite_tb``
+     - clocks and resets, the design as ``dut``, case loading, the runs, port
+       rules during reset, the watchdog and the final verdict
+   * - ``stream_source``
+     - AXI4-Stream master that plays a case file, used twice (records and
+       reference), with optional random gaps
+   * - ``stream_sink``
+     - drives ``cod_tready``, checks the AXI4-Stream rules and ``cod_tkeep``,
+       and predicts and compares every packet of every lane
+   * - ``coder_model`` (package)
+     - the probability tables, computed in double precision as the
+       specification defines them, and a lane's contexts, coder and byte
+       stage
+   * - ``ring_master``
+     - sends 48-bit frames on ``ring_in_*``, takes frames from
+       ``ring_out_*``, pairs each with the frame sent and checks the node's
+       change to it and its delay
+   * - ``reset_monitor``
+     - models the reset synchronizer of one domain, so the bench knows in
+       which cycles the ports and the logic are in reset
+
+``clk`` runs at ``+period_ns`` (1.176 ns when it is not given) and
+``ring_clk`` at 10 ns, with unrelated phases. ``scan_en``, ``test_mode``
+and ``scan_in`` are held at 0. The bench writes no files and reads only the
+case folder of its run.
+
+Building and running
+--------------------
+
+The bench builds with Verilator (``--binary --timing``) from the RTL, the
+memory models and the six bench files, the package first. Each run starts
+from the project root with ``+test=NAME``, which selects the case folder
+``tests/cases/NAME``. ``+seed=N`` reseeds the random gaps and stalls. A run
+ends with ``BENCH PASS`` only when every check of the run was made and none
+failed. Any miss prints a ``BENCH FAIL`` line at once, and the last line is
+then ``BENCH FAIL`` with the number of failures. The twelve runs take about
+10 s together on the RTL, 4 s of it in latency_offsets, which waits on the
+ring for every record.
+
+The case files are sized from ``summary.hex``. The bench holds up to 65,536
+record beats, 16,384 reference beats, 262,144 bin lines, 16,384 records and
+131,072 round-robin beats, and refuses a case that is larger. Before the
+design is reset, it also checks that the files of a case agree with each
+other. The records must end where ``tlast`` says, every record's bins must
+end in exactly one end step where ``record_info.hex`` puts it, every header
+must carry its record's sequence number, and the totals of bins, loads and
+no-reference flags and the largest record must match ``summary.hex``. A
+missing or short file fails the run, and so does any difference from the
+round-robin beats.
+
+Checks in every run
+-------------------
+
+Every run resets both domains, waits for ``rec_tready`` and streams the
+records and the reference windows through two independent masters, which
+hold data and valid until a beat moves. The coded output is checked as it
+arrives.
+
+- Each packet is predicted from its header's sequence number and the lane
+  that ``cod_tid`` names, and each beat is compared (bytes under
+  ``cod_tkeep``, ``cod_tkeep`` and ``cod_tlast``). A packet for a record that
+  was never sent or has already come out fails, and so does a lane whose
+  sequence numbers do not rise. At the end every record must have come out
+  whole.
+- The first record after a reset comes out on the lowest enabled lane, since
+  every lane is then idle.
+- ``cod_tvalid`` never falls before its beat moves, and the beat does not
+  change while it waits.
+- ``cod_tkeep`` is contiguous from byte 0 and full on every beat that is
+  not the last of a packet.
+- ``cod_tid`` is an enabled lane below 8.
+- After the last beat, with 120 ring cycles for the shadows to follow, the
+  ring must read CONTROL as the lane mask of the case, STATUS with no busy
+  lane and the contexts cleared, SCRATCH as last written, and RECORDS,
+  NO_REFERENCE, FORMAT_ERRORS and LOAD_ERRORS as the case says. WINDOWS must
+  show the number of loads and N = loads - 1. Where ``cod_tready`` stays high,
+  FLUSH_MAX must lie between 1 and the bound F of *Evaporite-ARE
+  specification*, section "Timing of a record". M is taken as the largest
+  record predicted in the run or under round robin, whichever is larger.
+
+The reset rules are checked against a model of the synchronizer in
+*Evaporite-ARE specification*, section "Clocks, resets and modes". We take
+that description as exact. The pin is sampled by two stages and delayed by two
+more, the logic takes its synchronous reset from the third stage, and the port
+registers from the second, third and fourth. With the pin falling in cycle
+0, ``rec_tready``, ``ref_tready`` and ``cod_tvalid`` must therefore be low
+from cycle 3 on. With the pin rising in cycle 0, the logic runs from cycle 4,
+and the three may rise in cycle 5 at the earliest. The same applies to
+``ring_out_valid`` in the ring domain. Besides this:
+
+- ``rec_tready`` stays low for the first 128 cycles after the logic leaves
+  reset, while the contexts are cleared, and must be high by 160.
+- ``ref_tready`` is high within three cycles after the port leaves reset,
+  since both banks are then free.
+
+On the ring, every frame that comes back must be whole (a multiple of 48
+bits while ``ring_out_valid`` stays high) and must start exactly 50 cycles
+after the frame it answers. A request with hops 0 must come back as a
+response with its address, zero in bits 43:40, the written data for a write
+that was done or refused, and data 0 for a read that was not answered OK. A
+request with hops above 0 must come back with hops reduced by one, and
+responses and kind 11 frames unchanged. NOT_VALID is accepted for 170 ring
+cycles after a reset of either domain and is a failure after that, because
+every shadow is refreshed at least once every 100 ring cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Run
+     - Stimulus
+     - Checks beyond those of every run
+   * - workload
+     - the sustained workload, no gaps, ``cod_tready`` always high
+     - bins per cycle from the first accepted header to the last coded beat,
+       at least 7.5
+   * - latency_offsets
+     - one record at a time, each after its last beat has left, statistics
+       cleared (CONTROL bit 8) before each
+     - FIRST_BIN reads 6 for every start offset, and the pins agree with the
+       registers: last beat minus header = FIRST_BIN + bins + FLUSH_MAX.
+       Every record comes out on the lowest enabled lane, which is idle.
+       RECORDS reads 1 after every record, and the per-record NO_REFERENCE
+       and FORMAT_ERRORS add up to the case's counts
+   * - latency_flush
+     - eight records back to back, ``cod_tready`` always high
+     - FLUSH_MAX against F = 10 + 8 x (4 + ceil(M / 16)); record k comes out
+       on lane k, because every record outlasts the input of all eight and
+       so finds the lanes before it still busy; STATUS shows all eight lanes
+       holding a record while they code
+   * - reset_core
+     - phase 0, then ``rst_n`` low for 2 us once a third of its records have
+       started on ``cod_*``, falling while a record beat and a reference beat
+       are offered, then phase 1 offered in the first cycle the ports leave
+       reset
+     - every phase 0 beat before the reset matches its prediction (a record
+       may be cut short); the ring answers CORE_RESET for a read and a
+       write during the reset and OK for ID; the first reads after the reset
+       (CONTROL and SCRATCH, sent in the first ring cycle) answer NOT_VALID
+       or their reset values; phase 1 is compared in full with fresh counters
+   * - reset_ring
+     - workload traffic, ``ring_rst_n`` low for 5 ring cycles while a read
+       frame is half sent, with ``clk`` held from just before the ring reset
+       until every register has been read once
+     - no answer to the dropped frame; the first frame after the reset is
+       served; every readable register but ID answers NOT_VALID with data 0,
+       except at most one whose refresh was in flight at the reset; 120 ring
+       cycles after ``clk`` runs again, all answer OK with a value that the
+       pins allow; coding is compared in full
+   * - windows
+     - the windows case, with 10% gaps on records and 30% on the reference
+     - output independent of load timing, LOAD_ERRORS and WINDOWS as in
+       every run
+   * - alphabet, context
+     - their cases, with ``cod_tready`` low in 30% of the cycles
+     - those of every run (FLUSH_MAX is not bounded here)
+   * - lanes, carry
+     - the lane mask of the case (0xA5 and 0x01) written to CONTROL before the
+       records
+     - CONTROL reads the mask, and no disabled lane appears on ``cod_tid``
+   * - backpressure
+     - 25% random gaps on both inputs, ``cod_tready`` low in half the cycles
+       and in stalls of 100 to 1,100 cycles
+     - those of every run (FLUSH_MAX is not bounded here)
+   * - ring
+     - ring traffic alongside coding
+     - ID reads 0x45560001; before the records, CONTROL is written with 0x3C,
+       0xC3 and 0xFF and SCRATCH with 0xFFFFFFFF, 0 and 0xAAAA5555, each read
+       back; every register and three unused addresses read during traffic;
+       SCRATCH and CONTROL written and read back during traffic; two writes
+       back to back are both done; a second write sent before the first is
+       acknowledged is REFUSED and dropped;
+       writes to read-only and unused addresses change nothing; hops 1 and
+       63 come back reduced by one; a response and a kind 11 frame come back
+       unchanged; frames cut after 47 and 12 bits are dropped
+
+In reset_core the reference of phase 0 is followed by two more loads of its
+last window. They only take free banks and carry window numbers that no record
+names, so the coded output does not change, and the second load is still
+waiting for a bank when ``rst_n`` falls. Without them the reference of a
+one-window case would be done long before the reset.
+
+The bench holds or slows ``clk`` three times, because some behaviour cannot
+be seen over the ring while the core clock runs at full speed. A write's handshake and a round of shadow
+refreshes both take fewer ring cycles than one 48-bit frame, so without the
+hold a second write could never be refused, and every shadow would already
+be valid when the first frame after a reset is answered. The ring run holds
+``clk`` for about 1.2 us around the two writes, and reset_ring holds it for
+about 6 us around the ring reset. The ring domain resets on ``ring_clk``
+alone, so the hold does not touch a reset that needs the core clock. In
+latency_flush the eight lanes code together for only about 600 cycles, less
+than one shadow refresh and frame, so the bench runs ``clk`` 17 times slower
+from 30 cycles after the last header until STATUS has been read. Latencies
+count cycles and are not changed by it.
+
+While traffic runs, register reads are judged against bounds taken from the
+pins. RECORDS must lie between the headers accepted when the bound was taken
+and those accepted by the time of the answer, and WINDOWS likewise with the
+loads. NO_REFERENCE, FORMAT_ERRORS and LOAD_ERRORS must not exceed the case's
+final counts, STATUS must show the contexts cleared, and FLUSH_MAX must not
+exceed F.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``bins_per_cycle``
+     - workload
+     - total bins / cycles from the first accepted header to the last coded beat
+   * - ``first_bin_cycles``
+     - latency_offsets
+     - largest FIRST_BIN over all start offsets
+   * - ``flush_cycles``
+     - latency_flush
+     - FLUSH_MAX after eight records that end together
+   * - ``cycles``
+     - every run
+     - ``clk`` cycles of the whole run
+
+Watchdog
+--------
+
+A run fails when no beat moves on any stream and no ring bit moves for 5,000
+ring cycles (50 us), or when it passes its cycle budget. The budget is 200,000
+cycles plus a share for the bins, beats and records of its case (8,000 cycles
+a record in latency_offsets, which waits on the ring for every record). A run
+also stops after 50 failures.
+
+What is not checked
+-------------------
+
+- Which lane takes a record, apart from the first record after a reset and
+  the records of latency_offsets and latency_flush. It depends on timing,
+  and every lane's packets are checked whatever it is.
+- The windows of the two banks in WINDOWS and the bank states in STATUS,
+  which depend on which bank each load took, and the busy lanes in STATUS
+  outside latency_flush.
+- FIRST_BIN outside latency_offsets, and the latency of records without bins.
+- NOT_VALID after a core reset. The first reads after it may answer
+  NOT_VALID or the right value, because the clock runs and the refresh order
+  is not visible at the pins.
+- Scan and ``test_mode``.
+- FLUSH_MAX in the runs that stall ``cod_tready`` (backpressure, alphabet
+  and context), where no bound applies.
