@@ -307,12 +307,15 @@ while the logic behind a port is in reset, and ``cod_tvalid`` is low over the
 same cycles. A transfer offered in the cycle in which ``rst_n`` falls is
 either accepted before the reset arrives, and then lost with the rest of the
 core's work, or not accepted. During a core reset the ring answers every
-register but ID with CORE_RESET. When the core leaves reset, the shadows read
-NOT_VALID until each has been refreshed.
+register but ID with CORE_RESET. A ring write whose handshake is still open
+when the core enters reset is dropped: after a reset the core takes a write
+only once it has seen the request low. When the core leaves reset, the shadows
+read NOT_VALID until each has been refreshed.
 
 A ring reset (``ring_rst_n`` low) clears the ring node, the shadows and the
 ring's side of both handshakes, and drops a frame in flight. The core keeps
 coding with its own registers, and a write whose handshake was in flight
 either completes or is lost. After the ring leaves reset the shadows read
-NOT_VALID until each has been refreshed, and the first frame after the reset
-is served normally.
+NOT_VALID until each has been refreshed; a refresh that was in flight at the
+reset completes after it and counts. The first frame after the reset is served
+normally.
