@@ -1,9 +1,33 @@
 # Evaporite-ARE build: synthesis, layout stages, checks and sign-off
 THREADS ?= 8
 BUILD := build
+CONFIG := signoff/evaporite.toml
+SIGNOFF := signoff
 
 .PHONY: all
 all: place
 
 include tools/tools.mk
 include flow/flow.mk
+
+# test cases against their generator
+.PHONY: cases cases-check
+cases:
+	python3 model/gen_cases.py
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+# RTL checks: lock, design description, bench runs and mutants
+.PHONY: bench
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+
+# constraints and taps on the placed design
+.PHONY: early
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/layout/2_place.def -j $(THREADS) --out $(BUILD)/signoff/early
+
+# continuous integration
+.PHONY: ci
+ci: cases-check bench place check_floorplan eqcheck early
