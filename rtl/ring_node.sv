@@ -266,8 +266,11 @@ module ring_node
     end
   end
 
+  // Reset, so that ring_out_data is never unknown once the ring is out of reset.
   always_ff @(posedge ring_clk) begin
-    if (frame_done) begin
+    if (rst) begin
+      transmit_bits <= '0;
+    end else if (frame_done) begin
       transmit_bits <= outgoing_frame;
     end else begin
       transmit_bits <= {transmit_bits[46:0], 1'b0};
