@@ -68,3 +68,6 @@ EQ_BUDGET_S := 1800
 eqcheck: $(SYNTH_NETLIST) $(EQ_STAGE)
 	@test -f $(EQ_NETLIST) || { echo "$(EQ_NETLIST) is missing"; exit 1; }
 	tools/equivalence.sh $(EQ_NETLIST) $(SYNTH_DIR)/hints $(EQ_DIR) $(THREADS) $(EQ_BUDGET_S) "$(SYNTH_LIBS)" $(RTL_FILES)
+
+# simulator runs of the project's own checks
+include tools/sim.mk
