@@ -9,6 +9,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 
 # test cases against their generator
 .PHONY: cases cases-check
@@ -31,3 +32,7 @@ early: place
 # continuous integration
 .PHONY: ci
 ci: cases-check bench place check_floorplan eqcheck early
+
+# the project's own target checks, beside sign-off
+.PHONY: signoff-checks
+signoff-checks: targets

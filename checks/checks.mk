@@ -1,0 +1,90 @@
+# The project's own target checks, for what sign-off does not measure
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_THREADS := 4
+CHECKS := slvt-share hold-buffers clock-targets b0-readiness scan-shift four-state
+
+# The latest layout stage present; CHECK_DB=FILE names another
+CHECK_DB ?= $(firstword $(wildcard $(addprefix $(LAYOUT_DIR)/,5_final.odb 4_route.odb 3_cts.odb 2_place.odb)))
+
+CHECK_LAYOUT_RUN = THREADS=$(CHECK_THREADS) CHECK_DIR=$(CHECK_DIR) CHECK_DB=$(CHECK_DB) \
+    $(PNR) $(PNR_FLAGS) -threads $(CHECK_THREADS)
+
+# $(call check_run,NAME,COMMAND) keeps the output in NAME.log and shows its figures. The check passes on exit 0
+# with a PASS line, so a crash or a run that stops early fails too.
+define check_run
+@mkdir -p $(CHECK_DIR)
+@echo "check $(1)"
+@$(2) > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+  grep -E '^(FIGURE|PASS|FAIL) ' $(CHECK_DIR)/$(1).log; \
+  if [ $$status -ne 0 ] || ! grep -q '^PASS ' $(CHECK_DIR)/$(1).log; then \
+    grep -vE '^(FIGURE|PASS|FAIL) ' $(CHECK_DIR)/$(1).log | tail -n 4; echo "$(1) failed with exit $$status, see $(CHECK_DIR)/$(1).log"; exit 1; \
+  fi
+endef
+
+.PHONY: targets $(CHECKS)
+
+# Every check runs, on one database, even after a failure; the summary names the failures
+targets:
+	@echo "target checks on $(or $(CHECK_DB),no layout database)"
+	@for database in $(if $(CHECK_DB),$(wildcard $(LAYOUT_DIR)/*.odb)); do \
+	  if [ $$database -nt $(CHECK_DB) ]; then echo "note: $$database is newer than $(CHECK_DB)"; fi; \
+	done
+	@failed=; for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory CHECK_DB=$(CHECK_DB) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "target checks failed:$$failed"; exit 1; fi; \
+	echo "target checks passed"
+
+# Vt mix and hold buffers, from the cells alone
+slvt-share:
+	$(call check_run,slvt_share,$(CHECK_LAYOUT_RUN) checks/slvt_share.tcl)
+
+hold-buffers:
+	$(call check_run,hold_buffers,$(CHECK_LAYOUT_RUN) checks/hold_buffers.tcl)
+
+# Clock trees, through the flow's clock report
+clock-targets:
+	$(call check_run,clock_targets,$(CHECK_LAYOUT_RUN) checks/clock_targets.tcl)
+
+# B0 readiness: each mode in a session of its own, then the estimate over both
+b0-readiness:
+	@rm -f $(CHECK_DIR)/b0_func.txt $(CHECK_DIR)/b0_shift.txt
+	$(call check_run,b0_func,CHECK_MODE=func $(CHECK_LAYOUT_RUN) checks/b0_readiness.tcl)
+	$(call check_run,b0_shift,CHECK_MODE=shift $(CHECK_LAYOUT_RUN) checks/b0_readiness.tcl)
+	$(call check_run,b0_estimate,CHECK_DIR=$(CHECK_DIR) tclsh checks/b0_estimate.tcl)
+
+# Scan shift on the netlist of the database, with the scan order of its stage
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_ORDER ?= $(LAYOUT_DIR)/$(if $(filter %/2_place.odb,$(CHECK_DB)),scan_order.txt,scan_order_cts.txt)
+KIT_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+MACRO_MODELS := models/fakeregfile_128x64.sv checks/fakeram_256x64.sv
+
+# The kit has models of its RVT cells only. The LVT and SLVT cells have the same functions, so their models are
+# the RVT files with the cell names changed and without the primitives, which the RVT files already define.
+SCAN_CELL_MODELS := $(foreach model,$(KIT_CELL_MODELS),$(foreach flavour,L SL,\
+    $(SCAN_DIR)/models/$(basename $(notdir $(model)))_$(flavour).v))
+
+SCAN_SIM = $(call sim_run,scan_shift_tb,$(SCAN_DIR)/netlist.v $(MACRO_MODELS) checks/scan_shift_tb.sv,\
+    $(KIT_CELL_MODELS) $(SCAN_CELL_MODELS),+chain_lengths=$(SCAN_DIR)/chain_lengths.hex,$(CHECK_THREADS))
+
+scan-shift:
+	@test $(words $(KIT_CELL_MODELS)) -eq 5 || { echo "expected 5 RVT cell model files under $(PLATFORM_DIR)"; exit 1; }
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)/models
+	$(call check_run,scan_netlist,SCAN_ORDER=$(SCAN_ORDER) $(CHECK_LAYOUT_RUN) checks/scan_netlist.tcl)
+	@for model in $(KIT_CELL_MODELS); do \
+	  for flavour in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model \
+	      > $(SCAN_DIR)/models/$$(basename $$model .v)_$$flavour.v || exit 1; \
+	  done; \
+	done
+	$(call check_run,scan_shift,$(SCAN_SIM))
+
+# Four-state run of the RTL through the traffic of one case
+FOUR_STATE_CASE ?= tests/cases/carry
+FOUR_STATE_SIM = $(call sim_run,four_state_tb,$(RTL_FILES) $(MACRO_MODELS) checks/four_state_tb.sv,$(KIT_CELL_MODELS),\
+    +case=$(FOUR_STATE_CASE),$(CHECK_THREADS))
+
+four-state:
+	$(call check_run,four_state,$(FOUR_STATE_SIM))
