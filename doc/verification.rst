@@ -65,8 +65,8 @@ from the project root with ``+test=NAME``, which selects the case folder
 ends with ``BENCH PASS`` only when every check of the run was made and none
 failed. Any miss prints a ``BENCH FAIL`` line at once, and the last line is
 then ``BENCH FAIL`` with the number of failures. The twelve runs take about
-10 s together on the RTL, 4 s of it in latency_offsets, which waits on the
-ring for every record.
+12 s together on the RTL, 3 to 4 s of it in latency_offsets, which waits on the
+ring for every record and pair.
 
 The case files are sized from ``summary.hex``. The bench holds up to 65,536
 record beats, 16,384 reference beats, 262,144 bin lines, 16,384 records and
@@ -117,7 +117,12 @@ registers from the second, third and fourth. With the pin falling in cycle
 0, ``rec_tready``, ``ref_tready`` and ``cod_tvalid`` must therefore be low
 from cycle 3 on. With the pin rising in cycle 0, the logic runs from cycle 4,
 and the three may rise in cycle 5 at the earliest. The same applies to
-``ring_out_valid`` in the ring domain. Besides this:
+``ring_out_valid`` in the ring domain. A port runs normally until it enters
+reset, so a beat offered on ``cod_*`` must stay until it moves or the port is
+reset, and a frame leaving on ``ring_out_*`` must go on until then. After a
+ring reset the bench offers the first bit of a frame for the first edge at
+which the ring port runs, so a port that leaves reset late loses that bit and
+the frame goes unanswered. Besides this:
 
 - ``rec_tready`` stays low for the first 128 cycles after the logic leaves
   reset, while the contexts are cleared, and must be high by 160.
@@ -149,13 +154,21 @@ Runs
      - bins per cycle from the first accepted header to the last coded beat,
        at least 7.5
    * - latency_offsets
-     - one record at a time, each after its last beat has left, statistics
-       cleared (CONTROL bit 8) before each
-     - FIRST_BIN reads 6 for every start offset, and the pins agree with the
-       registers: last beat minus header = FIRST_BIN + bins + FLUSH_MAX.
-       Every record comes out on the lowest enabled lane, which is idle.
-       RECORDS reads 1 after every record, and the per-record NO_REFERENCE
-       and FORMAT_ERRORS add up to the case's counts
+     - eight pairs of records, pair i back to back to lane i alone with
+       ``cod_tready`` held low until both have ended; then one record at a
+       time, each after its last beat has left; the statistics are cleared
+       (CONTROL bit 8) and the next lane in turn is enabled alone before each
+       pair and record; one record is held back so that its flush spans core
+       cycle 65,536
+     - for each pair, FLUSH_MAX is the first record's latency alone (the
+       second ends while the first is measured) and RECORDS reads 2. For the
+       others, FIRST_BIN reads 6 for every start offset and on every lane,
+       and the pins agree with the registers: last beat minus header =
+       FIRST_BIN + bins + FLUSH_MAX, also for the record whose flush spans
+       the wrap of the cycle count's low half. Every record comes out on the
+       one enabled lane, RECORDS reads 1 after every record, and the
+       NO_REFERENCE and FORMAT_ERRORS read after each add up to the case's
+       counts
    * - latency_flush
      - eight records back to back, ``cod_tready`` always high
      - FLUSH_MAX against F = 10 + 8 x (4 + ceil(M / 16)); record k comes out
@@ -171,12 +184,17 @@ Runs
        may be cut short); the ring answers CORE_RESET for a read and a
        write during the reset and OK for ID; the first reads after the reset
        (CONTROL and SCRATCH, sent in the first ring cycle) answer NOT_VALID
-       or their reset values; phase 1 is compared in full with fresh counters
+       or their reset values; phase 1 is compared in full with fresh counters.
+       Then a SCRATCH write is left open over a second, short core reset
+       (described below): SCRATCH must read 0 and CONTROL 0xFF afterwards,
+       and a new write must be done and read back
    * - reset_ring
      - workload traffic, ``ring_rst_n`` low for 5 ring cycles while a read
-       frame is half sent, with ``clk`` held from just before the ring reset
-       until every register has been read once
-     - no answer to the dropped frame; the first frame after the reset is
+       frame is half sent and the answer to the read before it is half out,
+       with ``clk`` held from just before the ring reset until every
+       register has been read once
+     - no answer to either frame; the answer on ``ring_out_*`` goes on until
+       the port enters reset; the first frame after the reset is
        served; every readable register but ID answers NOT_VALID with data 0,
        except at most one whose refresh was in flight at the reset; 120 ring
        cycles after ``clk`` runs again, all answer OK with a value that the
@@ -184,23 +202,32 @@ Runs
    * - windows
      - the windows case, with 10% gaps on records and 30% on the reference
      - output independent of load timing, LOAD_ERRORS and WINDOWS as in
-       every run
+       every run, after 128 loads (N = 127, so every bit of N below bit 7
+       is set)
    * - alphabet, context
      - their cases, with ``cod_tready`` low in 30% of the cycles
      - those of every run (FLUSH_MAX is not bounded here)
-   * - lanes, carry
-     - the lane mask of the case (0xA5 and 0x01) written to CONTROL before the
-       records
+   * - lanes
+     - the lane mask of the case (0xA5) written to CONTROL before the records
      - CONTROL reads the mask, and no disabled lane appears on ``cod_tid``
+   * - carry
+     - the lane mask of the case (0x80) written to CONTROL before the records;
+       ``cod_tready`` held low for 4,000 cycles ahead of every long run
+       (described below)
+     - those of lanes; at least one such stall was made (FLUSH_MAX is not
+       bounded here)
    * - backpressure
      - 25% random gaps on both inputs, ``cod_tready`` low in half the cycles
        and in stalls of 100 to 1,100 cycles
      - those of every run (FLUSH_MAX is not bounded here)
    * - ring
      - ring traffic alongside coding
-     - ID reads 0x45560001; before the records, CONTROL is written with 0x3C,
-       0xC3 and 0xFF and SCRATCH with 0xFFFFFFFF, 0 and 0xAAAA5555, each read
-       back; every register and three unused addresses read during traffic;
+     - ID reads 0x45560001; before the records, CONTROL is written with 0,
+       0x3C, 0xC3, each single lane bit and 0xFF, and SCRATCH with
+       0xFFFFFFFF, 0, 0x5A5A5A5A, 0xA5A5A5A5, 0xAAAA5555 and 0x01010101
+       shifted left by 0 to 7, each read back 70 ring cycles after its write
+       frame ends; every register and three unused addresses read during
+       traffic;
        SCRATCH and CONTROL written and read back during traffic; two writes
        back to back are both done; a second write sent before the first is
        acknowledged is REFUSED and dropped;
@@ -214,18 +241,45 @@ names, so the coded output does not change, and the second load is still
 waiting for a bank when ``rst_n`` falls. Without them the reference of a
 one-window case would be done long before the reset.
 
-The bench holds or slows ``clk`` three times, because some behaviour cannot
-be seen over the ring while the core clock runs at full speed. A write's handshake and a round of shadow
-refreshes both take fewer ring cycles than one 48-bit frame, so without the
-hold a second write could never be refused, and every shadow would already
-be valid when the first frame after a reset is answered. The ring run holds
-``clk`` for about 1.2 us around the two writes, and reset_ring holds it for
-about 6 us around the ring reset. The ring domain resets on ``ring_clk``
-alone, so the hold does not touch a reset that needs the core clock. In
-latency_flush the eight lanes code together for only about 600 cycles, less
-than one shadow refresh and frame, so the bench runs ``clk`` 17 times slower
-from 30 cycles after the last header until STATUS has been read. Latencies
-count cycles and are not changed by it.
+The bench holds or slows ``clk`` four times, because some behaviour cannot
+be seen over the ring while the core clock runs at full speed. A write's
+handshake and a round of shadow refreshes both take fewer ring cycles than
+one 48-bit frame, so without the hold a second write could never be refused,
+and every shadow would already be valid when the first frame after a reset
+is answered. The ring run holds ``clk`` for about 1.2 us around the two
+writes, and reset_ring holds it for about 6 us around the ring reset. The
+ring domain resets on ``ring_clk`` alone, so the hold does not touch a reset
+that needs the core clock. In latency_flush the eight lanes code together
+for only about 600 cycles, less than one shadow refresh and frame, so the
+bench runs ``clk`` 17 times slower from 30 cycles after the last header until
+STATUS has been read. Latencies count cycles and are not changed by it.
+
+The fourth is the open write at the end of reset_core. The interface drops a
+ring write whose handshake is open when the core enters reset, and the core
+then takes a write only after it has seen the request low. At full speed a
+legal core reset (40 ns, 34 cycles) lasts longer than the ring takes to see
+it and withdraw the request, so the case could never arise. The bench
+therefore holds ``clk``, sends a SCRATCH write (answered OK), pulls
+``rst_n`` low and lets ``clk`` run at 40 ns (34 times slower) with the pin
+low for about 41 ns, so that one edge samples it. The logic is then reset
+for one cycle and ``core_in_reset`` is high for 40 ns, which the ring sees,
+but the core leaves reset while the request is still high. A core that took
+the write would make SCRATCH read 0x6B6B9494 instead of 0.
+
+In the carry run the bench looks, in the bytes it predicts for each packet,
+for a run of 48 or more equal bytes after the header. Once the beat that
+holds the byte 96 bytes ahead of such a run has moved, it holds
+``cod_tready`` low for 4,000 cycles. The bytes before the run then fill the
+lane's output path, so the run is released into a full one and waits for
+room while the values behind it queue up. The carry case has one record
+whose run of 0x00 is released by a carry with several hundred bins still to
+code, and one whose run of 0xFF is released at its end step and is followed
+by another record on the same lane (*Test cases*, section ``carry``).
+
+In latency_offsets the bench holds one record back until its end step falls
+6 cycles before core cycle 65,536, counted from the reset, where the low half
+of the 32-bit cycle count from which FLUSH_MAX is taken wraps. It checks
+afterwards that the flush did span that cycle, and fails the run otherwise.
 
 While traffic runs, register reads are judged against bounds taken from the
 pins. RECORDS must lie between the headers accepted when the bound was taken
@@ -270,7 +324,15 @@ What is not checked
 
 - Which lane takes a record, apart from the first record after a reset and
   the records of latency_offsets and latency_flush. It depends on timing,
-  and every lane's packets are checked whatever it is.
+  and every lane's packets are checked whatever it is. Among lanes that hold
+  a record the choice follows their free FIFO beats, which the pins do not
+  show.
+- The order in which the hub serves lanes and the merge stages pass beats.
+  The interface gives no starting point for either round robin, and the
+  order changes only when bytes come out, never what they are.
+- Bit 6 of the stored probability states, which the coder never reads.
+- The upper halves of the statistics counters, apart from the cycle count
+  behind FLUSH_MAX. Reaching them takes 65,536 events.
 - The windows of the two banks in WINDOWS and the bank states in STATUS,
   which depend on which bank each load took, and the busy lanes in STATUS
   outside latency_flush.
@@ -281,3 +343,74 @@ What is not checked
 - Scan and ``test_mode``.
 - FLUSH_MAX in the runs that stall ``cod_tready`` (backpressure, alphabet
   and context), where no bound applies.
+
+Known mutant survivors
+----------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic. With the default draw and with ``--seed 2`` the bench catches 27 of 30
+and 20 and 19 of 20, and with ``--seed 3`` it catches 24 of 30 and 19 of 20.
+Every survivor of the three draws is listed here with the reason it is left.
+None of them changes a coded byte that a legal stimulus can reach, and those
+that change timing do so only where the design documents leave it open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Draw, mutant
+     - Place
+     - Reason it is left
+   * - default, 11
+     - ``ref_hub``, round-robin mask
+     - Changes only the order in which the hub serves waiting lanes, and so
+       when bytes come out. The interface gives no starting point for that
+       order.
+   * - default, 19
+     - ``lane``, context read enable stuck at 1
+     - The macros are read in cycles whose data no bin uses.
+   * - default, 28; seed 3, 100
+     - ``byte_stage``, ``drain_last`` stuck at 0 (lanes 7 and 5)
+     - ``drain_last`` matters only when the release after a record's last
+       flush value takes more than one cycle. The last flush value is bits 7:0
+       of low shifted left by 14 - c, which is 0 or 0x80, so it always
+       releases the run before it, and the final release is one byte. No
+       input reaches the case.
+   * - seed 2, 7
+     - ``packer_merge`` (final stage), first pick after a reset
+     - Matters only when both merge stages offer a beat at the first move
+       after a reset, and the order of that pick is not specified.
+   * - seed 2, 24
+     - ``lps_state_table``, entry 63
+     - No state has index 63.
+   * - seed 2, 28; seed 3, 8
+     - ``binarizer``, SUB_HIGH and BASE_HIGH (or SUB_LOW and BASE_LOW)
+       swapped on one lane
+     - The two state bytes of a context word are swapped consistently. Both
+       start at zero and each is only ever used under its new name, so no
+       output changes.
+   * - seed 2, 102
+     - ``lane_record_buffer``, format flag left out of ``current_blank``
+       (lane 6)
+     - The lane fetches two reference words for a format error and ignores
+       them. Only the timing of its empty packet can change.
+   * - seed 3, 7
+     - ``lane_reference_buffer``, capture of word k+1 in the start cycle
+       (lane 7)
+     - The parser's second fetch brings the word in the next cycle. The
+       early capture only helps when another lane happens to fetch the same
+       word in that cycle, which no pin-level stimulus can arrange.
+   * - seed 3, 12
+     - ``clock_gate``, inverted clock of one byte register
+     - The register takes the same value half a cycle early, which a
+       simulation without delays cannot show.
+   * - seed 3, 13
+     - ``packer_merge`` (west stage), round-robin mask
+     - Order only, as for the hub.
+   * - seed 3, 17
+     - ``lane_dealer``, one key bit
+     - Changes which of two lanes that hold a record takes the next one. The
+       choice follows their free FIFO beats, which the pins do not show.
+   * - seed 3, 21
+     - ``context_store``, bit 6 of the written state
+     - The coder never reads bit 6 of a state.

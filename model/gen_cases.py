@@ -64,19 +64,64 @@ def random_bases(rng, count, unknown=0.002):
     return [BASE_N if rng.random() < unknown else BASE_CODE[rng.randrange(4)] for _ in range(count)]
 
 
+def long_jump(rng):
+    """A splice junction (N of 100 to 2,000 bases) or a deletion longer than two words."""
+    if rng.random() < 0.6:
+        return (OP_N, rng.randint(100, 2000))
+    return (OP_D, rng.randint(65, 300))
+
+
+def split_length(rng, total, parts, smallest):
+    """Random sizes of at least `smallest` that add up to `total`."""
+    cuts = sorted(rng.sample(range(1, total - parts * smallest + parts), parts - 1))
+    sizes = [b - a for a, b in zip([0] + cuts, cuts + [total - parts * smallest + parts])]
+    return [size + smallest - 1 for size in sizes]
+
+
+def spliced_cigar(rng, length):
+    """Five to eight operations: clips, small indels and at most one splice junction."""
+    events = rng.randint(2, 3)
+    clips = [rng.random() < 0.5 for _ in range(2)]
+    if events == 3:
+        clips[rng.randrange(2)] = False
+    front, back = (rng.randint(2, 20) if clip else 0 for clip in clips)
+    gaps = []
+    for _ in range(events):
+        roll = rng.random()
+        if roll < 0.12 and all(code != OP_N for code, _ in gaps):
+            gaps.append((OP_N, rng.randint(100, 2000)))
+        elif roll < 0.65:
+            gaps.append((OP_I, rng.randint(1, 4)))
+        else:
+            gaps.append((OP_D, rng.randint(1, 4)))
+    inserted = sum(size for code, size in gaps if code == OP_I)
+    matched = split_length(rng, length - front - back - inserted, events + 1, 8)
+    ops = [(OP_S, front)] if front else []
+    for segment, gap in zip(matched, gaps + [None]):
+        ops.append((OP_M, segment))
+        if gap:
+            ops.append(gap)
+    return ops + ([(OP_S, back)] if back else [])
+
+
 def realistic_cigar(rng, length=150):
     roll = rng.random()
-    if roll < 0.70:
+    if roll < 0.025:
+        split = rng.randint(20, length - 20)
+        return [(OP_M, split), long_jump(rng), (OP_M, length - split)]
+    if roll < 0.125:
+        return spliced_cigar(rng, length)
+    if roll < 0.75:
         return [(OP_M, length)]
-    if roll < 0.80:
+    if roll < 0.84:
         clip = rng.randint(2, 30)
         return [(OP_S, clip), (OP_M, length - clip)]
-    if roll < 0.88:
+    if roll < 0.91:
         clip = rng.randint(2, 30)
         return [(OP_M, length - clip), (OP_S, clip)]
     size = rng.randint(1, 3)
     split = rng.randint(20, length - 20 - size)
-    if roll < 0.94:
+    if roll < 0.96:
         return [(OP_M, split), (OP_I, size), (OP_M, length - split - size)]
     return [(OP_M, split), (OP_D, size), (OP_M, length - split)]
 
@@ -122,19 +167,29 @@ def workload(case, rng, windows, per_window):
 def case_workload():
     case = Case("workload", "Realistic 150-base reads over three random windows, in window order.")
     workload(case, random.Random(101), 3, 270)
+    case.notes = [
+        "The reads of this and the other realistic cases are mostly a single match, with soft "
+        "clips and small insertions and deletions. About one in twenty has a splice junction "
+        "(N of 100 to 2,000 bases) or a deletion of more than 64 bases, so that the lane must "
+        "refill its reference words, and about one in ten has five to eight operations (clips, "
+        "small indels and at most one junction), so that operations 5 to 8 come in beat 1."]
     return case
 
 
 def case_latency_offsets():
-    case = Case("latency_offsets", "One 40M record for every start offset 0 to 31 within a word, "
-                "one window, all reads matching.")
+    case = Case("latency_offsets", "Eight pairs of 40M records, then one 40M record for every "
+                "start offset 0 to 31 within a word, one window, all reads matching.")
     rng = random.Random(102)
     bases = random_window(rng)
     number = case.load(bases)
-    words = rng.sample(range(model.BANK_WORDS - 3), 32)
-    for offset, word in enumerate(words):
+    words = rng.sample(range(model.BANK_WORDS - 3), 2 * model.LANES + 32)
+    offsets = [rng.randrange(32) for _ in range(2 * model.LANES)] + list(range(32))
+    for offset, word in zip(offsets, words):
         position = 32 * word + offset
         case.add(number, position, [(OP_M, 40)], aligned_bases(rng, bases, position, 40, 0, 0))
+    case.notes = ["The testbench sends each pair back to back to one lane while the output is "
+                  "stalled, pair i to lane i, and the other records one at a time, each to an "
+                  "idle lane."]
     return case
 
 
@@ -281,16 +336,20 @@ def simple_workload(name, summary, seed, windows, per_window, lane_mask=0xFF):
     return case
 
 
+FAR_WINDOW = 127
+UNLOADED_WINDOW = 130
+
+
 def case_windows():
     case = Case("windows", "Window and bank rules: a record that names a window after two "
                 "windows without reads, records for windows that have been drained, a window "
                 "field far in the past, records that name a window not yet loaded, short and long "
                 "loads, and an alignment that runs past the end of its window.")
     rng = random.Random(105)
-    windows = []
+    windows = {}
     for number in range(12):
         bases = random_window(rng)
-        windows.append(bases)
+        windows[number] = bases
         count = {10: 200, 11: 260}.get(number, model.BANK_WORDS)
         case.load(bases, count)
 
@@ -306,13 +365,21 @@ def case_windows():
     read(5)
     read(7)
     read(8, window_field=(8 + 150) % 256)
-    case.add(14, 1000, [(OP_M, 20), (OP_I, 0), (OP_M, 10)], random_bases(rng, 30))
+    case.add(UNLOADED_WINDOW, 1000, [(OP_M, 20), (OP_I, 0), (OP_M, 10)], random_bases(rng, 30))
     read(9, 2)
     position = model.WINDOW_BASES - 60
     ops = [(OP_M, 150)]
     case.add(9, position, ops, read_bases(rng, windows[9], position, ops))
     read(10, 3, limit=32 * 190)
     read(11, 3)
+
+    # One-beat loads take the window numbers past 64 and up to 126, then window 127 is
+    # loaded in full. The first record for 127 waits and drains every load before it.
+    for _ in range(12, FAR_WINDOW):
+        case.load(random_window(rng), 1)
+    windows[FAR_WINDOW] = random_window(rng)
+    case.load(windows[FAR_WINDOW])
+    read(FAR_WINDOW, 2)
     case.notes = [
         "Windows 0 to 11 are loaded in order. Window 10 is a short load of 200 beats and "
         "window 11 a long load of 260 beats, so LOAD_ERRORS is 2. Records come for windows "
@@ -320,9 +387,15 @@ def case_windows():
         "no reads. Then come a record for window 5 and one for window 7, both drained by "
         "then, and one whose window field is 158, which is older than window 8. These three "
         "are coded without reference. A format error (an operation of length 0) names "
-        "window 14, which is never loaded, and must neither wait nor drain. Records for "
-        "window 9 follow, the last of them at position 8,132, so its alignment runs past "
-        "the end of the window. The records for window 10 use only its first 190 words."]
+        f"window {UNLOADED_WINDOW}, which is never loaded, and must neither wait nor drain. "
+        "Records for window 9 follow, the last of them at position 8,132, so its alignment "
+        "runs past the end of the window. The records for window 10 use only its first 190 words.",
+        "",
+        f"Windows 12 to {FAR_WINDOW - 1} are loads of a single beat, and window {FAR_WINDOW} is "
+        f"loaded in full, so {FAR_WINDOW + 1} windows are loaded in all, N ends at "
+        f"{FAR_WINDOW} and LOAD_ERRORS at {FAR_WINDOW - 10}. The last two records name "
+        f"window {FAR_WINDOW} while window 11 is the newest, so the first of them waits, "
+        "and every single-beat load is drained as soon as it is ready."]
     return case
 
 
@@ -409,19 +482,101 @@ def case_alphabet():
     errors.append("an extra beat")
     add(4700, [(OP_EQ, 32), (OP_X, 32)], matching(4700, 32) + mismatches(4732, 32))
 
+    # every operation code at each of the twelve places, in nine records
+    position = 5200
+    for shift in range(9):
+        ops = [((place + shift) % 9, 1 + (place + shift) % 4) for place in range(12)]
+        read, ref_position = [], position
+        for code, size in ops:
+            if code in (OP_M, OP_EQ):
+                read += matching(ref_position, size)
+            elif code == OP_X:
+                read += mismatches(ref_position, size)
+            elif code in (OP_I, OP_S):
+                read += random_bases(rng, size)
+            if code in (OP_M, OP_EQ, OP_X, OP_D, OP_N):
+                ref_position += size
+        add(position, ops, read)
+        position += 100
+
     case.notes = [
         "The format errors, in stream order, are: " + ", ".join(errors) + ". The last two "
         "have a valid header, so they are coded as usual with a missing base read as code 0 "
         "and the extra beat dropped, and only counted in FORMAT_ERRORS. The others are coded "
         "as their raw header with the format flag and no bins. A record with reserved header "
-        "bits set, records of length 0 and a record of 1,023 bases are also included."]
+        "bits set, records of length 0 and a record of 1,023 bases are also included. The "
+        "last nine records have twelve operations each and put every operation code at each "
+        "of the twelve places, so that every place of the parser's format check and query "
+        "length sees every code."]
     return case
+
+
+RUN_CARRIED = 64
+
+
+def straddles(encoder):
+    """True while a carry can still reach the bytes that the byte stage holds."""
+    boundary = 1 << (encoder.pending + 10)
+    return encoder.low < boundary < encoder.low + encoder.range
+
+
+def carried_run(encoder, bases, reference, position, aligned, clip, rng, shortest, following):
+    """Bases of an aligned prefix with many differences and a soft clip in which the coder's
+    interval is kept across the carry boundary until at least `shortest` 0xFF bytes are
+    outstanding, then released by a carry with `following` or more clip bases still to come.
+    Returns the read, or None when no such carry was reached."""
+    prefix = aligned_bases(rng, bases, position, aligned, 0.3, 0.1)
+    state = {"keeping": False, "carried": False}
+
+    def choose(encoder, offset, index, ref):
+        if offset < aligned:
+            return prefix[offset]
+        left = aligned + clip - offset
+        if state["carried"] or left <= following:
+            return BASE_CODE[rng.randrange(4)]
+        # The clip's first bases train the escape contexts, so that escaped bases, whose
+        # bypass bins can't be steered, are rare.
+        if not state["keeping"]:
+            if offset - aligned >= 250 and straddles(encoder) and encoder.stage.held is not None:
+                state["keeping"] = True
+            else:
+                return BASE_CODE[rng.randrange(4)]
+        keeping, carrying = [], []
+        released = len(encoder.stage.output)
+        for base in range(16):
+            trial = encoder.clone()
+            mark = len(trial.events)
+            model.code_inserted(trial, index, base)
+            if len(trial.events) > mark:
+                carrying.append(base)
+            elif straddles(trial) and len(trial.stage.output) == released:
+                keeping.append(base)
+        if encoder.stage.run >= shortest and carrying:
+            state["carried"] = True
+            return carrying[0]
+        if keeping:
+            return keeping[0]
+        state["keeping"] = False
+        return BASE_CODE[rng.randrange(4)]
+
+    read = steer(encoder, reference, position, [(OP_M, aligned), (OP_S, clip)], choose)
+    return read if state["carried"] else None
+
+
+def released_at_end(encoder, reference, position, prefix, tail):
+    """Matches, then a soft clip whose every bin takes the upper subinterval, so the end
+    step releases a long run of 0xFF bytes."""
+    ops = [(OP_M, prefix), (OP_S, tail)]
+    return ops, steer(encoder, reference, position, ops,
+                      lambda encoder, offset, index, ref: BASE_CODE[ref] if offset < prefix
+                      else upper_inserted(encoder.contexts, index))
 
 
 def case_carry():
     case = Case("carry", "Records in which a carry reaches the byte stage at every pending bit "
-                "count c from 0 to 7, with and without 0xFF bytes outstanding, all on lane 0 "
-                "(lane enable mask 0x01).", lane_mask=0x01)
+                "count c from 0 to 7, with and without 0xFF bytes outstanding, a long run "
+                "released by a carry in the middle of a record, and a long run released at an "
+                "end step, all on lane 7 (lane enable mask 0x80).", lane_mask=0x80)
     rng = random.Random(107)
     bases = random_window(rng)
     number = case.load(bases)
@@ -431,7 +586,7 @@ def case_carry():
     cells = {}
 
     # Each record is steered against the contexts that the records before it leave on its
-    # lane, so the lane must be known in advance. Lane 0 alone is enabled, which leaves the
+    # lane, so the lane must be known in advance. Lane 7 alone is enabled, which leaves the
     # parser no choice.
     def keep(beats):
         coded = core.feed(model.parse_record([data for data, _ in beats]), words, 0)
@@ -451,10 +606,6 @@ def case_carry():
     # that carries at the target c. Failing that, for a carry with 0xFF outstanding, one
     # that keeps the interval across the carry boundary, so that every byte leaving
     # meanwhile is 0xFF.
-    def across(encoder):
-        boundary = 1 << (encoder.pending + 10)
-        return encoder.low < boundary < encoder.low + encoder.range
-
     def chooser(target, state):
         def choose(encoder, offset, index, ref):
             if state["done"] or offset < 8:
@@ -469,7 +620,7 @@ def case_carry():
                 if target in carries:
                     state["done"] = True
                     return base
-                if not carries and across(trial):
+                if not carries and straddles(trial):
                     keeping.append(base)
             return keeping[0] if keeping and target[1] else rng.randrange(16)
         return choose
@@ -484,6 +635,26 @@ def case_carry():
                          chooser(target, state))
             if state["done"]:
                 keep(model.record_beats(number, position, [(OP_M, len(read))], read))
+
+    # A run of at least RUN_CARRIED 0xFF bytes released by a carry, with a few hundred
+    # clip bases after it. Few attempts reach such a run, so positions are tried in turn.
+    for attempt in range(400):
+        position = rng.randrange(100, 7000)
+        found = carried_run(core.lanes[0].clone(), bases, reference, position, 200, 820, rng,
+                            RUN_CARRIED, 150)
+        if found:
+            keep(model.record_beats(number, position, [(OP_M, 200), (OP_S, 820)], found))
+            break
+    else:
+        raise RuntimeError("no carry after a long run was found")
+
+    # a long run released by an end step, followed by one more record on the lane
+    position = rng.randrange(100, 7000)
+    ops, read = released_at_end(core.lanes[0].clone(), reference, position, 40, 160)
+    keep(model.record_beats(number, position, ops, read))
+    position = rng.randrange(100, 7000)
+    read = aligned_bases(rng, bases, position, 150, 0.05, 0.01)
+    keep(model.record_beats(number, position, [(OP_M, 150)], read))
 
     # the table comes from the coding of the written case
     def report(coded):
@@ -508,9 +679,35 @@ def case_carry():
             "which is less than 512 above the carry boundary, so the byte under a carry is at "
             "most 0x7F.", "",
             "With all eight lanes enabled, the parser's choice of lane would change the "
-            "contexts that each record meets, and with them the carries."]
+            "contexts that each record meets, and with them the carries.", ""] + long_runs(coded)
     case.report = report
     return case
+
+
+def cigar(ops):
+    return "".join(f"{size}{'MIDNSHP=X'[code]}" for code, size in ops)
+
+
+def long_runs(coded):
+    """Notes on the carry case's records with long runs, checked against its coding."""
+    carried = [(item, bin_number, run) for item in coded
+               for kind, bin_number, _, run in item.events
+               if kind == "carry" and run >= RUN_CARRIED]
+    if not carried:
+        raise RuntimeError(f"no carry releases a run of {RUN_CARRIED} bytes")
+    item, bin_number, run = carried[0]
+    ended = [other for other in coded[:-1] if other.end_release >= 32]
+    if not ended:
+        raise RuntimeError("no record releases a long run at its end step")
+    return [
+        f"Record {item.sequence} ({cigar(item.record.ops)}) keeps the coder's interval across "
+        f"the carry boundary through its clip until {run} bytes of 0xFF are outstanding, and bin "
+        f"{bin_number} of its {item.bins} bins carries into them, so the byte stage releases "
+        f"the held byte and {run} bytes of 0x00 in the middle of the record while "
+        f"{item.bins - bin_number} bins still follow. Record {ended[0].sequence} releases "
+        f"{ended[0].end_release} bytes of 0xFF at its end step, over several cycles, and "
+        "another record follows it on the lane. The last byte of a record always leaves on "
+        "its own, because the third value of the end step is 0 or 0x80."]
 
 
 def case_context():

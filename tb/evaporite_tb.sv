@@ -30,6 +30,7 @@ module evaporite_tb;
   localparam logic [1:0] WRITE = 2'b01;
 
   localparam int FIRST_BIN_CYCLES = 6;
+  localparam int RECORD_GAP = 8;
   localparam int MIN_BINS_PER_CYCLE_X1000 = 7500;
   localparam int CONTEXT_CLEAR_CYCLES = 128;
   localparam int SHADOW_SETTLE = 120;
@@ -119,6 +120,8 @@ module evaporite_tb;
   int   core_cycles_running;
   logic ring_port_reset;
   logic ring_logic_reset;
+  logic ring_port_runs;
+  logic ring_port_runs_next;
   int   ring_cycles_running;
 
   reset_monitor u_core_reset (
@@ -126,6 +129,8 @@ module evaporite_tb;
     .reset_n        (rst_n),
     .port_reset     (core_port_reset),
     .logic_reset    (core_logic_reset),
+    .port_runs      (),
+    .port_runs_next (),
     .cycles_running (core_cycles_running)
   );
 
@@ -134,6 +139,8 @@ module evaporite_tb;
     .reset_n        (ring_rst_n),
     .port_reset     (ring_port_reset),
     .logic_reset    (ring_logic_reset),
+    .port_runs      (ring_port_runs),
+    .port_runs_next (ring_port_runs_next),
     .cycles_running (ring_cycles_running)
   );
 
@@ -187,7 +194,7 @@ module evaporite_tb;
     .clock        (clk),
     .cycle        (cycle),
     .check_enable (check_enable),
-    .reset_exempt (!rst_n || core_port_reset),
+    .reset_exempt (core_port_reset),
     .stall_mode   (stall_mode),
     .lane_mask    (lane_mask),
     .cod_tdata    (cod_tdata),
@@ -199,14 +206,16 @@ module evaporite_tb;
   );
 
   ring_master u_ring (
-    .ring_clock   (ring_clk),
-    .ring_reset_n (ring_rst_n),
-    .port_reset   (ring_port_reset),
-    .check_enable (check_enable),
-    .in_valid     (ring_in_valid),
-    .in_data      (ring_in_data),
-    .out_valid    (ring_out_valid),
-    .out_data     (ring_out_data)
+    .ring_clock     (ring_clk),
+    .ring_reset_n   (ring_rst_n),
+    .port_reset     (ring_port_reset),
+    .port_runs      (ring_port_runs),
+    .port_runs_next (ring_port_runs_next),
+    .check_enable   (check_enable),
+    .in_valid       (ring_in_valid),
+    .in_data        (ring_in_data),
+    .out_valid      (ring_out_valid),
+    .out_data       (ring_out_data)
   );
 
   // failures
@@ -692,6 +701,14 @@ module evaporite_tb;
     check_statistics(1'b1);
   endtask
 
+  // The output is stalled ahead of every long run, and the case has at least one.
+  task automatic run_carry();
+    run_case();
+    $display("%0d stalls ahead of long runs", u_sink.run_stalls);
+    if (u_sink.run_stalls == 0)
+      fail("carry: no packet had a run long enough to stall the output for");
+  endtask
+
   task automatic run_workload();
     int span;
     int rate;
@@ -708,22 +725,122 @@ module evaporite_tb;
       fail($sformatf("workload codes %0d.%03d bins per cycle, below 7.5", rate / 1000, rate % 1000));
   endtask
 
-  // One record at a time, with the statistics cleared before each. The pins
-  // and the registers must agree that last beat - header = FIRST_BIN + bins +
-  // FLUSH_MAX.
+  // Lanes for latency_offsets: record k goes to the k-th enabled lane in turn,
+  // with that lane alone enabled, so that every lane starts records from idle.
+  function automatic logic [7:0] offset_lanes(input int k);
+    int enabled [$];
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_mask[lane])
+        enabled.push_back(lane);
+    return 8'd1 << enabled[k % enabled.size()];
+  endfunction
+
+  // Statistics after a record: FLUSH_MAX, FIRST_BIN, RECORDS, NO_REFERENCE and
+  // FORMAT_ERRORS. A read is answered as its frame ends, 48 cycles after it is
+  // posted, so after 70 cycles every shadow has had over 100 cycles to follow.
+  // FLUSH_MAX changed last and goes first. The CONTROL write for the next
+  // record, when there is one, follows the reads on the ring.
+  task automatic read_record_statistics(input int k, input bit write_control, input logic [31:0] control,
+                                        output logic [31:0] values [5]);
+    logic [7:0] addresses [5];
+    logic [47:0] reply;
+    int tags [$];
+    addresses = '{FLUSH_MAX, FIRST_BIN, RECORDS, NO_REFERENCE, FORMAT_ERRORS};
+    repeat (RECORD_SETTLE)
+      @(posedge ring_clk);
+    foreach (addresses[i])
+      tags.push_back(u_ring.post({READ, 6'd0, addresses[i], 32'd0}));
+    if (write_control)
+      tags.push_back(u_ring.post({WRITE, 6'd0, CONTROL, control}));
+    foreach (addresses[i]) begin
+      u_ring.wait_reply(tags[i], reply);
+      values[i] = reply[31:0];
+      if (reply[45:44] != OK)
+        fail($sformatf("record %0d: read of register %h answered with status %0d", k, addresses[i], reply[45:44]));
+    end
+    if (write_control) begin
+      u_ring.wait_reply(tags[5], reply);
+      if (reply[45:44] != OK)
+        fail($sformatf("write of CONTROL with %h answered with status %0d", control, reply[45:44]));
+      repeat (8)
+        @(posedge ring_clk);
+    end
+  endtask
+
+  // Records 2p and 2p + 1 go back to back to the p-th lane in turn, with
+  // cod_tready held low until both have ended. The second ends while the first
+  // is measured, so it is not measured, and FLUSH_MAX is the first one's
+  // latency alone. The first is coded from an idle lane and is never stopped,
+  // because both records fit in the output path, so its end step follows
+  // from its header.
+  task automatic send_overlapping_pair(input int pair, inout int no_reference, inout int format_errors);
+    logic [31:0] values [5];
+    int first;
+    int hold_end;
+    int end_step;
+    logic [7:0] lanes;
+
+    first = 2 * pair;
+    lanes = offset_lanes(pair);
+    stall_mode = 4;
+    @(posedge clk);
+    record_limit <= record_start[first + 2];
+    while (records_seen < first + 2)
+      @(posedge clk);
+    end_step = header_cycle[first] + FIRST_BIN_CYCLES + u_sink.bin_count[first];
+    hold_end = end_step + RECORD_GAP + u_sink.bin_count[first + 1] + 40;
+    while (cycle < hold_end)
+      @(posedge clk);
+    stall_mode = 0;
+    while (u_sink.record_done_cycle[first + 1] < 0)
+      @(posedge clk);
+
+    read_record_statistics(first, 1'b1, {23'd0, 1'b1, offset_lanes(pair + 1)}, values);
+    $display("records %0d and %0d on lane %0d with the output held until cycle %0d: FLUSH_MAX %0d",
+             first, first + 1, u_sink.record_lane[first], hold_end, values[0]);
+    if (u_sink.record_lane[first] != u_sink.record_lane[first + 1] || !lanes[u_sink.record_lane[first]])
+      fail($sformatf("records %0d and %0d came out on lanes %0d and %0d with only lanes %b enabled",
+                     first, first + 1, u_sink.record_lane[first], u_sink.record_lane[first + 1], lanes));
+    if (values[0] != u_sink.record_done_cycle[first] - end_step)
+      fail($sformatf("FLUSH_MAX reads %0d after records %0d and %0d overlapped on one lane, the first flushed in %0d",
+                     values[0], first, first + 1, u_sink.record_done_cycle[first] - end_step));
+    if (values[2] != 32'd2)
+      fail($sformatf("RECORDS reads %0d after a clear and records %0d and %0d", values[2], first, first + 1));
+    no_reference += values[3];
+    format_errors += values[4];
+  endtask
+
+  // One record at a time after the pairs, with the statistics cleared before
+  // each. The pins and the registers must agree that last beat - header =
+  // FIRST_BIN + bins + FLUSH_MAX. One record is held back so that its flush
+  // spans core cycle 65,536, where the low half of the cycle count behind
+  // FLUSH_MAX wraps.
+  localparam int COUNTER_WRAP = 65536;
+  localparam int WRAP_LEAD = 6;
+  localparam int RECORD_SPACING = 8000;
+
   task automatic run_latency_offsets();
     int largest_first_bin;
     int no_reference;
     int format_errors;
     int measured;
-    logic [47:0] reply;
+    int pairs;
+    int wrap_record;
+    int wrap_header;
+    int core_offset;
+    int flush_start;
+    int flush_end;
+    logic [31:0] values [5];
     logic [31:0] first_bin;
     logic [31:0] flush;
-    logic [31:0] counted;
     logic [7:0]  addresses [$];
     logic [47:0] replies [$];
-    int tags [$];
 
+    pairs = $countones(lane_mask);
+    if (records <= 2 * pairs) begin
+      abort($sformatf("latency_offsets: the case needs %0d pairs of records and at least one more", pairs));
+      return;
+    end
     set_lane_mask();
     start_streams(0);
     for (int wait_cycles = 0; u_reference.moved != reference_beats; wait_cycles++) begin
@@ -740,60 +857,41 @@ module evaporite_tb;
     foreach (addresses[i])
       judge_final(addresses[i], replies[i][45:44], replies[i][31:0]);
 
-    largest_first_bin = 0;
     no_reference = 0;
     format_errors = 0;
+    write_register(CONTROL, {23'd0, 1'b1, offset_lanes(0)});
+    for (int pair = 0; pair < pairs; pair++)
+      send_overlapping_pair(pair, no_reference, format_errors);
+
+    largest_first_bin = 0;
     measured = 0;
-    write_register(CONTROL, {23'd0, 1'b1, lane_mask});
-    for (int k = 0; k < records; k++) begin
+    wrap_record = -1;
+    for (int k = 2 * pairs; k < records; k++) begin
       @(posedge clk);
+      if (wrap_record < 0 && u_sink.bin_count[k] != 0) begin
+        wrap_header = COUNTER_WRAP - WRAP_LEAD - FIRST_BIN_CYCLES - u_sink.bin_count[k];
+        if (core_cycles_running < wrap_header - 2 && core_cycles_running + RECORD_SPACING > wrap_header) begin
+          while (core_cycles_running < wrap_header - 2)
+            @(posedge clk);
+          wrap_record = k;
+        end
+      end
       record_limit <= record_start[k+1];
       while (u_sink.record_done_cycle[k] < 0)
         @(posedge clk);
 
-      // A read is answered as its frame ends, 48 cycles after it is posted,
-      // so after 70 cycles every shadow has had over 100 cycles to follow.
-      // FLUSH_MAX changed last and goes first. The clear for the next record
-      // follows the reads on the ring.
-      repeat (RECORD_SETTLE)
-        @(posedge ring_clk);
-      tags.delete();
-      tags.push_back(u_ring.post({READ, 6'd0, FLUSH_MAX, 32'd0}));
-      tags.push_back(u_ring.post({READ, 6'd0, FIRST_BIN, 32'd0}));
-      tags.push_back(u_ring.post({READ, 6'd0, RECORDS, 32'd0}));
-      tags.push_back(u_ring.post({READ, 6'd0, NO_REFERENCE, 32'd0}));
-      tags.push_back(u_ring.post({READ, 6'd0, FORMAT_ERRORS, 32'd0}));
-      if (k + 1 < records)
-        tags.push_back(u_ring.post({WRITE, 6'd0, CONTROL, {23'd0, 1'b1, lane_mask}}));
-      u_ring.wait_reply(tags[0], reply);
-      flush = reply[31:0];
-      if (reply[45:44] != OK)
-        fail($sformatf("record %0d: FLUSH_MAX answered with status %0d", k, reply[45:44]));
-      u_ring.wait_reply(tags[1], reply);
-      first_bin = reply[31:0];
-      if (reply[45:44] != OK)
-        fail($sformatf("record %0d: FIRST_BIN answered with status %0d", k, reply[45:44]));
-      u_ring.wait_reply(tags[2], reply);
-      counted = reply[31:0];
-      if (reply[45:44] != OK || counted != 32'd1)
-        fail($sformatf("record %0d: RECORDS after a clear reads %0d (status %0d), expected 1",
-                       k, counted, reply[45:44]));
-      u_ring.wait_reply(tags[3], reply);
-      no_reference += reply[31:0];
-      u_ring.wait_reply(tags[4], reply);
-      format_errors += reply[31:0];
-      if (k + 1 < records) begin
-        u_ring.wait_reply(tags[5], reply);
-        if (reply[45:44] != OK)
-          fail($sformatf("clear of the statistics answered with status %0d", reply[45:44]));
-        repeat (8)
-          @(posedge ring_clk);
-      end
+      read_record_statistics(k, k + 1 < records, {23'd0, 1'b1, offset_lanes(k + 1)}, values);
+      flush = values[0];
+      first_bin = values[1];
+      if (values[2] != 32'd1)
+        fail($sformatf("record %0d: RECORDS after a clear reads %0d, expected 1", k, values[2]));
+      no_reference += values[3];
+      format_errors += values[4];
 
-      // every lane is idle when a record arrives, so the lowest enabled takes it
-      if (u_sink.record_lane[k] != lowest_lane())
-        fail($sformatf("record %0d came out on lane %0d, not on the idle lane %0d",
-                       k, u_sink.record_lane[k], lowest_lane()));
+      // the one enabled lane is idle when the record arrives
+      if (u_sink.record_lane[k] < 0 || !offset_lanes(k)[u_sink.record_lane[k]])
+        fail($sformatf("record %0d came out on lane %0d, not on the one enabled lane (mask %b)",
+                       k, u_sink.record_lane[k], offset_lanes(k)));
       if (u_sink.bin_count[k] == 16'd0) begin
         $display("record %0d has no bins: latency not measured", k);
       end else begin
@@ -808,7 +906,20 @@ module evaporite_tb;
                          k, u_sink.record_done_cycle[k] - header_cycle[k], first_bin,
                          u_sink.bin_count[k], flush));
       end
+
+      // the held-back record's flush, in core cycles since the reset
+      if (k == wrap_record) begin
+        core_offset = cycle - core_cycles_running;
+        flush_start = header_cycle[k] - core_offset + FIRST_BIN_CYCLES + u_sink.bin_count[k];
+        flush_end = u_sink.record_done_cycle[k] - core_offset;
+        $display("record %0d flushes from core cycle %0d to %0d, FLUSH_MAX %0d", k, flush_start, flush_end, flush);
+        if (flush_start >= COUNTER_WRAP || flush_end < COUNTER_WRAP)
+          fail($sformatf("record %0d was held back to flush across core cycle %0d, but flushed from %0d to %0d",
+                         k, COUNTER_WRAP, flush_start, flush_end));
+      end
     end
+    if (wrap_record < 0)
+      fail($sformatf("latency_offsets: no record was held back to flush across core cycle %0d", COUNTER_WRAP));
 
     if (no_reference != summary[5] || format_errors != summary[6])
       fail($sformatf("NO_REFERENCE and FORMAT_ERRORS add up to %0d and %0d, expected %0d and %0d",
@@ -816,6 +927,7 @@ module evaporite_tb;
     if (measured == 0)
       fail("latency_offsets: no record with bins to measure");
     wait_case_done();
+    write_register(CONTROL, {24'd0, lane_mask});
     check_statistics(1'b0);
     $display("FIGURE first_bin_cycles %0d", largest_first_bin);
   endtask
@@ -947,6 +1059,52 @@ module evaporite_tb;
 
     wait_case_done();
     check_statistics(1'b1);
+    open_write_reset();
+  endtask
+
+  // A SCRATCH write whose handshake is open when the core enters reset must be
+  // dropped. The write goes in with clk held, so the core has not seen it. The
+  // clock then runs at 40 ns, so that a reset of just over 40 ns takes the
+  // logic for a single cycle and the core leaves reset before the ring, which
+  // sees the reset a few ring cycles late, has withdrawn the request.
+  localparam real OPEN_WRITE_SCALE = 34.0;
+  localparam logic [31:0] OPEN_WRITE_DATA = 32'h6B6B_9494;
+
+  task automatic open_write_reset();
+    logic [47:0] reply;
+    int tag;
+
+    @(posedge clk);
+    clock_stop = 1'b1;
+    tag = u_ring.post({WRITE, 6'd0, SCRATCH, OPEN_WRITE_DATA});
+    u_ring.wait_reply(tag, reply);
+    if (reply[45:44] != OK)
+      fail($sformatf("write of SCRATCH with clk held answered %h", reply));
+
+    rst_n = 1'b0;
+    #5.0;
+    clock_scale = OPEN_WRITE_SCALE;
+    clock_stop = 1'b0;
+    @(posedge clk);
+    #36.0;
+    rst_n = 1'b1;
+    reset_release_ring_cycle = u_ring.ring_cycle;
+    $display("core reset of one slow cycle at cycle %0d with a SCRATCH write open", cycle);
+    repeat (12)
+      @(posedge clk);
+    clock_scale = 1.0;
+
+    scratch_value = 32'd0;
+    wait_record_ready();
+    while (in_grace())
+      @(posedge ring_clk);
+    expect_register(SCRATCH, scratch_value, "SCRATCH after a core reset that met an open write");
+    expect_register(CONTROL, 32'h0000_00FF, "CONTROL after a core reset that met an open write");
+    write_register(SCRATCH, ~OPEN_WRITE_DATA);
+    scratch_value = ~OPEN_WRITE_DATA;
+    repeat (SHADOW_SETTLE)
+      @(posedge ring_clk);
+    expect_register(SCRATCH, scratch_value, "SCRATCH written after that reset");
   endtask
 
   // A ring reset in mid-traffic with a frame in flight, while coding goes on
@@ -954,6 +1112,7 @@ module evaporite_tb;
     logic [7:0] readable [$];
     logic [47:0] replies [$];
     int refreshed;
+    int bits_before;
 
     readable = '{CONTROL, STATUS, RECORDS, WINDOWS, SCRATCH, ID, NO_REFERENCE, FORMAT_ERRORS,
                  LOAD_ERRORS, FIRST_BIN, FLUSH_MAX};
@@ -966,15 +1125,19 @@ module evaporite_tb;
     // The core clock is held from just before the ring reset until every
     // register has been read once, so that no shadow can be refreshed and
     // each must answer NOT_VALID. The ring domain resets on ring_clk alone.
+    // Two reads go back to back, and the reset comes when the second is half
+    // sent and the answer to the first is half out.
+    bits_before = u_ring.bits_in;
     void'(u_ring.post({READ, 6'd0, RECORDS, 32'd0}));
-    repeat (20)
+    void'(u_ring.post({READ, 6'd0, WINDOWS, 32'd0}));
+    while (u_ring.bits_in - bits_before < 72)
       @(posedge ring_clk);
     @(posedge clk);
     clock_stop = 1'b1;
     @(posedge ring_clk);
     #2.5;
     ring_rst_n = 1'b0;
-    $display("ring reset at cycle %0d with a frame in flight", cycle);
+    $display("ring reset at cycle %0d with a frame in flight each way", cycle);
     repeat (5)
       @(posedge ring_clk);
     #2.5;
@@ -1010,6 +1173,30 @@ module evaporite_tb;
     check_statistics(1'b1);
   endtask
 
+  // Writes each pattern and reads it back in one stream of frames. A read
+  // follows its write after a gap that leaves the core time to take the write
+  // and the shadow time to be refreshed before the read is answered.
+  localparam int PATTERN_GAP = 70;
+
+  task automatic check_patterns(input logic [7:0] address, input logic [31:0] patterns [$],
+                                input string name);
+    int writes [$];
+    int reads [$];
+    logic [47:0] reply;
+    foreach (patterns[i]) begin
+      writes.push_back(u_ring.post({WRITE, 6'd0, address, patterns[i]}, 48, PATTERN_GAP));
+      reads.push_back(u_ring.post({READ, 6'd0, address, 32'd0}));
+    end
+    foreach (patterns[i]) begin
+      u_ring.wait_reply(writes[i], reply);
+      if (reply[45:44] != OK)
+        fail($sformatf("write of %h to %s answered %h", patterns[i], name, reply));
+      u_ring.wait_reply(reads[i], reply);
+      if (reply[45:44] != OK || reply[31:0] != patterns[i])
+        fail($sformatf("%s written with %h reads back %h", name, patterns[i], reply));
+    end
+  endtask
+
   // Ring traffic alongside coding.
   task automatic run_ring();
     logic [47:0] reply;
@@ -1018,27 +1205,23 @@ module evaporite_tb;
     logic [31:0] scratch_patterns [$];
     int tags [$];
 
-    control_patterns = '{32'h0000_003C, 32'h0000_00C3, 32'h0000_00FF};
-    scratch_patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_5555};
+    // every bit set and cleared, and walking ones in every byte at once
+    control_patterns = '{32'h0000_0000, 32'h0000_003C, 32'h0000_00C3};
+    scratch_patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5A5A_5A5A, 32'hA5A5_A5A5, 32'hAAAA_5555};
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      control_patterns.push_back(32'h0000_0001 << bit_index);
+      scratch_patterns.push_back(32'h0101_0101 << bit_index);
+    end
+    control_patterns.push_back(32'h0000_00FF);
 
     while (u_ring.ring_cycle - reset_release_ring_cycle <= NOT_VALID_GRACE)
       @(posedge ring_clk);
     expect_register(ID, BLOCK_ID, "ID");
 
     // lane enable and scratch patterns, before records flow
-    foreach (control_patterns[i]) begin
-      write_register(CONTROL, control_patterns[i]);
-      repeat (SHADOW_SETTLE)
-        @(posedge ring_clk);
-      expect_register(CONTROL, control_patterns[i], "CONTROL");
-    end
-    foreach (scratch_patterns[i]) begin
-      write_register(SCRATCH, scratch_patterns[i]);
-      scratch_value = scratch_patterns[i];
-      repeat (SHADOW_SETTLE)
-        @(posedge ring_clk);
-      expect_register(SCRATCH, scratch_value, "SCRATCH");
-    end
+    check_patterns(CONTROL, control_patterns, "CONTROL");
+    check_patterns(SCRATCH, scratch_patterns, "SCRATCH");
+    scratch_value = scratch_patterns[$];
 
     start_streams(RECORD_BEATS);
     while (u_sink.delivered_count < records / 8)
@@ -1155,8 +1338,10 @@ module evaporite_tb;
       end
       "alphabet", "context":
         stall_mode = 2;
+      "carry":
+        stall_mode = 3;
       "workload", "latency_offsets", "latency_flush", "reset_core", "reset_ring",
-      "carry", "ring", "lanes": ;
+      "ring", "lanes": ;
       default: begin
         abort($sformatf("unknown run %s", test_name));
         return;
@@ -1182,6 +1367,7 @@ module evaporite_tb;
       "reset_core":      run_reset_core();
       "reset_ring":      run_reset_ring();
       "ring":            run_ring();
+      "carry":           run_carry();
       default:           run_case();
     endcase
 

@@ -6,6 +6,8 @@ module reset_monitor (
   input  logic reset_n,
   output logic port_reset,
   output logic logic_reset,
+  output logic port_runs,
+  output logic port_runs_next,
   output int   cycles_running
 );
 
@@ -26,5 +28,10 @@ module reset_monitor (
     logic_reset <= stage[2];
     cycles_running <= stage[2] ? 0 : cycles_running + 1;
   end
+
+  // Read during an edge, these tell whether the port registers run normally at
+  // that edge and at the one after it.
+  assign port_runs = !(stage[1] | stage[2] | stage[3]);
+  assign port_runs_next = !(stage[0] | stage[1] | stage[2]);
 
 endmodule

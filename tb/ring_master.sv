@@ -5,6 +5,8 @@ module ring_master (
   input  logic ring_clock,
   input  logic ring_reset_n,
   input  logic port_reset,
+  input  logic port_runs,
+  input  logic port_runs_next,
   input  logic check_enable,
   output logic in_valid,
   output logic in_data,
@@ -94,13 +96,15 @@ module ring_master (
   always @(posedge ring_clock)
     ring_cycle <= ring_cycle + 1;
 
-  // sender, most significant bit first, emptied by a ring reset
+  // Sender, most significant bit first, emptied by a ring reset. After a reset
+  // the first bit is offered for the first edge at which the port runs.
   always @(posedge ring_clock) begin
     if (!ring_reset_n) begin
       in_valid <= 1'b0;
       send_left = 0;
       gap_left = 0;
       send_queue.delete();
+      posted = 0;
     end else if (send_left > 0) begin
       in_valid <= 1'b1;
       in_data <= send_shift[47];
@@ -109,7 +113,7 @@ module ring_master (
     end else if (gap_left > 0) begin
       in_valid <= 1'b0;
       gap_left = gap_left - 1;
-    end else if (send_queue.size() > 0 && !port_reset) begin
+    end else if (send_queue.size() > 0 && port_runs_next) begin
       outgoing_t item;
       item = send_queue.pop_front();
       in_valid <= 1'b1;
@@ -122,11 +126,10 @@ module ring_master (
     end
   end
 
-  // frames as the node receives them
+  // frames as the node's port register takes them
   always @(posedge ring_clock) begin
-    if (!ring_reset_n) begin
+    if (!port_runs) begin
       in_count = 0;
-      sent_frames.delete();
     end else if (in_valid) begin
       bits_in++;
       if (in_count == 0)
@@ -161,14 +164,15 @@ module ring_master (
   endfunction
 
   // Each frame that comes back must be whole and start 50 cycles after its own.
+  // The port runs on for two cycles after ring_rst_n falls, so a frame that is
+  // leaving must go on until the port enters reset, and the frames sent before
+  // the reset are forgotten only then.
   always @(posedge ring_clock) begin
-    if (!ring_reset_n || port_reset) begin
+    if (port_reset) begin
       out_count = 0;
-      if (!ring_reset_n) begin
-        replies.delete();
-        posted = 0;
-        paired = 0;
-      end
+      sent_frames.delete();
+      replies.delete();
+      paired = 0;
     end else if (out_valid) begin
       if (out_count == 0)
         out_start = ring_cycle;

@@ -35,8 +35,19 @@ module stream_sink #(
   int          bin_count [RECORD_DEPTH];
   int          records = 0;
 
+  // In stall mode 3, cod_tready goes low for RUN_STALL cycles once the beat that
+  // holds the byte RUN_LEAD bytes ahead of a run of RUN_BYTES equal bytes has
+  // moved. The bytes before the run then fill the output path, and the run is
+  // released into a full one.
+  localparam int RUN_BYTES = 48;
+  localparam int RUN_LEAD = 96;
+  localparam int RUN_STALL = 4000;
+
   lane_coder   coders [LANES];
   beat_queue_t lane_beats [LANES];
+  int          stall_beat [LANES];
+  int          run_stall_until = 0;
+  int          run_stalls = 0;
   bit          in_packet [LANES];
   int          packet_record [LANES];
   int          packet_beat [LANES];
@@ -98,14 +109,29 @@ module stream_sink #(
     return beats;
   endfunction
 
+  // index of the first byte of the first run of RUN_BYTES equal bytes after the header
+  function automatic int long_run(input byte_queue_t bytes);
+    int length;
+    length = 0;
+    for (int i = 9; i < bytes.size(); i++) begin
+      length = bytes[i] == bytes[i-1] ? length + 1 : 0;
+      if (length == RUN_BYTES - 1)
+        return i - length;
+    end
+    return -1;
+  endfunction
+
   function automatic beat_queue_t predict(input int lane, input int record);
     logic [15:0] lines [$];
     byte_queue_t bytes;
+    int run;
     for (int i = first_line[record]; i < first_line[record+1]; i++)
       lines.push_back(bin_lines[i]);
     bytes = coders[lane].code_record(headers[record], lines);
     if (bytes.size() > largest_bytes)
       largest_bytes = bytes.size();
+    run = long_run(bytes);
+    stall_beat[lane] = run < 0 ? -1 : (run > RUN_LEAD ? (run - RUN_LEAD) / 16 : 0);
     return pack(bytes);
   endfunction
 
@@ -198,7 +224,9 @@ module stream_sink #(
       lane_beats[l].delete();
       in_packet[l] = 1'b0;
       last_record[l] = -1;
+      stall_beat[l] = -1;
     end
+    run_stalls = 0;
     for (int i = 0; i < RECORD_DEPTH; i++) begin
       delivered[i] = 1'b0;
       record_done_cycle[i] = -1;
@@ -224,10 +252,15 @@ module stream_sink #(
     return records - delivered_count;
   endfunction
 
-  // ready pattern, always high, with random drops, or with drops and long stalls
+  // ready pattern: always high (0), with drops and long stalls (1), with
+  // drops (2), stalled ahead of long runs (3) or held low (4)
   always @(posedge clock) begin
     if (stall_mode == 0) begin
       cod_tready <= 1'b1;
+    end else if (stall_mode == 3) begin
+      cod_tready <= cycle >= run_stall_until;
+    end else if (stall_mode == 4) begin
+      cod_tready <= 1'b0;
     end else if (stall_mode == 2) begin
       cod_tready <= $urandom_range(99) >= 30;
     end else if (stall_left > 0) begin
@@ -290,6 +323,10 @@ module stream_sink #(
                          lane, record, beat, i, cod_tdata[8*i+:8], want[8*i+:8], cod_tdata, want[127:0]));
           break;
         end
+    end
+    if (stall_mode == 3 && beat == stall_beat[lane]) begin
+      run_stall_until = cycle + RUN_STALL;
+      run_stalls++;
     end
     packet_beat[lane]++;
     if (cod_tlast || lane_beats[lane].size() == 0) begin
