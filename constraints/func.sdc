@@ -38,6 +38,9 @@ if {$in_flow} {
     # the layout flow gives its setup eight periods and keeps the hold check at the launch edge.
     set_multicycle_path -setup 8 -from [get_ports scan_en]
     set_multicycle_path -hold 7 -from [get_ports scan_en]
+    # The bound on clock crossings below outranks a multicycle path, and it would hold scan_en to the ring_clk
+    # registers to one core period. This bound, being more specific, gives them the same eight periods.
+    set_max_delay [expr {8 * 1176}] -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # asynchronous resets

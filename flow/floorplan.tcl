@@ -38,6 +38,7 @@ source flow/pins.tcl
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set swapped [swap_scan_flops $block $scan_enable_net]
 puts "Scan swap: $swapped flops now have a scan twin"
+puts "Scan: [connect_gate_test_enables $block $scan_enable_net] clock gates take their test enable from scan_en"
 
 source flow/pdn.tcl
 source flow/regions.tcl

@@ -1,7 +1,8 @@
-# Layout stages through placement. tools/tools.mk gives the layout tool's command (PNR, PNR_FLAGS)
+# Layout stages from the floorplan to the GDS. tools/tools.mk gives the layout tool's command (PNR, PNR_FLAGS)
 # and the content stamps, so a stage is redone when the content of its inputs changes.
 
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 LAYOUT_DIR ?= $(BUILD)/layout
 NETLIST ?= $(BUILD)/synth/evaporite.v
 SDC ?= constraints/flow.sdc
@@ -13,12 +14,19 @@ LAYOUT_TOOL = $(if $(PNR),,$(error PNR names no layout tool; tools/tools.mk sets
 COMMON_SCRIPTS := flow/settings.tcl flow/helpers.tcl flow/scan.tcl scripts/region_utilization.tcl
 FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/floorplan.tcl flow/outline.tcl flow/macros.tcl \
   flow/rows.tcl flow/pins.tcl flow/pdn.tcl flow/regions.tcl
-PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl flow/place_reports.tcl flow/ir_estimate.tcl
+PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl flow/place_reports.tcl flow/ir_estimate.tcl scripts/plan_paths.tcl
+CTS_SCRIPTS := $(COMMON_SCRIPTS) flow/cts.tcl flow/macro_clocks.tcl scripts/clock_report.tcl scripts/plan_paths.tcl
+ROUTE_SCRIPTS := $(COMMON_SCRIPTS) flow/route.tcl
+FINAL_SCRIPTS := $(COMMON_SCRIPTS) flow/final.tcl scripts/clock_report.tcl scripts/plan_paths.tcl
 
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS),$(NETLIST) $(SDC)))
 $(eval $(call content_stamp,place,$(LAYOUT_DIR)/1_floorplan.odb $(SDC_FILES) $(PLACE_SCRIPTS),$(SDC)))
+$(eval $(call content_stamp,cts,$(LAYOUT_DIR)/2_place.odb $(SDC_FILES) $(CTS_SCRIPTS),$(SDC)))
+$(eval $(call content_stamp,route,$(LAYOUT_DIR)/3_cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS),$(SDC)))
+$(eval $(call content_stamp,final,$(LAYOUT_DIR)/4_route.odb $(SDC_FILES) $(FINAL_SCRIPTS),$(SDC)))
+$(eval $(call content_stamp,gds,$(LAYOUT_DIR)/6_final.def flow/gds.py,$(KLAYOUT)))
 
-.PHONY: floorplan place check_floorplan
+.PHONY: floorplan place cts route final gds check_floorplan
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
@@ -36,6 +44,36 @@ $(LAYOUT_DIR)/2_place.odb: $(STAMPS)/place.sha
 $(LAYOUT_DIR)/2_place.png: $(LAYOUT_DIR)/2_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/2_place.def LAYOUT_IMAGE=$@ \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl
+
+cts: $(LAYOUT_DIR)/3_cts.odb
+
+$(LAYOUT_DIR)/3_cts.odb: $(STAMPS)/cts.sha
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -log $(LAYOUT_DIR)/3_cts.log flow/cts.tcl \
+	  || { rm -f $@; exit 1; }
+
+route: $(LAYOUT_DIR)/4_route.odb
+
+$(LAYOUT_DIR)/4_route.odb: $(STAMPS)/route.sha
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -log $(LAYOUT_DIR)/4_route.log flow/route.tcl \
+	  || { rm -f $@; exit 1; }
+
+final: $(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/6_final.def
+
+$(LAYOUT_DIR)/5_final.odb: $(STAMPS)/final.sha
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -log $(LAYOUT_DIR)/5_final.log flow/final.tcl \
+	  || { rm -f $@; exit 1; }
+
+$(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/5_final.odb
+	cp $(LAYOUT_DIR)/5_final.def $@
+
+gds: $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.png
+
+$(LAYOUT_DIR)/6_final.gds: $(STAMPS)/gds.sha
+	LAYOUT_DEF=$(LAYOUT_DIR)/6_final.def LAYOUT_GDS=$@ STREAM_INPUTS=$(LAYOUT_DIR)/stream_inputs.txt \
+	  $(KLAYOUT) -zz -r flow/gds.py || { rm -f $@; exit 1; }
+
+$(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl
 
 # Floorplan and scan rules: the starting utilization on the floorplan, the rest on both stages
 check_floorplan: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/2_place.odb

@@ -8,8 +8,7 @@ if {$channel_width < $channel_min_width} {
 }
 set lanes_x1 [expr {$core_x1 + [snap_nearest $west_strip_width $site_width]}]
 set lanes_x2 [expr {$lanes_x1 + 4 * $lane_pitch}]
-puts [format "Macros: lane pitch %.3f um (about %.0f planned), channel %.3f um" \
-  $lane_pitch $lane_pitch_target $channel_width]
+puts [format "Macros: lane pitch %.3f um, channel %.3f um" $lane_pitch $channel_width]
 
 # Middle band between the macro rows, split at its middle into a south and a north half
 set band_y1 [expr {$core_y1 + $context_height}]
@@ -66,10 +65,11 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   set x [expr {$lanes_x1 + $slot * $lane_pitch}]
   set y [expr {$lane < 4 ? $core_y1 : $core_y2 - $context_height}]
 
-  # West macro mirrored so that its pins face east into the channel
+  # West macro mirrored so that its pins face east into the channel. The east macro abuts the
+  # next lane's west macro exactly, off the site grid: the 10 nm gap that snapping left between
+  # their obstructions broke the spacing rule on M1 to M3.
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
-  set east_x [snap_down [expr {$x + $lane_pitch - $context_width - $core_x1}] $site_width]
-  place_macro -macro_name [$east getName] -location [list [expr {$core_x1 + $east_x}] $y] -orientation R0
+  place_macro -macro_name [$east getName] -location [list [expr {$x + $lane_pitch - $context_width}] $y] -orientation R0
   lappend macro_placements $west $east
 }
 

@@ -19,28 +19,43 @@ set block [ord::get_db_block]
 global_placement -timing_driven -density $place_density
 lassign [stitch_scan_chains $block $scan_chain_count $build_dir/scan_order.txt] scan_flops lockup_latches
 puts "Scan: $scan_flops flops in $scan_chain_count chains, $lockup_latches lockup latches"
+
+# scan_en tree by location, built before repair, which would grow it as long chains of
+# buffers (26 levels and 13% of all wire)
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+lassign [build_fanout_tree $block $scan_enable_net $scan_enable_buffer $scan_enable_inverter \
+  $scan_enable_leaf_fanout $scan_enable_branch_fanout scan_enable_tree] tree_levels tree_buffers
+puts "Scan enable: $tree_buffers buffers in $tree_levels levels"
 global_connect
 
 # The constraints give each scan port the clock of its chain, so they are read again once the chains exist
 read_sdc $sdc_file
 
+# Every port that switches meets a buffer before any logic, as sign-off asks
+buffer_ports -inputs -outputs
+global_connect
+
 # Placement with the chains, then repair of slew, load and setup at the slow corner
 puts "Regions: [adopt_cells_in_regions $block] new cells join the region they stand in"
 global_placement -timing_driven -incremental -density $place_density
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin_pct
-repair_timing -setup -setup_margin $setup_margin_ps
 
 # Repairs move cells along late paths without regard to regions, and legalization then
-# takes region members back into their regions, so slew and setup are repaired once more
-# on the legal placement
-puts "Regions: [adopt_cells_in_regions $block] repair cells join the region they stand in"
-detailed_placement
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin_pct
-repair_timing -setup -setup_margin $setup_margin_ps
-puts "Regions: [adopt_cells_in_regions $block] repair cells join the region they stand in"
-detailed_placement
+# takes region members back into their regions, which can undo the buffering of long nets.
+# Slew and setup are therefore repaired again on the legal placement until setup is met
+# there, in two rounds at least.
+for {set round 1} {$round <= $place_repair_rounds} {incr round} {
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin_pct
+  repair_timing -setup -setup_margin $setup_margin_ps
+  puts "Regions: [adopt_cells_in_regions $block] repair cells join the region they stand in"
+  detailed_placement
+  estimate_parasitics -placement
+  set setup_slack [sta::worst_slack -max]
+  puts [format "Placement repair round %d: setup slack %.1f ps on the legal placement" $round $setup_slack]
+  if {$round >= 2 && $setup_slack >= 0} {
+    break
+  }
+}
 check_placement -verbose
 global_connect
 

@@ -12,6 +12,8 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 10 -format full -fields {slew cap fanout} > $report_dir/2_place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/2_place_limits.rpt
 
+source scripts/plan_paths.tcl
+
 # scan_en must reach its loads through a tree of buffers or inverter pairs, not one net
 proc fanout_tree {net depth} {
   set buffers 0

@@ -53,6 +53,39 @@ proc swap_scan_flops {block scan_enable_net} {
   return $swapped
 }
 
+# Clock gates that synthesis inferred come with their test enable tied low, and would stop
+# their registers while shifting: the enable goes to scan_en like the flops'
+proc connect_gate_test_enables {block scan_enable_net} {
+  set connected 0
+  set tie_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm SE]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      set source [source_instance $net]
+      if {$source eq "NULL" || [[$source getMaster] getType] ne "CORE_TIELOW"} {
+        continue
+      }
+      $iterm disconnect
+      lappend tie_nets $net
+    }
+    $iterm connect $scan_enable_net
+    incr connected
+  }
+
+  # Tie cells left with no load go
+  foreach net [lsort -unique $tie_nets] {
+    if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+      odb::dbInst_destroy [[$net getFirstOutput] getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+  return $connected
+}
+
 # The clock port behind a clock pin, through gates, buffers and inverters
 proc clock_root {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -160,17 +193,21 @@ proc hilbert_index {order x y} {
   return $index
 }
 
-proc order_by_location {block insts} {
+proc location_key {block inst} {
   set die [$block getDieArea]
   set span [expr {max([$die dx], [$die dy])}]
   set order 10
   set cells [expr {1 << $order}]
+  lassign [inst_center $inst] x y
+  set gx [expr {min($cells - 1, int(double($x - [$die xMin]) / $span * $cells))}]
+  set gy [expr {min($cells - 1, int(double($y - [$die yMin]) / $span * $cells))}]
+  return [hilbert_index $order $gx $gy]
+}
+
+proc order_by_location {block insts} {
   set keyed {}
   foreach inst $insts {
-    lassign [inst_center $inst] x y
-    set gx [expr {min($cells - 1, int(double($x - [$die xMin]) / $span * $cells))}]
-    set gy [expr {min($cells - 1, int(double($y - [$die yMin]) / $span * $cells))}]
-    lappend keyed [list [hilbert_index $order $gx $gy] $inst]
+    lappend keyed [list [location_key $block $inst] $inst]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 $keyed] {
@@ -321,4 +358,258 @@ proc stitch_scan_chains {block chain_count order_file} {
   }
   close $out
   return [list $total $latches]
+}
+
+# Halve a list of {x y payload} items at the median of its longer side until every
+# group holds at most size items
+proc split_by_location {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+# Loads of a net behind the buffers and inverters on it, each with its polarity (1 where
+# an odd number of inverters stands in between); those cells and their nets are removed
+proc dissolve_repeaters {net {inverted 0}} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_buffer_or_inverter [$inst getMaster]]} {
+      lappend loads [list $iterm $inverted]
+      continue
+    }
+    set below [[$inst findITerm Y] getNet]
+    set below_inverted [expr {[string match *INV* [[$inst getMaster] getName]] ? !$inverted : $inverted}]
+    lappend loads {*}[dissolve_repeaters $below $below_inverted]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $below
+  }
+  return $loads
+}
+
+# Buffer tree on a net of many loads: the loads are grouped by location, each group gets a
+# buffer at its centre, and the buffers are grouped again until one buffer is left at the
+# root. Buffers and inverters already on the net are removed first. Returns the number of
+# levels and of buffers.
+proc build_fanout_tree {block net master_name inverter_name leaf_fanout branch_fanout prefix} {
+  set master [[ord::get_db] findMaster $master_name]
+  set items {}
+  set inverted_loads {}
+  foreach load [dissolve_repeaters $net] {
+    lassign $load iterm inverted
+    if {$inverted} {
+      lappend inverted_loads $iterm
+    } else {
+      if {[$iterm getNet] ne $net} {
+        $iterm connect $net
+      }
+      lappend items [list {*}[inst_center [$iterm getInst]] $iterm]
+    }
+  }
+
+  # Loads that took the inverted signal share one inverter, which repair may buffer further
+  if {[llength $inverted_loads] > 0} {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $inverter_name] "${prefix}_inverter"]
+    place_beside $inverter [[lindex $inverted_loads 0] getInst]
+    set inverted_net [odb::dbNet_create $block "${prefix}_inverted"]
+    [$inverter findITerm Y] connect $inverted_net
+    foreach iterm $inverted_loads {
+      $iterm connect $inverted_net
+    }
+    [$inverter findITerm A] connect $net
+    lappend items [list {*}[inst_center $inverter] [$inverter findITerm A]]
+  }
+  set fanout $leaf_fanout
+  set level 0
+  set buffers 0
+  while {[llength $items] > 1} {
+    set next_items {}
+    foreach group [split_by_location $items $fanout] {
+      set xs [lmap item $group {lindex $item 0}]
+      set ys [lmap item $group {lindex $item 1}]
+      set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+      set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+      set buffer [odb::dbInst_create $block $master "${prefix}_${level}_$buffers"]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set group_net [odb::dbNet_create $block "${prefix}_net_${level}_$buffers"]
+      [$buffer findITerm Y] connect $group_net
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      [$buffer findITerm A] connect $net
+      lappend next_items [list $x $y [$buffer findITerm A]]
+      incr buffers
+    }
+    set items $next_items
+    set fanout $branch_fanout
+    incr level
+  }
+  return [list $level $buffers]
+}
+
+# Next element of a chain after a net, through buffers: {flop INST ITERM}, {latch INST ITERM}
+# or {port NAME ITERM}, where ITERM is the pin on the net that leads there
+proc chain_next_elements {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName] ""]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_scan_flop [$inst getMaster]] && $pin eq "SI"} {
+      lappend found [list flop $inst $iterm]
+    } elseif {[string match DLL* [[$inst getMaster] getName]] && $pin eq "D"} {
+      lappend found [list latch $inst $iterm]
+    } elseif {[is_buffer_or_inverter [$inst getMaster]]} {
+      foreach item [chain_next_elements [[$inst findITerm Y] getNet]] {
+        lappend found [lreplace $item 2 2 $iterm]
+      }
+    }
+  }
+  return $found
+}
+
+# Once the clock tree stands, each chain's flops are put in order of their leaf clock nets,
+# so that most shift steps stay on one leaf and need no hold buffer. A chain keeps its flops,
+# its ends and the order of its clocks; one with a lockup latch stays as it is.
+proc reorder_scan_chains {block chain_count order_file} {
+  set clock_of {}
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop [$inst getMaster]]} {
+      dict set clock_of [$inst getName] [clock_root [$inst findITerm CLK]]
+    }
+  }
+  set out [open $order_file w]
+  puts $out "# Scan order written by flow/scan.tcl after the clock tree: chain, position, clock, instance"
+  set kept 0
+  set leaves [dict create]
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set first_net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set net $first_net
+    set flops {}
+    set has_latch 0
+    while {1} {
+      set next [chain_next_elements $net]
+      if {[llength $next] != 1} {
+        error "chain $k breaks after [llength $flops] flops"
+      }
+      lassign [lindex $next 0] kind object iterm
+      if {$kind eq "port"} {
+        break
+      }
+      if {$kind eq "latch"} {
+        set has_latch 1
+        set net [[$object findITerm Q] getNet]
+        continue
+      }
+      if {[llength $flops] == 0} {
+        set first_net [[$object findITerm SI] getNet]
+      }
+      lappend flops $object
+      set net [[$object findITerm QN] getNet]
+    }
+    set exit_iterm [lindex [lindex [chain_next_elements $net] 0] 2]
+    if {$exit_iterm eq ""} {
+      error "scan_out\[$k\] hangs on the last flop's output without a buffer"
+    }
+
+    if {!$has_latch} {
+      # Runs of one clock keep their place; within a run, leaf nets by place, flops by place
+      set ordered {}
+      set run {}
+      set run_clock ""
+      foreach inst [concat $flops [list ""]] {
+        set clock [expr {$inst eq "" ? "" : [dict get $clock_of [$inst getName]]}]
+        if {$clock ne $run_clock && [llength $run] > 0} {
+          set keyed {}
+          foreach flop $run {
+            set leaf [[$flop findITerm CLK] getNet]
+            if {![dict exists $leaves [$leaf getName]]} {
+              dict set leaves [$leaf getName] [location_key $block [[$leaf getFirstOutput] getInst]]
+            }
+            lappend keyed [list [dict get $leaves [$leaf getName]] [$leaf getName] [location_key $block $flop] $flop]
+          }
+          foreach item [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]] {
+            lappend ordered [lindex $item 3]
+          }
+          set run {}
+        }
+        lappend run $inst
+        set run_clock $clock
+      }
+
+      # No chain ends on a synchronizer's first stage
+      for {set i [expr {[llength $ordered] - 1}]} {$i >= 0} {incr i -1} {
+        if {![is_sync_first_stage [lindex $ordered $i] $clock_of]} {
+          break
+        }
+      }
+      if {$i != [llength $ordered] - 1} {
+        set plain [lindex $ordered $i]
+        set ordered [concat [lreplace $ordered $i $i] [list $plain]]
+      }
+
+      foreach inst $ordered {
+        [$inst findITerm SI] disconnect
+      }
+      $exit_iterm disconnect
+      set previous_net $first_net
+      foreach inst $ordered {
+        [$inst findITerm SI] connect $previous_net
+        set previous_net [[$inst findITerm QN] getNet]
+      }
+      $exit_iterm connect $previous_net
+      set flops $ordered
+    } else {
+      incr kept
+    }
+    set position 0
+    foreach inst $flops {
+      puts $out "$k $position [dict get $clock_of [$inst getName]] [plain_name $inst]"
+      incr position
+    }
+  }
+  close $out
+
+  # Buffers that drove only the old shift connections now drive nothing
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![is_buffer_or_inverter [$inst getMaster]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || ([$output getITermCount] == 1 && [$output getBTermCount] == 0)} {
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set again 1
+      }
+    }
+  }
+  return [list $kept $removed]
 }

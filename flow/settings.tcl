@@ -19,15 +19,21 @@ set macro_lefs [list \
   $platform_dir/lef/fakeram_256x64.lef \
   $platform_dir/lef/fakeregfile_128x64.lef]
 
-# Slow corner for every step up to placement; the macros have typical views only
-set liberty_files {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_*_SS_nldm_211120.lib.gz INVBUF_*_SS_nldm_220122.lib.gz OA_*_SS_nldm_211120.lib.gz
-                 SEQ_*_SS_nldm_220123.lib SIMPLE_*_SS_nldm_211120.lib.gz} {
-    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * $vt] $group]
+# Slow corner for every step up to placement, and the fast one for hold from the clock
+# tree on; the macros have typical views only, read at both
+proc corner_liberty {corner} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group [list AO_*_${corner}_nldm_211120.lib.gz INVBUF_*_${corner}_nldm_220122.lib.gz \
+                     OA_*_${corner}_nldm_211120.lib.gz SEQ_*_${corner}_nldm_220123.lib SIMPLE_*_${corner}_nldm_211120.lib.gz] {
+      lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * $vt] $group]
+    }
   }
+  lappend files $::platform_dir/lib/NLDM/fakeram_256x64.lib $::platform_dir/lib/NLDM/fakeregfile_128x64.lib
+  return $files
 }
-lappend liberty_files $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+set liberty_files [corner_liberty SS]
+set fast_liberty_files [corner_liberty FF]
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
@@ -39,14 +45,13 @@ set site_name asap7sc7p5t
 set target_utilization 0.54
 set aspect_ratio 1.6
 set core_margin 2.16
-set west_strip_width 10.0
+set west_strip_width 4.32
 set keepout_size 30.0
 set context_macro fakeregfile_128x64
 set bank_macro fakeram_256x64
 set lane_count 8
 set channel_min_width 14.0
 set hub_channel_width 8.0
-set lane_pitch_target 35.0
 
 # Rows stop this far from a macro on every side
 set macro_row_halo_x 1.08
@@ -61,8 +66,8 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_pitch 40.0
 set row_min_width 0.54
 
-# Region budgets
-set region_target_utilization 0.55
+# Region budgets: shared units start at 62%, so that the lanes get the rest of the band
+set region_target_utilization 0.62
 set lane_budget_max 0.65
 set region_gap 1.08
 set segment_min_height 2.16
@@ -108,6 +113,10 @@ set m9_resistance 8.9e-3
 set scan_chain_count 16
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_inverter INVx4_ASAP7_75t_R
+set scan_enable_leaf_fanout 24
+set scan_enable_branch_fanout 12
 
 # Placement
 set signal_layers M2-M7
@@ -117,7 +126,50 @@ set place_density 0.60
 # Keep nets near 100 ps against the 160 ps limit
 set slew_margin_pct 37
 set setup_margin_ps 0
+set place_repair_rounds 4
 set routing_layer_adjustment 0.25
+
+# Clock trees, built at the slow corner with clock wires estimated on M5. Small leaf clusters
+# keep the slew at registers near 60 ps and the skew lower than the default of 64 sinks.
+set clock_wire_layer M5
+set clock_leaf_fanout 16
+set clock_leaf_diameter 20
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+# Macros lead their unit's registers by this much at SS (about half of it at FF), which the
+# path from the context read through the coder gains
+set macro_clock_lead 50.0
+set macro_clock_reach 60.0
+set macro_clock_buffer_delay 60.0
+set macro_clock_trials 6
+set macro_clock_max_slew 85
+
+# Repair after the tree. Hold is repaired with 10 ps over the SDC's 5 ps of uncertainty, as
+# the next stepping's 10 ps need plus a margin.
+set hold_margin_ps 10
+
+# Routing: signals on M2 to M7 as at placement, the global router keeping a quarter of each
+# layer for the detailed router, which must start from no overflow and setup nearly met
+set route_setup_floor_ps -20
+# Detailed routing and extraction raise some slews by up to a fifth over the global routes,
+# so the repair there, hold buffers included, keeps nets near 88 ps
+set route_slew_margin_pct 45
+set route_iterations 64
+# Fill comes in each threshold flavour, since a gap takes the flavour of the cells beside it
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Stream: the platform's technology file and layer map, the cells' own layouts; the macros
+# have none
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds_files {}
+foreach vt {R L SL} {
+  lappend cell_gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set gds_allow_empty {fake.*}
+set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Power estimate at placement
 set context_macro_power 0.002

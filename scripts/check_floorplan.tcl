@@ -79,13 +79,17 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[layer_rank [[$shape getTechLayer] getName]] > [layer_rank M7]} {
-        miss "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-        set signal_bad 1
-        break
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [layer_rank [$layer getName]] > [layer_rank M7]} {
+      miss "net [$net getName] is routed on [$layer getName]"
+      set signal_bad 1
+      break
     }
   }
 }
@@ -227,6 +231,10 @@ if {[llength $context_insts] != 2 * $lane_count || [llength $bank_insts] != 2} {
   miss "[llength $context_insts] context macros and [llength $bank_insts] banks, not [expr {2 * $lane_count}] and 2"
   incr macro_misses
 } else {
+  # Four lane slots share the core width left between the west strip and the keep-out
+  set site_width [to_um [[[lindex [$block getRows] 0] getSite] getWidth]]
+  set lane_pitch [snap_down [expr {($core_x2 - $core_x1 - $west_strip_width - $keepout_size) / 4.0}] $site_width]
+  set pitches {}
   set previous_x {}
   for {set lane 0} {$lane < $lane_count} {incr lane} {
     set pair {}
@@ -261,8 +269,10 @@ if {[llength $context_insts] != 2 * $lane_count || [llength $bank_insts] != 2} {
     set x [to_um [$west_box xMin]]
     if {$lane % 4 != 0} {
       set pitch [expr {$x - $previous_x}]
-      if {$pitch < 0.85 * $lane_pitch_target || $pitch > 1.15 * $lane_pitch_target} {
-        miss [format "lane %d stands %.2f um from lane %d, not about %.0f um" $lane $pitch [expr {$lane - 1}] $lane_pitch_target]
+      lappend pitches $pitch
+      if {abs($pitch - $lane_pitch) > $site_width / 2} {
+        miss [format "lane %d stands %.3f um from lane %d, not the %.3f um that the outline gives" \
+          $lane $pitch [expr {$lane - 1}] $lane_pitch]
         incr macro_misses
       }
     }
@@ -302,7 +312,8 @@ if {[llength $context_insts] != 2 * $lane_count || [llength $bank_insts] != 2} {
   }
 }
 if {$macro_misses == 0} {
-  pass "macro pairs on their edges, west mirrored, channels and pitch; banks facing in the middle"
+  pass [format "macro pairs on their edges, west mirrored, channels and a lane pitch of %.3f um (%.3f to %.3f measured); banks facing in the middle" \
+    $lane_pitch [tcl::mathfunc::min {*}$pitches] [tcl::mathfunc::max {*}$pitches]]
 }
 
 # Starting utilization, on the floorplan database, where the cells are the scan netlist
@@ -313,7 +324,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [master_area $master]}]
-  } elseif {![is_tap $master]} {
+  } elseif {![is_tap $master] && [$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + [master_area $master]}]
     if {[$inst isPlaced]} {
       incr placed_cells
@@ -508,6 +519,26 @@ if {!$stitched} {
   if {$chain_misses == 0} {
     pass "$scan_chain_count chains hold all $on_chains scan flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] each"
   }
+}
+
+# Clock gates: none may have its test enable tied off, or its registers stop while shifting
+set tied_gates {}
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gate_count
+  set net [[$inst findITerm SE] getNet]
+  set source [expr {$net eq "NULL" ? "NULL" : [source_instance $net]}]
+  if {$net eq "NULL" || ($source ne "NULL" && [[$source getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH})} {
+    lappend tied_gates [plain_name $inst]
+  }
+}
+if {[llength $tied_gates] > 0} {
+  miss "[llength $tied_gates] of $gate_count clock gates have their test enable tied or open, such as [lindex $tied_gates 0]"
+} else {
+  pass "all $gate_count clock gates take their test enable from a signal"
 }
 
 if {$misses > 0} {

@@ -1,0 +1,66 @@
+# Stage 5: fill, checks, final database, DEF and netlist, timing on extracted wires
+
+source flow/settings.tcl
+source flow/helpers.tcl
+set_thread_count $thread_count
+
+define_corners slow fast
+foreach lib $liberty_files {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_liberty_files {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/4_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_script
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Markers that the detailed router left, from its own report
+set drc_file [open $report_dir/4_route_drc.rpt]
+set drc_markers [regexp -all -line {^\s*violation type:} [read $drc_file]]
+close $drc_file
+puts "Final checks: $drc_markers router markers left in 4_route_drc.rpt"
+
+# The database goes out before extraction, which drops the router's patches
+write_db $build_dir/5_final.odb
+write_def $build_dir/5_final.def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $build_dir/5_final.v
+
+# Inputs of the stream, for the KLayout script
+set out [open $build_dir/stream_inputs.txt w]
+puts $out "# Stream inputs written by flow/final.tcl: kind, then path or pattern"
+puts $out "tech $klayout_tech"
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+  puts $out "lef $lef"
+}
+foreach gds $cell_gds_files {
+  puts $out "gds $gds"
+}
+puts $out "allow_empty $gds_allow_empty"
+puts $out "top $design_top"
+close $out
+
+# The kit has one set of extraction rules; each corner reads the same parasitics
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/5_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_final.spef
+}
+puts "Timing on extracted wires (setup at SS, hold at FF):"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+report_checks -path_delay max -group_path_count 10 -format full -fields {slew cap fanout} > $report_dir/5_final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full -fields {slew cap fanout} > $report_dir/5_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_final_limits.rpt
+source scripts/plan_paths.tcl
+source scripts/clock_report.tcl

@@ -1,0 +1,31 @@
+Layout runs
+===========
+
+Each run that decided something has a record beside this file. Setup is read at SS and hold at FF,
+both with the flow's constraints (``constraints/flow.sdc``, scan enable free). Placement runs time
+ideal clocks and repair setup only, so they have no hold figure. Overflow is that of the global
+route (at placement a trial route that is not kept), in tracks at a 25% layer adjustment. Area is
+the design area that the layout tool reports, cells and macros together. Every run was made on
+2026-12-20 with uncommitted changes in the working tree: the flow changes that the record
+describes, and in runs 1 to 11 the parser RTL that synthesis read. Runs 1 to 11 ran on commit
+``7fd6982`` and runs 12 to 14 on ``68f856c``. Setup and hold of the final runs are on extracted wires,
+those of routes stopped before that on the global routes (GR).
+
+=====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================
+Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC       Area um2   What changed
+=====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================
+1      01           place      +66.7       0         --          4,619      --        22,736     current RTL, flow as committed
+2      01           place      +75.6       0         --          120        --        22,366     scan enable tree, narrow west strip, lanes take more of the band
+3      02           cts        +3.2        0         +8.5        --         --        24,366     first tree; 15,778 hold buffers
+4      02           cts        +2.3        0         +9.6        --         --        23,553     chains in leaf order, leaf clusters of 16
+5      02           cts        +3.3        0         +10.0       --         --        23,458     macro buffers timed on trial; some left their region
+6      02           cts        +3.7        0         +10.1       --         --        23,395     macro buffers kept in their regions; leads near 0
+7      02           cts        -1.4        -2.3      +10.1       --         --        23,490     macro buffers ranked again by their timed delay
+8      02           cts        +3.5        0         +10.0       --         --        23,228     scan_en to ring_clk given eight periods; placement -153.6
+9      03           route      +2.2 (GR)   0         +11.4 (GR)  376        18        --         first route; abutted context macros 10 nm apart
+10     03           cts        +1.7        0         +10.0       3,126      --        23,987     macros abut; placement repairs in a loop; tree behind fences, stopped
+11     03           final      +22.5       0         +8.5        119        0         22,875     regions removed before the tree
+12     04           final      +56.6       0         +10.9       98         0         22,969     ports buffered, clock gates on scan_en, full ``make gds``
+13     05           final      +37.9       0         +11.2       126        0         23,045     slew repaired to 88 ps on the global routes
+14     05           final      +20.8       0         +11.4       54         0         22,950     macro clock buffers kept off loaded trunks
+=====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================
