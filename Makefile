@@ -36,3 +36,9 @@ ci: cases-check bench place check_floorplan eqcheck early
 # the project's own target checks, beside sign-off
 .PHONY: signoff-checks
 signoff-checks: targets
+
+# full sign-off from a clean checkout: every stage to GDS, the sign-off command, then the own checks
+.PHONY: signoff
+signoff: gds
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/evaporite; \
+	  status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; exit $$status

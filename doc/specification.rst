@@ -546,8 +546,31 @@ the keep-out:
 - core 234.4 x 146.9 um (1.60 to 1), 34,431 um2.
 
 The lane pitch is the core width less the west port strip and the keep-out,
-over four, about 49 um, which leaves a context channel of about 32 um between
-the two macros of a lane. The outline is fixed at RTL freeze.
+over four, which leaves a context channel of about 33 um between the two
+macros of a lane.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``8587f64`` on. Later changes need a reason from
+a report, a review finding or a failing test. At freeze the scan netlist holds
+14,883 um2 of standard cells (12,915 um2 from synthesis and 1,968 um2 of scan
+flop growth), which at 54% starting utilization with the 18 macros (5,899 um2)
+and the keep-out (900 um2) fixes the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core
+     - 234.468 x 146.880 um (1.60 to 1), 34,438 um2
+   * - die
+     - 238.788 x 151.200 um, 36,105 um2
+   * - starting utilization
+     - 53.8% (cells over core less macros and keep-out)
+   * - lane pitch
+     - 50.004 um
 
 Loop budget at SS, from the context macro's clock: read 240 ps (218 ps with
 10% derate), byte select and bypass 40 ps, LPS lookup 180 ps, subtraction

@@ -39,6 +39,27 @@ Run 14's placement is that of runs 12 and 13 (+55.4 ps at SS, repeated exactly),
 338 ps of insertion at SS with 1,572 hold buffers, and the route has 739,942 um of wire and
 1,010,880 vias. The whole run took 6 min 46 s with 8 threads, of it 19 s of detailed routing.
 
+On run 14's extracted wires the paths that the plan budgets have, at SS: coder loop +26.7 ps,
+parser to lanes +90.7 ps, reference broadcast +140.8 ps, bank address +149.3 ps, lanes to packer
++283.0 ps, context index +326.7 ps and packer to port +377.0 ps. The flow now prints these after
+placement, after the tree and at the end.
+
 Setup slack fell from +56.6 ps to +20.8 ps over the two runs, which is the price of the tighter
 repair and of macros that now sit on less loaded but later nets. Two macros lead their lanes by
 only 23 ps at SS, against the 50 ps planned; the coder loop meets setup all the same.
+
+Sign-off
+--------
+
+The same three groups of sign-off as on run 12 passed on run 14, in 37 minutes::
+
+   PASS  electrical   13 of 13 items passed, 711 s
+   PASS  slack        36 of 36 items passed, 717 s
+   PASS  clocks       16 of 16 items passed, 2207 s
+   figures: period_ns=1.176 setup_slack_ns=0.030854 hold_slack_ns=0.011
+
+The worst items: setup at SS +30.9 ps inside lane 5's coder (``bin_type[2]`` to ``range[8]``),
+hold at FF +11.0 ps into a scan input of the west merge stage, data slew at SS 99.7 ps of 160,
+clock slew at TT 35.5 ps of 60, clock skew 37.0 ps, the port registers 17.0 ps from the mean
+(58.8 ps allowed) and an insertion delay of 319 ps at SS. The other groups of sign-off were not
+run here.
