@@ -19,10 +19,10 @@ cases:
 cases-check:
 	python3 model/gen_cases.py --check
 
-# RTL checks: lock, design description, bench runs and mutants
+# RTL checks: lock, design description, bench runs, coverage and mutants
 .PHONY: bench
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
 # constraints and taps on the placed design
 .PHONY: early
