@@ -57,7 +57,7 @@ The test command, which CI runs through `.ci/run` on a clean checkout, is
     make ci THREADS=8
 
 It checks the test cases against their generator, runs the bench, its
-mutants and the lock through the sign-off command, synthesizes, places, holds
+coverage, mutants and the lock through the sign-off command, synthesizes, places, holds
 the placed design to the floorplan and scan targets, proves the placed
 netlist equal to the RTL, and runs the early sign-off on the placed design.
 
