@@ -63,3 +63,8 @@ hold at FF +11.0 ps into a scan input of the west merge stage, data slew at SS 9
 clock slew at TT 35.5 ps of 60, clock skew 37.0 ps, the port registers 17.0 ps from the mean
 (58.8 ps allowed) and an insertion delay of 319 ps at SS. The other groups of sign-off were not
 run here.
+
+Run 15 repeated run 14 with the committed flow, whose scripts differ from those of run 14 only in
+comments and in the path report. Every stage wrote the same DEF as in run 14 (same SHA-256 from
+``2_place.def`` to ``5_final.def``), so the sign-off above holds for it, and ``make gds`` took
+5 min 28 s with 8 threads.
