@@ -19,30 +19,30 @@ command's timing checks. The full sign-off run and the open items are listed
 below and in `signoff/pending`; the ECO for the B0 stepping has not been
 started.
 
-Figures come from commit `4abc748` (layout run 12 in `runs/README.rst`, sign-off's
-slack, electrical and clocks checks on run 11 and 12) and from the bench at
+Figures come from commit `4abc748` (layout run 15 in `runs/README.rst`, which
+repeats run 14 exactly, and sign-off's slack, electrical and clocks checks on it) and from the bench at
 commit `6c184b4`. The flow is flat: there is one level, so flat timing across
 a hierarchy does not apply.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns), SS 0.63 V 100 C with 5% OCV | setup +32.7 ps at SS, hold +8.5 ps at FF, both modes | sign-off slack, run 11 |
+| Clock | 850 MHz (1.176 ns), SS 0.63 V 100 C with 5% OCV | setup +30.9 ps at SS, hold +11.0 ps at FF, both modes | sign-off slack, run 15 |
 | Uncertainty | 35 ps setup, 5 ps hold | applied in both modes | sign-off sdc |
-| Maximum transition | 160 ps | met (electrical passes) | sign-off electrical, run 11 |
+| Maximum transition | 160 ps | worst data slew 99.7 ps at SS | sign-off electrical, run 15 |
 | Sustained throughput | at least 7.5 bins per cycle | 7.588 | bench `workload` |
 | First bin after acceptance | at most 7 cycles | 6 at every start offset | bench `latency_offsets` |
 | Flush latency | within F = 10 + 8 x (4 + ceil(M / 16)) | 43 cycles (F = 90 for that case; 2,826 for the longest record) | bench `latency_flush` |
 | Size | about 51,000 cells, corrected to 77,000 | 76,540 cells at synthesis | `make synth` |
-| Outline | 1.6:1 at 54% starting utilization | 234.5 x 146.9 um core, 53.8% | `check_floorplan`, run 12 |
-| Lane regions at the start | about 65% or less | 62.3 to 63.0% | run 12 |
+| Outline | 1.6:1 at 54% starting utilization | 234.5 x 146.9 um core, 53.8% | `check_floorplan`, run 15 |
+| Lane regions at the start | about 65% or less | 62.3 to 63.0% | run 15 |
 | SLVT share | at most 28% of cells | 2.3% | `make signoff-checks`, run 11 |
 | Hold buffers | under 10% of cell area | 1.6% | `make signoff-checks`, run 11 |
 | Static IR drop | at most 3% per rail | 2.0% VDD, 2.2% VSS (placement estimate) | `flow/ir_estimate.tcl`; sign-off's figure is pending |
 | Signal layers | M1 to M7, M8/M9 power | met | `check_floorplan` |
-| Scan | 16 chains, clock gating | 16 chains of 1,687 to 1,688 flops, 983 clock gates on scan_en | `check_floorplan` |
+| Scan | 16 chains, clock gating | 16 chains of 1,687 to 1,688 flops, 983 clock gates on scan_en; every chain shifts | `check_floorplan`, `make scan-shift`, run 15 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off mutants |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage |
-| B0 readiness | at most 2,500 cells, 1% moved | about 4 cells (3 nets over 110 ps, no hold miss at 10 ps) | `make signoff-checks`, run 11 |
+| B0 readiness | at most 2,500 cells, 1% moved | no net over 110 ps, no hold miss at 10 ps, so no cell to change | `make b0-readiness`, run 15 |
 
 ## Using the repository
 
