@@ -489,6 +489,64 @@ proc chain_next_elements {net} {
   return $found
 }
 
+# Input pin of the repeater that starts the scan output's own path: walking back from the port
+# through buffers and inverters whose nets carry nothing else. A repeater on the last flop's
+# output that also drives logic is not part of that path, and moving it would move the logic
+# to another flop. Where the path has no repeater of its own, one is put in beside the last flop.
+proc scan_exit_iterm {block k last_net} {
+  set port_net [[$block findBTerm "scan_out\[$k\]"] getNet]
+  set net $port_net
+  set own ""
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer_or_inverter [[$driver getInst] getMaster]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set own $input
+    set above [$input getNet]
+    set loads [expr {[$above getITermCount] - 1 + [$above getBTermCount]}]
+    if {$above eq $last_net || $loads != 1} {
+      break
+    }
+    set net $above
+  }
+  if {$own eq ""} {
+    error "scan_out\[$k\] is not driven through a buffer"
+  }
+  if {[$own getNet] eq $last_net} {
+    return $own
+  }
+
+  # The port's own path starts behind a repeater that logic shares: it is cut there and
+  # joined to the last flop's output, which the reorder below moves. The shared part's
+  # inverters are made up for, so that the chain keeps its polarity.
+  set inverted 0
+  set net [$own getNet]
+  while {$net ne $last_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer_or_inverter [[$driver getInst] getMaster]]} {
+      error "scan_out\[$k\] is not reached from the last flop through repeaters"
+    }
+    if {[string match *INV* [[[$driver getInst] getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  $own disconnect
+  if {!$inverted} {
+    $own connect $last_net
+    return $own
+  }
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_enable_inverter] "scan_exit_inverter_$k"]
+  place_beside $inverter [$own getInst]
+  set inverted_net [odb::dbNet_create $block "scan_exit_inverted_$k"]
+  [$inverter findITerm Y] connect $inverted_net
+  $own connect $inverted_net
+  [$inverter findITerm A] connect $last_net
+  return [$inverter findITerm A]
+}
+
 # Once the clock tree stands, each chain's flops are put in order of their leaf clock nets,
 # so that most shift steps stay on one leaf and need no hold buffer. A chain keeps its flops,
 # its ends and the order of its clocks; one with a lockup latch stays as it is.
@@ -528,10 +586,7 @@ proc reorder_scan_chains {block chain_count order_file} {
       lappend flops $object
       set net [[$object findITerm QN] getNet]
     }
-    set exit_iterm [lindex [lindex [chain_next_elements $net] 0] 2]
-    if {$exit_iterm eq ""} {
-      error "scan_out\[$k\] hangs on the last flop's output without a buffer"
-    }
+    set exit_iterm [scan_exit_iterm $block $k $net]
 
     if {!$has_latch} {
       # Runs of one clock keep their place; within a run, leaf nets by place, flops by place
