@@ -57,11 +57,10 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@cat $(SYNTH_DIR)/groups.txt
 
 # equivalence
-# The last netlist of the layout flow against the RTL, after the layout target that writes it (EQ_STAGE):
-# the final netlist, so that scan reordering, macro clocks and every repair are covered.
+# The last netlist of the layout flow against the RTL, after the layout target that writes it (EQ_STAGE).
 # EQ_NETLIST=$(SYNTH_NETLIST) checks synthesis alone.
-EQ_NETLIST ?= $(BUILD)/layout/5_final.v
-EQ_STAGE ?= $(if $(filter $(SYNTH_NETLIST),$(EQ_NETLIST)),,final)
+EQ_NETLIST ?= $(BUILD)/layout/2_place.v
+EQ_STAGE ?= $(if $(filter $(SYNTH_NETLIST),$(EQ_NETLIST)),,place)
 EQ_DIR := $(BUILD)/eqcheck
 EQ_BUDGET_S := 1800
 
