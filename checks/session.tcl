@@ -54,7 +54,14 @@ if {[info exists check_mode]} {
   read_sdc constraints/$check_mode.sdc
   source $rc_script
   if {$routed} {
-    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    # as the final stage does: one extraction, read by each corner
+    file mkdir $check_dir
+    extract_parasitics -ext_model_file $extraction_rules
+    set spef_file $check_dir/[file rootname [file tail $check_db]]_$check_mode.spef
+    write_spef $spef_file
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef_file
+    }
   } else {
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
