@@ -70,7 +70,7 @@ bench runs are described in *Evaporite-ARE verification*.
    * - R11
      - The lane regions were at 84% while the west strip sat at 20%, and overflow after growth to routing.
      - serious
-     - Narrow west strip, parser and loader in the middle band, banks in the middle band, lane pitch of about 35 um; every region is budgeted from the first synthesis, no lane above about 65% at the start.
+     - Narrow west strip, parser and loader in the middle band, banks in the middle band, lane pitch of about 35 um; every region is budgeted from the first synthesis, no lane above about 65% at the start. As built, the west strip is 4.32 um wide and the lane pitch 50.004 um, since the core follows from the measured cell area (specification, section "RTL freeze").
      - placed runs with per-region utilization from ``scripts/region_utilization.tcl`` and the congestion map
    * - R12
      - An early-clocked macro can't capture an address from a register loaded at the same edge, so the first bin would land at cycle 7.
