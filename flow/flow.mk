@@ -75,6 +75,12 @@ $(LAYOUT_DIR)/6_final.gds: $(STAMPS)/gds.sha
 $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl
 
+# The README's picture of the final layout, committed with this rule as its generator
+.PHONY: picture
+picture: $(LAYOUT_DIR)/6_final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=doc/layout.png LAYOUT_IMAGE_WIDTH=640 \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl
+
 # Floorplan and scan rules: the starting utilization on the floorplan, the rest on both stages
 check_floorplan: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/2_place.odb
 	$(LAYOUT_ENV) LAYOUT_DB=$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_TOOL) scripts/check_floorplan.tcl
