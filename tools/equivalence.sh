@@ -12,15 +12,8 @@ liberty=$6
 shift 6
 rtl=("$@")
 
-# eqcheck refuses paths through symbolic links and inputs in its own folder
-work=$(realpath -m "$work")
-if [ -e "$work" ] && [ ! -f "$work/.equivalence" ]; then
-    echo "$work exists and is no earlier equivalence folder; not removing it" >&2
-    exit 2
-fi
-rm -rf "$work"
-mkdir -p "$work/in"
-touch "$work/.equivalence"
+source "$(dirname "$0")/equivalence_job.sh"
+work=$(new_job_folder "$work")
 cp -r "$hints" "$work/in/hints"
 
 # reference
@@ -73,17 +66,7 @@ fi
     echo "constants: {scan_en: 0}"
     echo "control_rule: off"
     echo "hints: ['in/hints']"
-    echo "threads: $threads"
-    echo "budget_wall_s: $budget"
-    echo "report_json: report.json"
-    echo "log_file: eqcheck.log"
+    job_settings "$threads" "$budget"
 } > "$work/job.yaml"
 
-cd "$work"
-status=0
-eqcheck --config job.yaml > result.txt 2>&1 || status=$?
-tail -20 result.txt
-if [ $status -ne 0 ]; then
-    echo "equivalence of $netlist not proved (eqcheck exit $status)"
-fi
-exit $status
+run_job "$work" "$netlist"

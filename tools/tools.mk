@@ -71,3 +71,6 @@ eqcheck: $(SYNTH_NETLIST) $(EQ_STAGE)
 
 # simulator runs of the project's own checks
 include tools/sim.mk
+
+# Two netlists of the layout, register by register: $(call netlist_eqcheck,GOLDEN,CANDIDATE,WORK_DIR)
+netlist_eqcheck = tools/netlist_equivalence.sh $(1) $(2) $(3) $(THREADS) $(EQ_BUDGET_S) "$(SYNTH_LIBS)"
