@@ -1,4 +1,4 @@
-include = "signoff/evaporite.limits.toml"
+include = ["signoff/evaporite.limits.toml", "signoff/evaporite.common.toml"]
 design = "design.json"
 
 [files]
@@ -15,132 +15,9 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# memories
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and their ports are stitched by the layout flow after global placement"
-
-# ports beyond the data interfaces: scan ports get the core budget in func and the tester's in shift
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# rec_tkeep is not interpreted: every beat of a record is full by the record format
-[[allow]]
-what = "unread_input"
-names = ["rec_tkeep*"]
-reason = "the record format fixes which bytes of a beat are used, so the interface does not interpret rec_tkeep"
-
-# static drop: fed at the bumps, every 40 um both ways with VSS half a pitch from VDD, as flow/pdn.tcl places them
-[power]
-sources.VDD = [
-  ["M9", 12.160, 12.160],
-  ["M9", 12.160, 52.160],
-  ["M9", 12.160, 92.160],
-  ["M9", 12.160, 132.160],
-  ["M9", 52.160, 12.160],
-  ["M9", 52.160, 52.160],
-  ["M9", 52.160, 92.160],
-  ["M9", 52.160, 132.160],
-  ["M9", 92.160, 12.160],
-  ["M9", 92.160, 52.160],
-  ["M9", 92.160, 92.160],
-  ["M9", 92.160, 132.160],
-  ["M9", 132.160, 12.160],
-  ["M9", 132.160, 52.160],
-  ["M9", 132.160, 92.160],
-  ["M9", 132.160, 132.160],
-  ["M9", 172.160, 12.160],
-  ["M9", 172.160, 52.160],
-  ["M9", 172.160, 92.160],
-  ["M9", 172.160, 132.160],
-  ["M9", 212.160, 12.160],
-  ["M9", 212.160, 52.160],
-  ["M9", 212.160, 92.160],
-]
-sources.VSS = [
-  ["M9", 32.160, 32.160],
-  ["M9", 32.160, 72.160],
-  ["M9", 32.160, 112.160],
-  ["M9", 72.160, 32.160],
-  ["M9", 72.160, 72.160],
-  ["M9", 72.160, 112.160],
-  ["M9", 112.160, 32.160],
-  ["M9", 112.160, 72.160],
-  ["M9", 112.160, 112.160],
-  ["M9", 152.160, 32.160],
-  ["M9", 152.160, 72.160],
-  ["M9", 152.160, 112.160],
-  ["M9", 192.160, 32.160],
-  ["M9", 192.160, 72.160],
-  ["M9", 192.160, 112.160],
-  ["M9", 232.160, 32.160],
-  ["M9", 232.160, 72.160],
-  ["M9", 232.160, 112.160],
-]
-
-# clock-domain crossings, all between clk and ring_clk or from the reset pins
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.sync_first"]
-reason = "the core reset pin, sampled by its two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset.sync_first"]
-reason = "the ring reset pin, sampled by its two-stage synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_csr.shadow_request", "u_csr.write_ack", "u_ring.shadow_ack", "u_ring.write_request", "u_csr.core_in_reset"]
-reason = "request and acknowledge levels of the two handshakes, and the core's reset state, each through sync_bit"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_csr.shadow_data", "u_csr.shadow_address"]
-to = ["u_ring.shadow", "u_ring.capture_address"]
-reason = "shadow refresh word, held still while the refresh request is high and taken after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.write_address", "u_ring.write_data"]
-to = ["u_csr.write_target", "u_csr.lane_enable", "u_csr.scratch", "u_csr.write_clear"]
-reason = "register write, held still while the write request is high and taken after the synchronized request"
