@@ -10,6 +10,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 
 # test cases against their generator
 .PHONY: cases cases-check
@@ -33,12 +34,22 @@ early: place
 .PHONY: ci
 ci: cases-check bench place check_floorplan eqcheck early
 
-# the project's own target checks, beside sign-off
+# the project's own target checks, beside sign-off: A0's, then B0's with its proof against A0
 .PHONY: signoff-checks
-signoff-checks: targets
+signoff-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory b0-checks || status=1; \
+	$(MAKE) --no-print-directory b0-eqcheck || status=1; \
+	exit $$status
 
-# full sign-off from a clean checkout: every stage to GDS, the sign-off command, then the own checks
+# full sign-off from a clean checkout: both steppings to GDS, the sign-off command on each, then the own checks
+B0_CONFIG := signoff/evaporite_b0.toml
+
 .PHONY: signoff
-signoff: gds
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/evaporite; \
-	  status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
+signoff: gds b0-gds b0-constraints
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/evaporite || status=1; \
+	$(SIGNOFF) run $(B0_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/evaporite_b0 || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status

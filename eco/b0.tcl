@@ -1,0 +1,209 @@
+# B0 stepping ECO on the routed A0 database: hold at 10 ps of uncertainty, transition at 110 ps
+
+source flow/settings.tcl
+source flow/helpers.tcl
+set_thread_count $thread_count
+
+set a0_db $::env(A0_DB)
+set b0_dir $::env(B0_DIR)
+set report_dir $b0_dir/reports
+file mkdir $report_dir
+
+# ECO targets
+# Hold is repaired to a few ps over B0's uncertainty and slew to a little under its limit, because
+# the ECO's new wires and sign-off's extraction differ slightly from this session's timing.
+set eco_hold_margin_ps 3
+set eco_slew_margin_pct 5
+set eco_cell_limit 2500
+set eco_move_limit_pct 1.0
+
+define_corners slow fast
+foreach lib $liberty_files {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_liberty_files {
+  read_liberty -corner fast $lib
+}
+read_db $a0_db
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+proc read_extracted_wires {spef_file} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef_file
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+# Worst setup at SS, hold at FF and count of slew misses, in ps
+proc timing_summary {label} {
+  set setup [expr {[sta::worst_slack -max] * 1.0}]
+  set hold [expr {[sta::worst_slack -min] * 1.0}]
+  set slew_misses [sta::max_slew_violation_count]
+  puts [format "ECO %s: setup %+.2f ps at SS, hold %+.2f ps at FF, %d pins over the transition limit" \
+    $label $setup $hold $slew_misses]
+  return [list $setup $hold $slew_misses]
+}
+
+# A net's pins, each with its cell, master and place; a net whose record changes loses its wires
+proc net_record {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list port [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# A0 as read
+read_extracted_wires $b0_dir/a0.spef
+lassign [timing_summary "A0 under B0's constraints"] a0_setup a0_hold a0_slew_misses
+report_check_types -max_slew -violators > $report_dir/a0_slew.rpt
+report_checks -path_delay min -group_path_count 20 -format full -fields {slew cap fanout} > $report_dir/a0_hold.rpt
+
+set a0_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    dict set a0_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+set a0_nets [dict create]
+foreach net [signal_nets $block] {
+  dict set a0_nets [$net getName] [net_record $net]
+}
+
+# Repair
+# Fill leaves first so that new and resized cells find room, and comes back after placement.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin_pct
+repair_timing -hold -hold_margin $eco_hold_margin_ps
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0
+}
+
+# Only new and resized cells are placed: the others are locked until legalization is done
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $a0_cells $name] && [lindex [dict get $a0_cells $name] 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Cells added, resized, removed and moved against A0
+set added 0
+set resized 0
+set moved 0
+set present [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $a0_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $a0_cells $name] master x y
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {[list $x $y] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed 0
+foreach name [dict keys $a0_cells] {
+  if {![dict exists $present $name]} {
+    incr removed
+  }
+}
+
+# Wires of every net whose pins changed or moved are routed again
+set rerouted 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {[dict exists $a0_nets $name] && [dict get $a0_nets $name] eq [net_record $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+global_route -end_incremental -congestion_report_file $report_dir/b0_congestion.rpt
+if {$rerouted > 0} {
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $report_dir/b0_route_drc.rpt -droute_end_iter $route_iterations \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+write_db $b0_dir/6_b0.odb
+write_def $b0_dir/6_b0.def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $b0_dir/6_b0.v
+
+# B0 as written
+read_extracted_wires $b0_dir/b0.spef
+lassign [timing_summary "B0"] b0_setup b0_hold b0_slew_misses
+report_check_types -max_slew -violators > $report_dir/b0_slew.rpt
+report_checks -path_delay max -group_path_count 20 -format full -fields {slew cap fanout} > $report_dir/b0_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full -fields {slew cap fanout} > $report_dir/b0_hold.rpt
+
+set a0_count [dict size $a0_cells]
+set move_limit [expr {int($a0_count * $eco_move_limit_pct / 100.0)}]
+set out [open $b0_dir/eco_summary.txt w]
+puts $out "# B0 ECO summary written by eco/b0.tcl: figure, value"
+foreach {figure value} [list \
+    a0_cells $a0_count cells_added $added cells_resized $resized cells_removed $removed cells_moved $moved \
+    nets_rerouted $rerouted a0_setup_ps $a0_setup a0_hold_ps $a0_hold a0_slew_misses $a0_slew_misses \
+    b0_setup_ps $b0_setup b0_hold_ps $b0_hold b0_slew_misses $b0_slew_misses] {
+  puts $out "$figure $value"
+}
+close $out
+puts "ECO cells: $added added, $resized resized, $removed removed, $moved moved, $rerouted nets routed again"
+
+# Budget and timing
+set failures {}
+if {$added + $resized > $eco_cell_limit} {
+  lappend failures "[expr {$added + $resized}] cells added or resized, over $eco_cell_limit"
+}
+if {$moved > $move_limit} {
+  lappend failures "$moved cells moved, over $move_limit ($eco_move_limit_pct% of $a0_count)"
+}
+if {$b0_setup < 0} {
+  lappend failures [format "setup %.2f ps at SS" $b0_setup]
+}
+if {[llength $failures] > 0} {
+  error "B0 ECO out of bounds: [join $failures {; }]"
+}
