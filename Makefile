@@ -43,13 +43,15 @@ signoff-checks:
 	$(MAKE) --no-print-directory b0-eqcheck || status=1; \
 	exit $$status
 
-# full sign-off from a clean checkout: both steppings to GDS, the sign-off command on each, then the own checks
+# full sign-off from a clean checkout: both steppings to GDS, the sign-off command on each, then the own checks.
+# SIGNOFF_FLAGS=--record writes the main figures into runs/signoff.csv, to be committed after a change moves them.
 B0_CONFIG := signoff/evaporite_b0.toml
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: gds b0-gds b0-constraints
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/evaporite || status=1; \
-	$(SIGNOFF) run $(B0_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/evaporite_b0 || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/evaporite || status=1; \
+	$(SIGNOFF) run $(B0_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/evaporite_b0 || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status

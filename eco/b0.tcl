@@ -90,29 +90,76 @@ foreach net [signal_nets $block] {
   dict set a0_nets [$net getName] [net_record $net]
 }
 
-# Repair
-# Fill leaves first so that new and resized cells find room, and comes back after placement.
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin_pct
-repair_timing -hold -hold_margin $eco_hold_margin_ps
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0
-}
-
-# Only new and resized cells are placed: the others are locked until legalization is done
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $a0_cells $name] && [lindex [dict get $a0_cells $name] 0] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Repair rounds
+# A round repairs on the extracted wires, places what it added or resized with every other cell
+# locked, routes the nets it touched and extracts again. Detailed routes can come out longer than
+# the estimates that the repair used, so a further round follows while a pin is over the limit.
+set eco_rounds 4
+set rerouted 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set round_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set round_masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  set round_nets [dict create]
+  foreach net [signal_nets $block] {
+    dict set round_nets [$net getName] [net_record $net]
+  }
+
+  # Fill leaves first so that new and resized cells find room, and comes back after placement.
+  # Slew is repaired again after hold, whose repair may downsize a driver.
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin_pct
+  repair_timing -hold -hold_margin $eco_hold_margin_ps
+  repair_design -slew_margin $eco_slew_margin_pct
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $round_masters $name] && [dict get $round_masters $name] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Wires of every net whose pins changed or moved are routed again
+  set round_rerouted 0
+  foreach net [signal_nets $block] {
+    set name [$net getName]
+    if {[dict exists $round_nets $name] && [dict get $round_nets $name] eq [net_record $net]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr round_rerouted
+  }
+  incr rerouted $round_rerouted
+  global_route -end_incremental -congestion_report_file $report_dir/b0_congestion_$round.rpt
+  if {$round_rerouted > 0} {
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $report_dir/b0_route_drc_$round.rpt -droute_end_iter $route_iterations \
+      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  }
+  filler_placement $filler_cells
+  global_connect
+
+  read_extracted_wires $b0_dir/b0.spef
+  lassign [timing_summary "round $round, $round_rerouted nets routed again"] round_setup round_hold round_slew_misses
+  if {$round_rerouted == 0 || ($round_slew_misses == 0 && $round_hold >= 0)} {
+    break
+  }
 }
 check_placement -verbose
 
@@ -146,35 +193,11 @@ foreach name [dict keys $a0_cells] {
   }
 }
 
-# Wires of every net whose pins changed or moved are routed again
-set rerouted 0
-foreach net [signal_nets $block] {
-  set name [$net getName]
-  if {[dict exists $a0_nets $name] && [dict get $a0_nets $name] eq [net_record $net]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-global_route -end_incremental -congestion_report_file $report_dir/b0_congestion.rpt
-if {$rerouted > 0} {
-  lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -output_drc $report_dir/b0_route_drc.rpt -droute_end_iter $route_iterations \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-}
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
 write_db $b0_dir/6_b0.odb
 write_def $b0_dir/6_b0.def
 write_verilog -remove_cells [concat $filler_cells $tap_cell] $b0_dir/6_b0.v
 
 # B0 as written
-read_extracted_wires $b0_dir/b0.spef
 lassign [timing_summary "B0"] b0_setup b0_hold b0_slew_misses
 report_check_types -max_slew -violators > $report_dir/b0_slew.rpt
 report_checks -path_delay max -group_path_count 20 -format full -fields {slew cap fanout} > $report_dir/b0_setup.rpt
@@ -206,4 +229,8 @@ if {$b0_setup < 0} {
 }
 if {[llength $failures] > 0} {
   error "B0 ECO out of bounds: [join $failures {; }]"
+}
+if {$b0_slew_misses > 0 || $b0_hold < 0} {
+  puts [format "ECO left %d pins over the transition limit and hold at %+.2f ps: see %s" \
+    $b0_slew_misses $b0_hold $report_dir/b0_slew.rpt]
 }
