@@ -25,14 +25,17 @@ for {set set_index 0} {$set_index < $top_strap_sets} {incr set_index} {
 }
 
 # The rows of context macros along the south and north edges draw most of the current, and
-# the bump pattern can leave either net's nearest M8 strap 20 um or more from an edge, so
-# both nets get one more M8 strap along each of these edges
-foreach {net south_offset north_offset} [list \
-  VSS $top_strap_width [expr {$core_height - 2 * $top_strap_width}] \
-  VDD [expr {3 * $top_strap_width}] [expr {$core_height - 4 * $top_strap_width}]] {
-  foreach offset [list $south_offset $north_offset] {
-    add_pdn_stripe -grid core_grid -layer M8 -width $top_strap_width -pitch $core_height \
-      -offset $offset -nets $net -number_of_straps 1
+# the bump pattern can leave either net's nearest top strap 20 um or more from an edge, so
+# both nets get one more M8 strap along the south and north edges and one more M9 strap
+# along the west and east edges, where the outer macros of both rows stand
+foreach {layer extent} [list M8 $core_height M9 $core_width] {
+  foreach {net near_offset far_offset} [list \
+    VSS $top_strap_width [expr {$extent - 2 * $top_strap_width}] \
+    VDD [expr {3 * $top_strap_width}] [expr {$extent - 4 * $top_strap_width}]] {
+    foreach offset [list $near_offset $far_offset] {
+      add_pdn_stripe -grid core_grid -layer $layer -width $top_strap_width -pitch $extent \
+        -offset $offset -nets $net -number_of_straps 1
+    }
   }
 }
 add_pdn_connect -grid core_grid -layers {M1 M2}

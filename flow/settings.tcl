@@ -97,13 +97,13 @@ set south_pin_pitch 0.48
 set bump_pitch 40.0
 set rail_width 0.018
 set m5_strap {width 0.12 pitch 5.4 offset 2.7}
-set m6_strap {width 0.288 pitch 5.4 offset 2.7}
-set m7_strap {width 0.544 pitch 10.0 offset 5.0}
+set m6_strap {width 0.576 pitch 5.4 offset 2.7}
+set m7_strap {width 0.544 pitch 5.0 offset 2.5}
 set top_strap_width 1.6
 set top_strap_sets 2
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
-set macro_strap {width 0.12 pitch 2.16 offset 1.08}
+set macro_strap {width 0.216 pitch 1.08 offset 0.54}
 
 # The platform gives M8 and M9 no resistance (kohm per um, from the extraction rules)
 set m8_resistance 8.4e-3
@@ -172,7 +172,10 @@ set gds_allow_empty {fake.*}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Power estimate at placement
-set context_macro_power 0.002
-set bank_macro_power 0.003
+# Sign-off's power check found 4.7 mW in each context macro and 2.4 mW in each bank on the
+# workload (the macros' Liberty power at that activity), against the 2 and 3 mW stated, so
+# the estimate takes those figures.
+set context_macro_power 0.0047
+set bank_macro_power 0.0024
 set net_activity 0.1
 set slow_corner_supply 0.63

@@ -6,12 +6,13 @@ both with the flow's constraints (``constraints/flow.sdc``, scan enable free). P
 ideal clocks and repair setup only, so they have no hold figure. Overflow is that of the global
 route (at placement a trial route that is not kept), in tracks at a 25% layer adjustment. Area is
 the design area that the layout tool reports, cells and macros together. Every run was made on
-2026-12-19 or 2026-12-20. Runs 1 to 11 ran on commit ``7fd6982`` and runs 12 to 14 on ``68f856c`` or on
-``6c184b4``, which changed only the bench and the cases, each with uncommitted changes in the
+2026-12-19 or 2026-12-20. Runs 1 to 11 ran on commit ``7fd6982`` and runs 12 to 14 on ``68f856c`` or
+on ``6c184b4``, which changed only the bench and the cases, each with uncommitted changes in the
 working tree: the flow changes that its record describes, and in runs 1 to 11 the parser RTL that
 synthesis read. Run 15 ran on ``4abc748``, where the flow of run 14 was committed, with no change in
-the flow. Run 16 ran on ``0bcc5de``, with no uncommitted change. Setup and hold of the final runs
-are on extracted wires, those of routes stopped before that on the global routes (GR).
+the flow. Run 16 ran on ``0bcc5de``, with no uncommitted change, and run 17 on ``31d59eb`` with the
+grid settings of its record, which were then committed. Setup and hold of the final runs are on
+extracted wires, those of routes stopped before that on the global routes (GR).
 
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================
 Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC       Area um2   What changed
@@ -32,4 +33,5 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 14     05           final      +20.8       0         +11.4       54         0         22,950     macro clock buffers kept off loaded trunks
 15     05           final      +20.8       0         +11.4       54         0         22,950     run 14 again with the committed flow: the same DEF at every stage
 16     06           final      +18.3       0         +11.35      116        0         22,968     scan reorder rewires only the scan output's own path
+17     07           final      +42.3       0         +11.89      44         0         22,789     M5 to M7 power straps for the drop at the context macros
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================
