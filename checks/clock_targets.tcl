@@ -10,6 +10,11 @@ foreach name {clock_mean register_clock clock_report_misses ::register_arrival(s
     verdict clock_targets 0 "the clock report left no $name"
   }
 }
+# Skew at most 5% of the period and insertion at most a third of it, at either corner
+set skew_share 0.05
+set insertion_share [expr {1.0 / 3.0}]
+set over {}
+
 set clocks [lsort [dict keys $clock_mean]]
 if {[llength $clocks] == 0} {
   verdict clock_targets 0 "the clock report found no clock with register arrivals"
@@ -27,10 +32,21 @@ foreach clock $clocks {
     }
     set arrivals [lsort -real $arrivals]
     set corner_name [dict get {slow ss fast ff} $corner]
-    figure clock_insertion_${clock}_${corner_name}_ps [format %.1f [dict get $clock_mean $clock $corner]]
-    figure clock_skew_${clock}_${corner_name}_ps [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    set insertion [dict get $clock_mean $clock $corner]
+    set skew [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+    figure clock_insertion_${clock}_${corner_name}_ps [format %.1f $insertion]
+    figure clock_skew_${clock}_${corner_name}_ps [format %.1f $skew]
+    set period [get_property [get_clocks $clock] period]
+    if {$skew > $skew_share * $period} {
+      lappend over [format "%s skew %.1f ps at %s (limit %.1f)" $clock $skew $corner_name [expr {$skew_share * $period}]]
+    }
+    if {$insertion > $insertion_share * $period} {
+      lappend over [format "%s insertion %.1f ps at %s (limit %.1f)" $clock $insertion $corner_name \
+        [expr {$insertion_share * $period}]]
+    }
   }
 }
 figure clock_report_faults $clock_report_misses
-verdict clock_targets [expr {$clock_report_misses == 0}] \
-  "[llength $clocks] clocks reported at both corners, $clock_report_misses faults in the clock report"
+figure clock_figures_over_limit [llength $over]
+verdict clock_targets [expr {$clock_report_misses == 0 && [llength $over] == 0}] \
+  "[llength $clocks] clocks reported at both corners, $clock_report_misses faults in the clock report, [llength $over] figures over their limits[expr {[llength $over] > 0 ? ": [join $over {; }]" : ""}]"

@@ -55,9 +55,12 @@ module scan_shift_tb;
   always #HALF_PERIOD ring_clk = ~ring_clk;
 
   // Thue-Morse bits: no stretch of the sequence repeats with an overlap, so a chain
-  // one flop short or long can't show the same bits at its output
-  function automatic logic pattern_bit(int index);
-    return ^index;
+  // one flop short or long can't show the same bits at its output. Each chain starts
+  // at its own place in the sequence, so a link crossed over to another chain shows too.
+  localparam int CHAIN_OFFSET = 7919;
+
+  function automatic logic pattern_bit(int chain, int index);
+    return ^(index + chain * CHAIN_OFFSET);
   endfunction
 
   logic [31:0] lengths [CHAINS];
@@ -96,7 +99,9 @@ module scan_shift_tb;
 
     // scan_in changes on the falling edge, scan_out is read on the next one
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      scan_in = {CHAINS{pattern_bit(cycle)}};
+      for (int k = 0; k < CHAINS; k++) begin
+        scan_in[k] = pattern_bit(k, cycle);
+      end
       @(negedge clk);
       for (int k = 0; k < CHAINS; k++) begin
         if (cycle < lengths[k] - 1) begin
@@ -107,7 +112,7 @@ module scan_shift_tb;
           end
         end else begin
           // every SDFH stage passes its scan input on inverted at QN
-          expected = pattern_bit(cycle - (lengths[k] - 1)) ^ lengths[k][0];
+          expected = pattern_bit(k, cycle - (lengths[k] - 1)) ^ lengths[k][0];
           if (scan_out[k] !== expected) begin
             misses[k]++;
             unknown[k] += $isunknown(scan_out[k]);
