@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
+include checks/faults.mk
 
 # test cases against their generator
 .PHONY: cases cases-check

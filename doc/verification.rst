@@ -414,3 +414,142 @@ that change timing do so only where the design documents leave it open.
    * - seed 3, 21
      - ``context_store``, bit 6 of the written state
      - The coder never reads bit 6 of a state.
+
+Own target checks
+-----------------
+
+Besides the bench, the project has its own checks of the targets that
+sign-off does not measure. They are the floorplan and scan rules
+(``make check_floorplan``), the SLVT share, the hold-buffer area, the clock
+targets, B0 readiness, the scan shift and four-state simulations
+(``make targets``) and B0's frozen items (``make b0-frozen``). A check that
+never fails proves nothing, so ``make check-faults`` gives each of them a bad
+input on which it must fail.
+
+Each fault is a short script in ``checks/faults/`` that writes a damaged copy
+of the check's input into ``build/faults/NAME/``. Most start from the routed
+A0 database (``5_final.odb``). The floorplan faults start from the floorplan
+or the placed database, and the four-state fault from a copy of the RTL in
+``build/faults/rtl/``. The check then runs through its own make target, with
+``CHECK_DB`` and ``CHECK_DIR`` (or ``LAYOUT_DIR``, ``RTL_FILES`` or
+``B0_DIR``) pointed at the copy, so the layout databases are only read. A
+fault counts as caught when the check exits with an error and prints the FAIL
+or MISS line that the fault aims at. If the check passes, stops without that
+line, or the bad input cannot be written, the fault is not caught and the
+target fails. Every fault runs even after a failure, and the last line names
+those not caught. Faults that rewire the routed database route the changed
+nets again, because extraction refuses a net whose metal no longer reaches
+its pins.
+
+The first figure in the table is the check's result on A0 (on the placed and
+floorplan databases for the floorplan rules), the second its result on the bad
+input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 13 28 27
+
+   * - Check
+     - Figure, A0 and bad input
+     - Limit
+     - Bad input
+     - Line printed
+   * - SLVT share
+     - 2.38% and 30.00% of the standard cells
+     - at most 28%
+     - 26,846 RVT and LVT cells of A0 swapped to their SLVT twins
+     - ``FAIL slvt_share: 29162 of 97204 standard cells are SLVT (30.00%,
+       limit 28%)``
+   * - Hold buffers
+     - 1.52% and 15.30% of the standard-cell area
+     - under 10%
+     - two BUFx24 cells, named as hold repair names its buffers
+       (``hold<N>``), in front of each of the 3,146 hold buffers
+     - ``FAIL hold_buffers: 9438 hold buffers take 3009.2 of 19665.4 um2 of
+       standard cells (15.30%, limit under 10%)``
+   * - Clock targets
+     - ``clk`` skew at SS 39.8 ps and 313.6 ps, and 0 and 1 faults in the
+       clock report
+     - skew at most 5% of the period, insertion at most a third, no fault
+     - the 14 registers of the leaf ``clknet_leaf_140_clk`` moved onto the
+       ``clk`` port net
+     - ``FAIL clock_targets: 2 clocks reported at both corners, 1 faults in
+       the clock report, 2 figures over their limits: clk skew 313.6 ps at ss
+       (limit 58.8); clk skew 154.4 ps at ff (limit 58.8)``
+   * - B0 readiness, clock net
+     - 0 and 1 clock nets over 110 ps at SS
+     - none
+     - the driver of ``clknet_leaf_126_clk`` (BUFx12f, 19 loads) made a
+       BUFx2
+     - ``FAIL b0_estimate: 1 clock nets over 110 ps, which the frozen tree
+       keeps``
+   * - B0 readiness, cells
+     - 0 and 1,908 cells to add or resize
+     - 2,500 cells, and 1% of the cells moved (972)
+     - 3,018 buffers and inverters of x4 and up with six or more loads made
+       BUFx2 or INVx1, which leaves 1,503 nets over 110 ps
+     - ``FAIL b0_estimate: about 1908 cells moved, over 1% of 97204``
+   * - Scan shift
+     - 16 and 15 chains shifting
+     - all 16
+     - the flop at position 100 of chain 5 takes its scan input from the net
+       ahead of position 99, so the chain is one flop short
+     - ``FAIL scan_shift: 1 of 16 chains do not shift``
+   * - Scan shift, crossed chains
+     - 16 and 14 chains shifting
+     - all 16
+     - the flops at position 100 of chains 5 and 6 swap their scan inputs,
+       so both chains keep their length
+     - ``FAIL scan_shift: 2 of 16 chains do not shift``
+   * - Four-state run
+     - 0 and 40,034 cycles with an unknown control output
+     - none, and every packet out
+     - RTL copy in which ``main_valid`` of ``skid_buffer`` has no reset
+     - ``FAIL four_state: 40034 cycles with an unknown control output, 0 of
+       20 packets out``
+   * - Floorplan, macros
+     - lane 2's west macro MY, then R0
+     - MY in the west, R0 in the east
+     - lane 2's west context macro turned to R0 in place, in the floorplan
+       database
+     - ``MISS lane 2's macros are R0 and R0, not MY (pins east) and R0 (pins
+       west)``
+   * - Floorplan, pins
+     - ``cod_tvalid`` on the east edge, then the west
+     - east edge below the keep-out
+     - the pin moved to the west edge at the same height, in the placed
+       database
+     - ``MISS pin cod_tvalid at (0.042 118.188) is not on the east edge below
+       the keep-out``
+   * - B0 frozen items
+     - 0 and 1 macros changed
+     - none
+     - a copy of A0 with the bank ``u_hub.u_bank1.u_ram`` one site (0.054 um)
+       further east, in place of B0
+     - ``FAIL b0_frozen: 18 macros against 18, 1 changed or gone``
+
+All eleven faults were caught. The whole target took 3 min 4 s and 3 min 15 s
+in two runs on 4 threads, with one layout session at a time, before the
+crossed-chain fault was added. In an earlier run the scan shift
+simulation alone took 18 minutes, because the simulator hit an internal fault
+and started the run anew. The check's verdict was the same.
+
+Some rules cannot be made to fail, or were not tried:
+
+- The two B0 runs by mode pass whenever they have measured, and the verdict
+  comes from the estimate over both. One data net over 110 ps, or a few hold
+  endpoints under 0 with 10 ps of uncertainty, passes by design, because B0's
+  limit counts the cells that the ECO may change. The clock-net fault also
+  left 101 hold endpoints under 0, estimated at 163 cells, which alone would
+  have passed. At this size the 2,500-cell limit cannot fail on its own,
+  because 1% of 97,204 cells (972) is lower and fails first.
+- An unknown control register whose value only selects a branch of the RTL
+  does not show at the ports. With the reset of ``lane_enable`` taken out by
+  hand, no control output was unknown, and the four-state run failed only
+  because none of the 20 packets came out.
+- The hold-buffer check counts only cells named ``hold<N>``. A hold buffer
+  put in under another name is not counted.
+- Of the floorplan rules, only the macro orientation and the pin sides were
+  faulted. The starting utilization, keep-out, taps, routing layers, scan
+  chains and clock-gate test enables were not. Of B0's frozen items, only the
+  macros were.

@@ -1,0 +1,108 @@
+# Bad inputs for the project's own target checks, each of which must make its check fail
+
+# Read once, whether the Makefile includes this file or it is given with -f after the Makefile
+ifndef FAULTS_MAKEFILE
+FAULTS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+
+FAULT_DIR := $(BUILD)/faults
+FAULTS := slvt hold_buffers clock_tree b0_clock_slew b0_weak_drivers scan_link scan_cross four_state \
+    floorplan_macro floorplan_pin frozen_macro
+FAULT_LAYOUT_RUN = THREADS=$(CHECK_THREADS) $(PNR) $(PNR_FLAGS) -threads $(CHECK_THREADS)
+A0_FINAL_DB := $(LAYOUT_DIR)/5_final.odb
+
+.PHONY: check-faults $(addprefix fault-,$(FAULTS))
+
+# Every fault runs, one after the other, even after a failure; the summary names those not caught
+check-faults:
+	@failed=; for fault in $(FAULTS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(FAULTS_MAKEFILE) fault-$$fault \
+	    || failed="$$failed $$fault"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "faults not caught:$$failed"; exit 1; fi; \
+	echo "all $(words $(FAULTS)) faults caught"
+
+# Each fault sets FAULT_MAKE, the command that writes the bad input into its own folder and prints a FAULT
+# line, FAULT_CHECK, the check's make target with its overrides, and FAULT_EXPECTED, the line the check
+# must print. The fault counts as caught only when the check exits non-zero and prints that line, so a
+# check that passes, or stops before its verdict, fails here.
+FAULT_HERE = $(FAULT_DIR)/$*
+FAULT_DB_RUN = FAULT_SOURCE=$(A0_FINAL_DB) FAULT_DB=$(FAULT_HERE)/$*.odb $(FAULT_LAYOUT_RUN) checks/faults/$*.tcl
+ON_FAULT_DB = CHECK_DB=$(FAULT_HERE)/$*.odb CHECK_DIR=$(FAULT_HERE)
+
+$(addprefix fault-,$(FAULTS)): fault-%:
+	@rm -rf $(FAULT_HERE)
+	@mkdir -p $(FAULT_HERE)
+	@echo "fault $*"
+	@$(FAULT_MAKE) > $(FAULT_HERE)/fault.log 2>&1 && grep '^FAULT ' $(FAULT_HERE)/fault.log || \
+	  { tail -n 4 $(FAULT_HERE)/fault.log; echo "$*: the bad input was not made, see $(FAULT_HERE)/fault.log"; exit 1; }
+	@$(MAKE) --no-print-directory $(FAULT_CHECK) > $(FAULT_HERE)/check.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|MISS) ' $(FAULT_HERE)/check.log; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "$*: the check passed on the bad input, see $(FAULT_HERE)/check.log"; exit 1; \
+	  elif ! grep -qE '$(FAULT_EXPECTED)' $(FAULT_HERE)/check.log; then \
+	    tail -n 4 $(FAULT_HERE)/check.log; \
+	    echo "$*: the check failed without a line matching '$(FAULT_EXPECTED)', see $(FAULT_HERE)/check.log"; exit 1; \
+	  fi; \
+	  echo "$*: caught"
+
+# cells
+fault-slvt: FAULT_MAKE = $(FAULT_DB_RUN)
+fault-slvt: FAULT_CHECK = slvt-share $(ON_FAULT_DB)
+fault-slvt: FAULT_EXPECTED = ^FAIL slvt_share: [0-9]+ of [0-9]+ standard cells are SLVT
+
+fault-hold_buffers: FAULT_MAKE = $(FAULT_DB_RUN)
+fault-hold_buffers: FAULT_CHECK = hold-buffers $(ON_FAULT_DB)
+fault-hold_buffers: FAULT_EXPECTED = ^FAIL hold_buffers: [0-9]+ hold buffers take
+
+# clock trees
+fault-clock_tree: FAULT_MAKE = $(FAULT_DB_RUN)
+fault-clock_tree: FAULT_CHECK = clock-targets $(ON_FAULT_DB)
+fault-clock_tree: FAULT_EXPECTED = ^FAIL clock_targets: .*[1-9][0-9]* figures over their limits: clk skew
+
+# B0 readiness: a clock net over the limit, and more cells to mend than the ECO may change
+fault-b0_clock_slew: FAULT_MAKE = $(FAULT_DB_RUN)
+fault-b0_clock_slew: FAULT_CHECK = b0-readiness $(ON_FAULT_DB)
+fault-b0_clock_slew: FAULT_EXPECTED = ^FAIL b0_estimate: [0-9]+ clock nets over 110 ps
+
+fault-b0_weak_drivers: FAULT_MAKE = $(FAULT_DB_RUN)
+fault-b0_weak_drivers: FAULT_CHECK = b0-readiness $(ON_FAULT_DB)
+fault-b0_weak_drivers: FAULT_EXPECTED = ^FAIL b0_estimate: .*cells (changed|moved), over
+
+# scan and four-state simulations
+fault-scan_link: FAULT_MAKE = $(FAULT_DB_RUN)
+fault-scan_link: FAULT_CHECK = scan-shift $(ON_FAULT_DB)
+fault-scan_link: FAULT_EXPECTED = ^FAIL scan_shift: 1 of 16 chains do not shift
+
+fault-scan_cross: FAULT_MAKE = $(FAULT_DB_RUN)
+fault-scan_cross: FAULT_CHECK = scan-shift $(ON_FAULT_DB)
+fault-scan_cross: FAULT_EXPECTED = ^FAIL scan_shift: 2 of 16 chains do not shift
+
+FAULT_RTL_DIR := $(FAULT_DIR)/rtl
+
+fault-four_state: FAULT_MAKE = tclsh checks/faults/rtl_reset.tcl $(FAULT_RTL_DIR)
+fault-four_state: FAULT_CHECK = four-state RTL_FILES="$(patsubst rtl/%,$(FAULT_RTL_DIR)/%,$(RTL_FILES))" CHECK_DIR=$(FAULT_HERE)
+fault-four_state: FAULT_EXPECTED = ^FAIL four_state: [1-9][0-9]* cycles with an unknown control output
+
+# Floorplan: the bad stage stands beside a link to the good one, and -o keeps make from rebuilding either
+FLOORPLAN_FAULT_CHECK = check_floorplan LAYOUT_DIR=$(FAULT_HERE) THREADS=$(CHECK_THREADS) \
+    -o $(FAULT_HERE)/1_floorplan.odb -o $(FAULT_HERE)/2_place.odb
+
+fault-floorplan_macro: FAULT_MAKE = ln -s $(abspath $(LAYOUT_DIR)/2_place.odb) $(FAULT_HERE)/2_place.odb && \
+    FAULT_SOURCE=$(LAYOUT_DIR)/1_floorplan.odb FAULT_DB=$(FAULT_HERE)/1_floorplan.odb $(FAULT_LAYOUT_RUN) \
+    checks/faults/floorplan_macro.tcl
+fault-floorplan_macro: FAULT_CHECK = $(FLOORPLAN_FAULT_CHECK)
+fault-floorplan_macro: FAULT_EXPECTED = ^MISS lane 2.s macros are R0 and R0
+
+fault-floorplan_pin: FAULT_MAKE = ln -s $(abspath $(LAYOUT_DIR)/1_floorplan.odb) $(FAULT_HERE)/1_floorplan.odb && \
+    FAULT_SOURCE=$(LAYOUT_DIR)/2_place.odb FAULT_DB=$(FAULT_HERE)/2_place.odb $(FAULT_LAYOUT_RUN) \
+    checks/faults/floorplan_pin.tcl
+fault-floorplan_pin: FAULT_CHECK = $(FLOORPLAN_FAULT_CHECK)
+fault-floorplan_pin: FAULT_EXPECTED = ^MISS pin cod_tvalid at .* is not on the east edge
+
+# B0 frozen items, with a copy of A0 whose bank macro moved standing in for B0
+fault-frozen_macro: FAULT_MAKE = FAULT_SOURCE=$(A0_FINAL_DB) FAULT_DB=$(FAULT_HERE)/6_b0.odb $(FAULT_LAYOUT_RUN) \
+    checks/faults/frozen_macro.tcl
+fault-frozen_macro: FAULT_CHECK = b0-frozen B0_DIR=$(FAULT_HERE) CHECK_DIR=$(FAULT_HERE)/checks -o $(FAULT_HERE)/6_b0.odb
+fault-frozen_macro: FAULT_EXPECTED = ^FAIL b0_frozen: [0-9]+ macros against [0-9]+, 1 changed or gone
+
+endif
