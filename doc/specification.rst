@@ -478,6 +478,15 @@ passes from ``ring_clk`` to ``clk`` flip-flops gets a lockup latch, and no chain
 ends on a synchronizer's first stage. Clock gates sit behind the wrapper
 ``clock_gate`` with the test enable on ``scan_en``.
 
+Each clock gets a buffered tree from its port. Over the registers of a clock,
+skew may be at most 5% of the period (58.8 ps for ``clk``) and the mean
+insertion delay at most a third of it (392 ps for ``clk``), at SS and at FF.
+The skew bound is the share that sign-off allows the port registers around
+their mean arrival, and the insertion bound keeps the port budgets, which
+count from that arrival, within reach of the registers behind the ports.
+The macros take their clock from the register tree about 50 ps ahead of
+their lane's registers.
+
 Sizes
 -----
 
@@ -577,6 +586,38 @@ Loop budget at SS, from the context macro's clock: read 240 ps (218 ps with
 120 ps, select 40 ps and renormalization 150 ps, about 770 ps of the 1,141 ps
 left after 35 ps of uncertainty. The macros are clocked about 50 ps ahead of
 the lane's registers, which the loop gains.
+
+Power grid
+----------
+
+The supply comes from bumps at a 40 um pitch in both directions, VSS offset
+from VDD by half a pitch in x and y, so 23 VDD and 18 VSS bumps land on the
+core outside the keep-out. The static drop must stay within 3% of each rail
+at SS. Most of the current goes to the context macros, which draw 4.7 mW each
+on the workload in sign-off's power check (2.4 mW for a bank), about 80 mW of
+the 128 mW that it read for the block on layout run 16. Their current climbs from the macros' M4 pins through
+M5, M6 and M7 to the M8 and M9 straps, and it is those lower layers that set
+the drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+   * - M1, M2
+     - rails on every row
+   * - M5
+     - 0.12 um straps every 5.4 um, and over each macro 0.216 um straps every 1.08 um across its M4 pins
+   * - M6
+     - 0.576 um straps every 5.4 um
+   * - M7
+     - 0.544 um straps every 5 um
+   * - M8, M9
+     - 1.6 um straps in two sets every 40 um, through the bumps, and one more strap of each net along every core edge
+
+The placement stage estimates the drop with the macros at the figures above
+and the cells at 10% activity, so that a grid that cannot meet 3% shows long
+before sign-off.
 
 Unit interfaces
 ---------------
