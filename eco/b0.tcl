@@ -10,10 +10,11 @@ set report_dir $b0_dir/reports
 file mkdir $report_dir
 
 # ECO targets
-# Hold is repaired to a few ps over B0's uncertainty and slew to a little under its limit, because
-# the ECO's new wires and sign-off's extraction differ slightly from this session's timing.
+# Hold is repaired to a few ps over B0's uncertainty and slew to 10% under its limit, because the
+# ECO's new wires and sign-off's extraction differ from this session's timing: with 5%, which
+# left 103.6 ps at worst here, one pin read 110.2 ps in sign-off.
 set eco_hold_margin_ps 3
-set eco_slew_margin_pct 5
+set eco_slew_margin_pct 10
 set eco_cell_limit 2500
 set eco_move_limit_pct 1.0
 
