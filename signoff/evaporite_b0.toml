@@ -31,7 +31,8 @@ start = "build/layout/6_final.def"
 keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
 reason = "the B0 ECO only adds and resizes cells on data nets; macros and scan order are held by checks/b0_frozen.tcl"
 
-# ECO budget: 2,500 cells added or resized, 1% of A0's 97,222 cells moved
+# ECO budget: 2,500 cells added or resized, and 1% of the 95,873 cells of A0's final netlist (layout
+# run 17) moved
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_resized"
@@ -39,4 +40,4 @@ max = 2500
 
 [[goal]]
 figure = "cells_moved"
-max = 972
+max = 958
