@@ -52,3 +52,31 @@ Design area                            22,968 um2      22,789 um2
 Run 16's drop estimate at placement took 2 and 3 mW for the macros. The power straps take more of
 M6 and M7, which shows as overflow in the trial route at placement, but the global route after the
 tree ended with less overflow than run 16 and detailed routing left no marker.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``87a50ff`` rebuilt run 17 (the
+same ``5_final.def`` as the trial, SHA-256 ``87d088b5...``) and signed A0 off in 50 minutes with 8
+threads::
+
+   PASS  slack        36 of 36 items passed, 1030 s
+   PASS  electrical   13 of 13 items passed, 1011 s
+   PASS  power        4 of 4 items passed, 2070 s
+   PASS  ir           2 of 2 items passed, 2548 s
+         drop/VDD: 2.4544 % (at most 3), 15.5 mV at g_lane[7].u_lane.u_context_store.u_upper.u_macro
+         drop/VSS: 2.7398 % (at most 3), 17.3 mV at g_lane[4].u_lane.u_context_store.u_lower.u_macro
+   PASS  gatesim      24 of 24 items passed, 2557 s
+   PASS  drc          3 of 3 items passed, 2927 s
+   PASS  clocks       16 of 16 items passed, 2939 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=128.58 period_ns=1.176 setup_slack_ns=0.055452 hold_slack_ns=0.006724
+   SIGNOFF PASS evaporite: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off reads setup 13 ps better than the flow's final report (+55.5 against +42.3 ps) and hold
+5 ps worse (+6.7 against +11.9 ps). Its worst hold path comes in at ``rec_tdata[19]``: sign-off
+launches the input from a port register 30 ps earlier on the tree than the parser's input register
+that captures it, where the flow's constraints take the mean arrival. The worst data slew is
+116.4 ps at SS, against 160 ps for A0. The target checks passed on the same database at commit
+``ff9199a``: SLVT 4.52% of cells, hold buffers 1.22% of cell area, ``clk`` skew 42.8 ps and
+insertion 305 ps at SS, every chain shifting, and no control output unknown in the four-state run.

@@ -34,4 +34,5 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 15     05           final      +20.8       0         +11.4       54         0         22,950     run 14 again with the committed flow: the same DEF at every stage
 16     06           final      +18.3       0         +11.35      116        0         22,968     scan reorder rewires only the scan output's own path
 17     07           final      +42.3       0         +11.89      44         0         22,789     M5 to M7 power straps for the drop at the context macros
+18     08           b0 ECO     +41.6       0         +7.20       --         0         --         B0 ECO on run 17, hold at 10 ps of uncertainty
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================

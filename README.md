@@ -12,37 +12,43 @@ ASAP7 at 850 MHz with 18 SRAM macros.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see the specification,
-section "RTL freeze"), the bench passes all twelve runs, and the design is
-routed to GDS with setup and hold met at every corner by the sign-off
-command's timing checks. The full sign-off run and the open items are listed
-below and in `signoff/pending`; the ECO for the B0 stepping has not been
-started.
+**A0 is signed off**: `signoff run signoff/evaporite.toml` gave SIGNOFF PASS
+on the database that `make signoff` rebuilt from a clean checkout of commit
+`87a50ff` (layout run 17 in `runs/README.rst`), and the project's own target
+checks pass on it. The RTL is frozen (see the specification, section "RTL
+freeze").
 
-Figures come from commit `4abc748` (layout run 15 in `runs/README.rst`, which
-repeats run 14 exactly, and sign-off's slack, electrical and clocks checks on it) and from the bench at
-commit `6c184b4`. The flow is flat: there is one level, so flat timing across
-a hierarchy does not apply.
+**B0 is not signed off.** The B0 ECO (`make b0`, `eco/b0.tcl`) runs on the
+routed A0 database within its limits, and B0 is proved equal to A0, but
+sign-off reads one pin at 110.2 ps against B0's 110 ps transition limit. The
+item stands in `signoff/pending`; the B0 column below gives the figures of
+the ECO and of the B0 sign-off run.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock | 850 MHz (1.176 ns), SS 0.63 V 100 C with 5% OCV | setup +30.9 ps at SS, hold +11.0 ps at FF, both modes | sign-off slack, run 15 |
-| Uncertainty | 35 ps setup, 5 ps hold | applied in both modes | sign-off sdc |
-| Maximum transition | 160 ps | worst data slew 99.7 ps at SS | sign-off electrical, run 15 |
-| Sustained throughput | at least 7.5 bins per cycle | 7.588 | bench `workload` |
-| First bin after acceptance | at most 7 cycles | 6 at every start offset | bench `latency_offsets` |
-| Flush latency | within F = 10 + 8 x (4 + ceil(M / 16)) | 43 cycles (F = 90 for that case; 2,826 for the longest record) | bench `latency_flush` |
-| Size | about 51,000 cells, corrected to 77,000 | 76,540 cells at synthesis | `make synth` |
-| Outline | 1.6:1 at 54% starting utilization | 234.5 x 146.9 um core, 53.8% | `check_floorplan`, run 15 |
-| Lane regions at the start | about 65% or less | 62.3 to 63.0% | run 15 |
-| SLVT share | at most 28% of cells | 2.3% | `make signoff-checks`, run 11 |
-| Hold buffers | under 10% of cell area | 1.6% | `make signoff-checks`, run 11 |
-| Static IR drop | at most 3% per rail | 2.0% VDD, 2.2% VSS (placement estimate) | `flow/ir_estimate.tcl`; sign-off's figure is pending |
-| Signal layers | M1 to M7, M8/M9 power | met | `check_floorplan` |
-| Scan | 16 chains, clock gating | 16 chains of 1,687 to 1,688 flops, 983 clock gates on scan_en; every chain shifts | `check_floorplan`, `make scan-shift`, run 15 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off mutants |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage |
-| B0 readiness | at most 2,500 cells, 1% moved | no net over 110 ps, no hold miss at 10 ps, so no cell to change | `make b0-readiness`, run 15 |
+A0's figures come from that sign-off run and from the target checks on the
+same database at commit `ff9199a`; B0's from `make b0` and the B0 sign-off run
+at commit `ff9199a`, on the same A0 database. The flow is flat: there is one
+level, so flat timing across a hierarchy does not apply.
+
+| Target | Specification | A0 | B0 | Measured by |
+|---|---|---|---|---|
+| Clock | 850 MHz (1.176 ns), SS 0.63 V 100 C with 5% OCV | setup +55.5 ps at SS, hold +6.7 ps at FF, both modes | setup +54.8 ps at SS, hold +7.1 ps at FF with 10 ps of uncertainty, both modes | sign-off slack |
+| Uncertainty | A0: 35 ps setup, 5 ps hold; B0: 10 ps hold | applied in both modes | applied in both modes | sign-off sdc |
+| Maximum transition | A0: 160 ps; B0: 110 ps | worst data slew 116.4 ps at SS | 110.2 ps at SS on one pin (open) | sign-off electrical |
+| Static IR drop | at most 3% per rail | 2.45% VDD, 2.74% VSS | 2.45% VDD, 2.74% VSS | sign-off ir |
+| Sustained throughput | at least 7.5 bins per cycle | 7.588 | same RTL | bench `workload` |
+| First bin after acceptance | at most 7 cycles | 6 at every start offset | same RTL | bench `latency_offsets` |
+| Flush latency | within F = 10 + 8 x (4 + ceil(M / 16)) | 43 cycles (F = 90 for that case; 2,826 for the longest record) | same RTL | bench `latency_flush` |
+| Size | about 51,000 cells, corrected to 77,000 | 76,600 cells at synthesis | 606 cells added or resized | sign-off size, `make b0` |
+| Outline | 1.6:1 at 54% starting utilization | 234.5 x 146.9 um core, 53.8% | frozen | `check_floorplan` |
+| SLVT share | at most 28% of cells | 4.52% | 4.49% | `make targets`, `make b0-checks` |
+| Hold buffers | under 10% of cell area | 1.22% | 1.44% | `make targets`, `make b0-checks` |
+| Clock tree | skew at most 5% of the period, insertion at most a third | clk skew 42.8 ps and insertion 305 ps at SS (24.2 and 165 ps at FF) | frozen | `make targets` |
+| Signal layers | M1 to M7, M8/M9 power | met | met | `check_floorplan`, sign-off routing |
+| Scan | 16 chains, clock gating | 16 chains of 1,687 to 1,688 flops, 983 clock gates on scan_en; every chain shifts | scan order as in A0; every chain shifts | `check_floorplan`, `make scan-shift`, `make b0-frozen` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | same RTL | sign-off mutants |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | same RTL | sign-off coverage |
+| B0 ECO | at most 2,500 cells added or resized, 1% moved, setup at SS not negative | -- | 479 added, 127 resized, 0 moved; setup +54.8 ps | `make b0`, `make b0-frozen`, sign-off goals and frozen |
+| B0 proof | B0 equal to A0 | -- | equal, register by register with scan | `make b0-eqcheck`, sign-off equiv |
 
 ## Using the repository
 
@@ -63,9 +69,15 @@ netlist equal to the RTL, and runs the early sign-off on the placed design.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make final` and `make gds` run the layout stages, each redone only when its
-inputs' content changes; `make signoff-checks` runs the project's own target
-checks; `make signoff` rebuilds everything to GDS and runs the full sign-off.
-Keep `build/` outside the checkout if you like (a link works).
+inputs' content changes; `make b0` runs the B0 ECO on the final A0 database
+and `make b0-gds` streams B0; `make targets` runs the project's own target
+checks on A0, `make b0-checks` on B0 with its frozen items against A0, and
+`make b0-eqcheck` proves B0 equal to A0; `make check-faults` shows that each
+own check fails on a bad input; `make picture` redraws the picture above.
+`make signoff` rebuilds both steppings to GDS, runs the sign-off command on
+each and then the own checks; with `SIGNOFF_FLAGS=--record` it also records
+the main figures in `runs/signoff.csv`, which the sign-off compares later
+runs against. Keep `build/` outside the checkout if you like (a link works).
 
 | Folder | Contents |
 |---|---|
@@ -73,8 +85,9 @@ Keep `build/` outside the checkout if you like (a link works).
 | `tb/`, `tests/cases/`, `model/` | the bench, its generated cases, and the reference model that writes them |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and the layout flow's `flow.sdc` |
 | `flow/`, `scripts/` | the layout stages as Tcl, and the floorplan and clock reports |
-| `checks/` | the project's own checks of targets the sign-off command does not measure |
-| `signoff/` | sign-off configuration, the locked limits, and `pending` |
+| `eco/` | the B0 ECO script, its constraint patch and make rules |
+| `checks/` | the project's own checks of targets the sign-off command does not measure, and their faults |
+| `signoff/` | sign-off configurations of A0 and B0, the locked limits, and `pending` |
 | `doc/` | specification, interface, design review, verification |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
