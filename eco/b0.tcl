@@ -15,6 +15,10 @@ file mkdir $report_dir
 # margin did not converge: the new buffers' nets across the banks detour on the routed database.
 set eco_hold_margin_ps 3
 set eco_slew_margin_pct 5
+# After the rounds, drivers of nets over 88% of the limit are made stronger: sign-off read one pin
+# 6.6 ps above this session's figure for it.
+set eco_transition_limit_ps 110
+set eco_upsize_share 0.88
 set eco_cell_limit 2500
 set eco_move_limit_pct 1.0
 
@@ -91,13 +95,63 @@ foreach net [signal_nets $block] {
   dict set a0_nets [$net getName] [net_record $net]
 }
 
+# Drivers of the nets within reach of the limit, two sizes up. Only sizes change, so no net gains
+# a buffer, and clock nets, which the frozen tree keeps, are left alone.
+proc stronger_master {master} {
+  if {![regexp {^(BUF|INV)x([0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> kind size flavour]} {
+    return ""
+  }
+  set ladder [dict get {BUF {2 3 4 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}} $kind]
+  set index [lsearch -exact $ladder $size]
+  if {$index < 0 || $index + 2 >= [llength $ladder]} {
+    return ""
+  }
+  return "${kind}x[lindex $ladder [expr {$index + 2}]]_$flavour"
+}
+
+proc upsize_near_limit {limit_ps share} {
+  set_max_transition [expr {$limit_ps * $share}] [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set_max_transition $limit_ps [current_design]
+  set done [dict create]
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pins [get_pins -quiet $pin_name]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set net [get_nets -of_objects $pins]
+    if {[string match clknet* [get_full_name $net]]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set cell_name [get_full_name $cell]
+      if {[dict exists $done $cell_name] || [string match clkbuf* $cell_name]} {
+        continue
+      }
+      dict set done $cell_name 1
+      set stronger [stronger_master [get_property $cell ref_name]]
+      if {$stronger ne ""} {
+        replace_cell $cell $stronger
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # Repair rounds
 # A round repairs on the extracted wires, places what it added or resized with every other cell
 # locked, routes the nets it touched and extracts again. Detailed routes can come out longer than
 # the estimates that the repair used, so a further round follows while a pin is over the limit.
 set eco_rounds 4
 set rerouted 0
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+set upsize_round 0
+for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   set round_masters [dict create]
   foreach inst [$block getInsts] {
     dict set round_masters [$inst getName] [[$inst getMaster] getName]
@@ -111,11 +165,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Slew is repaired again after hold, whose repair may downsize a driver.
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin_pct
-  repair_timing -hold -hold_margin $eco_hold_margin_ps
-  repair_design -slew_margin $eco_slew_margin_pct
-  if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0
+  if {$upsize_round} {
+    set upsized [upsize_near_limit $eco_transition_limit_ps $eco_upsize_share]
+    puts "ECO round $round: $upsized drivers of nets near the transition limit made stronger"
+  } else {
+    repair_design -slew_margin $eco_slew_margin_pct
+    repair_timing -hold -hold_margin $eco_hold_margin_ps
+    repair_design -slew_margin $eco_slew_margin_pct
+    if {[sta::worst_slack -max] < 0} {
+      repair_timing -setup -setup_margin 0
+    }
   }
 
   set locked {}
@@ -160,8 +219,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   read_extracted_wires $b0_dir/b0.spef
   lassign [timing_summary "round $round, $round_rerouted nets routed again"] round_setup round_hold round_slew_misses
-  if {$round_rerouted == 0 || ($round_slew_misses == 0 && $round_hold >= 0)} {
+  if {$upsize_round} {
     break
+  }
+  if {$round_rerouted == 0 || ($round_slew_misses == 0 && $round_hold >= 0)} {
+    set upsize_round 1
   }
 }
 check_placement -verbose
