@@ -19,14 +19,16 @@ checks pass on it. The RTL is frozen (see the specification, section "RTL
 freeze").
 
 **B0 is not signed off.** The B0 ECO (`make b0`, `eco/b0.tcl`) runs on the
-routed A0 database within its limits, and B0 is proved equal to A0, but
-sign-off reads one pin at 110.2 ps against B0's 110 ps transition limit. The
-item stands in `signoff/pending`; the B0 column below gives the figures of
-the ECO and of the B0 sign-off run.
+routed A0 database within its limits (626 cells added or resized, 14 moved),
+B0 is proved equal to A0, its target checks pass, and sign-off passes every
+check but one: one pin reads 110.2 ps against B0's 110 ps transition limit.
+The B0 run ended in SIGNOFF FAIL on that check, because its row had been
+taken out of `signoff/pending` for the run; the row is back, with its cause.
+See `runs/08-b0-eco.rst`, B0's closure record.
 
 A0's figures come from that sign-off run and from the target checks on the
-same database at commit `ff9199a`; B0's from `make b0` and the B0 sign-off run
-at commit `ff9199a`, on the same A0 database. The flow is flat: there is one
+same database at commit `ff9199a`; B0's from `make b0`, its target checks and
+the B0 sign-off run at commit `b4a0b84`, on the same A0 database. The flow is flat: there is one
 level, so flat timing across a hierarchy does not apply.
 
 | Target | Specification | A0 | B0 | Measured by |
@@ -38,7 +40,7 @@ level, so flat timing across a hierarchy does not apply.
 | Sustained throughput | at least 7.5 bins per cycle | 7.588 | same RTL | bench `workload` |
 | First bin after acceptance | at most 7 cycles | 6 at every start offset | same RTL | bench `latency_offsets` |
 | Flush latency | within F = 10 + 8 x (4 + ceil(M / 16)) | 43 cycles (F = 90 for that case; 2,826 for the longest record) | same RTL | bench `latency_flush` |
-| Size | about 51,000 cells, corrected to 77,000 | 76,600 cells at synthesis | 606 cells added or resized | sign-off size, `make b0` |
+| Size | about 51,000 cells, corrected to 77,000 | 76,600 cells at synthesis | 626 cells added or resized | sign-off size, `make b0` |
 | Outline | 1.6:1 at 54% starting utilization | 234.5 x 146.9 um core, 53.8% | frozen | `check_floorplan` |
 | SLVT share | at most 28% of cells | 4.52% | 4.49% | `make targets`, `make b0-checks` |
 | Hold buffers | under 10% of cell area | 1.22% | 1.44% | `make targets`, `make b0-checks` |
@@ -47,7 +49,7 @@ level, so flat timing across a hierarchy does not apply.
 | Scan | 16 chains, clock gating | 16 chains of 1,687 to 1,688 flops, 983 clock gates on scan_en; every chain shifts | scan order as in A0; every chain shifts | `check_floorplan`, `make scan-shift`, `make b0-frozen` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | same RTL | sign-off mutants |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | same RTL | sign-off coverage |
-| B0 ECO | at most 2,500 cells added or resized, 1% moved, setup at SS not negative | -- | 479 added, 127 resized, 0 moved; setup +54.8 ps | `make b0`, `make b0-frozen`, sign-off goals and frozen |
+| B0 ECO | at most 2,500 cells added or resized, 1% moved, setup at SS not negative | -- | 479 added, 147 resized, 14 moved; setup +54.8 ps | `make b0`, `make b0-frozen`, sign-off goals and frozen |
 | B0 proof | B0 equal to A0 | -- | equal, register by register with scan | `make b0-eqcheck`, sign-off equiv |
 
 ## Using the repository
