@@ -92,3 +92,9 @@ min = 7.5
 [[goal]]
 figure = "bench_first_bin_cycles"
 max = 7
+
+# outline fixed at RTL freeze: 238.788 x 151.200 um die, about 1.6:1, at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 36100
+max = 36110
