@@ -61,16 +61,16 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 # EQ_NETLIST=$(SYNTH_NETLIST) checks synthesis alone.
 EQ_NETLIST ?= $(BUILD)/layout/2_place.v
 EQ_STAGE ?= $(if $(filter $(SYNTH_NETLIST),$(EQ_NETLIST)),,place)
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 EQ_BUDGET_S := 1800
 
-.PHONY: eqcheck
-eqcheck: $(SYNTH_NETLIST) $(EQ_STAGE)
+.PHONY: rtl-equivalence
+rtl-equivalence: $(SYNTH_NETLIST) $(EQ_STAGE)
 	@test -f $(EQ_NETLIST) || { echo "$(EQ_NETLIST) is missing"; exit 1; }
 	tools/equivalence.sh $(EQ_NETLIST) $(SYNTH_DIR)/hints $(EQ_DIR) $(THREADS) $(EQ_BUDGET_S) "$(SYNTH_LIBS)" $(RTL_FILES)
 
 # simulator runs of the project's own checks
 include tools/sim.mk
 
-# Two netlists of the layout, register by register: $(call netlist_eqcheck,GOLDEN,CANDIDATE,WORK_DIR)
-netlist_eqcheck = tools/netlist_equivalence.sh $(1) $(2) $(3) $(THREADS) $(EQ_BUDGET_S) "$(SYNTH_LIBS)"
+# Two netlists of the layout, register by register: $(call netlist_equivalence,GOLDEN,CANDIDATE,WORK_DIR)
+netlist_equivalence = tools/netlist_equivalence.sh $(1) $(2) $(3) $(THREADS) $(EQ_BUDGET_S) "$(SYNTH_LIBS)"
