@@ -2,12 +2,13 @@
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
-CHECKS := slvt-share hold-buffers clock-targets b0-readiness scan-shift four-state
+CHECKS := slvt-share hold-buffers clock-targets b0-readiness shift-exceptions scan-shift four-state
 
 # The latest layout stage present; CHECK_DB=FILE names another
 CHECK_DB ?= $(firstword $(wildcard $(addprefix $(LAYOUT_DIR)/,5_final.odb 4_route.odb 3_cts.odb 2_place.odb)))
 
 CHECK_LAYOUT_RUN = THREADS=$(CHECK_THREADS) CHECK_DIR=$(CHECK_DIR) CHECK_DB=$(CHECK_DB) \
+    $(if $(CHECK_CONSTRAINTS),CHECK_CONSTRAINTS=$(CHECK_CONSTRAINTS)) \
     $(PNR) $(PNR_FLAGS) -threads $(CHECK_THREADS)
 
 # $(call check_run,NAME,COMMAND) keeps the output in NAME.log and shows its figures. The check passes on exit 0
@@ -53,6 +54,10 @@ b0-readiness:
 	$(call check_run,b0_func,CHECK_MODE=func $(CHECK_LAYOUT_RUN) checks/b0_readiness.tcl)
 	$(call check_run,b0_shift,CHECK_MODE=shift $(CHECK_LAYOUT_RUN) checks/b0_readiness.tcl)
 	$(call check_run,b0_estimate,CHECK_DIR=$(CHECK_DIR) tclsh checks/b0_estimate.tcl)
+
+# Shift mode's hold exception from ring_clk to clk, pin by pin
+shift-exceptions:
+	$(call check_run,shift_exceptions,$(CHECK_LAYOUT_RUN) checks/shift_exceptions.tcl)
 
 # Scan shift on the netlist of the database, with the scan order of its stage
 SCAN_DIR := $(CHECK_DIR)/scan

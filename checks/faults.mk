@@ -6,7 +6,7 @@ FAULTS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
 FAULT_DIR := $(BUILD)/faults
 FAULTS := slvt hold_buffers clock_tree b0_clock_slew b0_weak_drivers scan_link scan_cross four_state \
-    floorplan_macro floorplan_pin frozen_macro
+    floorplan_macro floorplan_pin frozen_macro shift_exception
 FAULT_LAYOUT_RUN = THREADS=$(CHECK_THREADS) $(PNR) $(PNR_FLAGS) -threads $(CHECK_THREADS)
 A0_FINAL_DB := $(LAYOUT_DIR)/5_final.odb
 
@@ -82,6 +82,12 @@ FAULT_RTL_DIR := $(FAULT_DIR)/rtl
 fault-four_state: FAULT_MAKE = tclsh checks/faults/rtl_reset.tcl $(FAULT_RTL_DIR)
 fault-four_state: FAULT_CHECK = four-state RTL_FILES="$(patsubst rtl/%,$(FAULT_RTL_DIR)/%,$(RTL_FILES))" CHECK_DIR=$(FAULT_HERE)
 fault-four_state: FAULT_EXPECTED = ^FAIL four_state: [1-9][0-9]* cycles with an unknown control output
+
+# shift mode's hold exception, widened past the functional inputs from ring_clk
+fault-shift_exception: FAULT_MAKE = tclsh checks/faults/shift_exception.tcl $(FAULT_HERE)/constraints
+fault-shift_exception: FAULT_CHECK = shift-exceptions CHECK_CONSTRAINTS=$(FAULT_HERE)/constraints CHECK_DB=$(A0_FINAL_DB) \
+    CHECK_DIR=$(FAULT_HERE)
+fault-shift_exception: FAULT_EXPECTED = ^FAIL shift_exceptions: [1-9][0-9]* of [0-9]+ pins
 
 # Floorplan: the bad stage stands beside a link to the good one, and -o keeps make from rebuilding either
 FLOORPLAN_FAULT_CHECK = check_floorplan LAYOUT_DIR=$(FAULT_HERE) THREADS=$(CHECK_THREADS) \

@@ -51,7 +51,9 @@ puts "Checks on $check_db ([expr {$routed ? "routed" : "not routed"}])"
 # mode, clocks as built, wires
 if {[info exists check_mode]} {
   set ::clock_tree_built 1
-  read_sdc constraints/$check_mode.sdc
+  # CHECK_CONSTRAINTS names another copy of the constraints, as for B0 or a fault
+  set constraints_dir [expr {[info exists ::env(CHECK_CONSTRAINTS)] ? $::env(CHECK_CONSTRAINTS) : "constraints"}]
+  read_sdc $constraints_dir/$check_mode.sdc
   source $rc_script
   if {$routed} {
     # as the final stage does: one extraction, read by each corner

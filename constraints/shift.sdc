@@ -33,6 +33,10 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clock domain crossings
-# Functional inputs are not selected while shifting, and the one chain step from ring_clk to clk registers passes a
-# lockup latch that opens half a period later, so hold from ring_clk to clk is not checked.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The chains never step from ring_clk back to clk, since the ring_clk flops end every chain. The only paths from
+# ring_clk to clk are the control registers' functional inputs, which scan_en deselects at every flop while
+# shifting, so hold is not checked at those D pins. checks/shift_exceptions.tcl confirms that each pin named here
+# is a D pin whose SE is held at 1 and that every other path from ring_clk to clk keeps its hold check.
+set ring_captures [get_pins -of_objects [get_cells {u_csr.write_target* u_csr.write_clear* u_csr.lane_enable* u_csr.scratch*
+  u_csr.u_write_request_sync.stage_first* u_csr.u_shadow_ack_sync.stage_first*}] -filter "name == D"]
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_captures
