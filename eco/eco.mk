@@ -12,7 +12,7 @@ $(eval $(call content_stamp,b0_constraints,$(SDC_FILES) eco/b0_constraints.patch
 $(eval $(call content_stamp,b0,$(A0_DB) $(B0_SDC) eco/b0.tcl $(COMMON_SCRIPTS),))
 $(eval $(call content_stamp,b0_gds,$(B0_DIR)/6_b0.def flow/gds.py,$(KLAYOUT)))
 
-.PHONY: b0-constraints b0 b0-gds b0-checks b0-eqcheck b0-frozen
+.PHONY: b0-constraints b0 b0-gds b0-checks b0-equivalence b0-frozen
 
 b0-constraints: $(B0_SDC)
 
@@ -29,7 +29,7 @@ $(B0_DIR)/6_b0.odb: $(STAMPS)/b0.sha
 
 $(B0_DIR)/6_b0.def: $(B0_DIR)/6_b0.odb
 
-b0-gds: $(B0_DIR)/6_b0.gds $(B0_DIR)/6_b0.png
+b0-gds: $(B0_DIR)/6_b0.gds $(B0_DIR)/6_b0.png $(B0_DIR)/timing/timing.txt
 
 $(B0_DIR)/6_b0.gds: $(STAMPS)/b0_gds.sha
 	LAYOUT_DEF=$(B0_DIR)/6_b0.def LAYOUT_GDS=$@ STREAM_INPUTS=$(LAYOUT_DIR)/stream_inputs.txt \
@@ -38,9 +38,20 @@ $(B0_DIR)/6_b0.gds: $(STAMPS)/b0_gds.sha
 $(B0_DIR)/6_b0.png: $(B0_DIR)/6_b0.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl
 
+# B0's final timing as sign-off reads it, on B0's constraints
+B0_SDC_FILES := $(addprefix $(B0_CONSTRAINTS)/,$(notdir $(SDC_FILES)))
+$(filter-out $(B0_SDC),$(B0_SDC_FILES)): $(B0_SDC) ;
+$(eval $(call content_stamp,b0_timing,$(B0_DIR)/6_b0.def $(B0_SDC_FILES) flow/final_timing.tcl flow/settings.tcl,$(OPENROAD)))
+
+.PHONY: b0-timing
+b0-timing: $(B0_DIR)/timing/timing.txt
+
+$(B0_DIR)/timing/timing.txt: $(STAMPS)/b0_timing.sha
+	$(call final_timing,$(B0_DIR)/6_b0.def,$(B0_CONSTRAINTS),$(B0_DIR)/timing)
+
 # Proof that B0's netlist equals A0's, scan included
-b0-eqcheck: $(B0_DIR)/6_b0.odb
-	$(call netlist_eqcheck,$(LAYOUT_DIR)/5_final.v,$(B0_DIR)/6_b0.v,$(B0_DIR)/eqcheck)
+b0-equivalence: $(B0_DIR)/6_b0.odb
+	$(call netlist_equivalence,$(LAYOUT_DIR)/5_final.v,$(B0_DIR)/6_b0.v,$(B0_DIR)/equivalence)
 
 # The project's own checks on B0: the target checks on its database, then macros, scan order and the ECO's
 # cell and movement limits against A0

@@ -1,4 +1,4 @@
-# Stage 5: fill, checks, final database, DEF and netlist, timing on extracted wires
+# Stage 5: fill, checks, final database, DEF and netlist, then the planned paths and clock trees on extracted wires
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -53,14 +53,6 @@ write_spef $build_dir/5_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_final.spef
 }
-puts "Timing on extracted wires (setup at SS, hold at FF):"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
 report_design_area
-report_checks -path_delay max -group_path_count 10 -format full -fields {slew cap fanout} > $report_dir/5_final_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full -fields {slew cap fanout} > $report_dir/5_final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_final_limits.rpt
 source scripts/plan_paths.tcl
 source scripts/clock_report.tcl

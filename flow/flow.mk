@@ -66,7 +66,36 @@ $(LAYOUT_DIR)/5_final.odb: $(STAMPS)/final.sha
 $(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/5_final.odb
 	cp $(LAYOUT_DIR)/5_final.def $@
 
-gds: $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.png
+# Final timing as sign-off reads it: $(call final_timing,DEF,CONSTRAINTS_DIR,TIMING_DIR) extracts the DEF with
+# the kit's rules, then times each mode at each corner in a session of its own, and summarises in timing.txt
+define final_timing
+rm -rf $(3)
+mkdir -p $(3)
+TIMING_STEP=extract TIMING_DIR=$(3) TIMING_DEF=$(1) THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -exit \
+  -threads $(THREADS) flow/final_timing.tcl > $(3)/extract.log 2>&1 || { tail -n 4 $(3)/extract.log; exit 1; }
+for session in func_slow func_fast shift_slow shift_fast; do \
+  { TIMING_STEP=report TIMING_DIR=$(3) TIMING_DEF=$(1) TIMING_SDC_DIR=$(2) FINAL_MODE=$${session%_*} \
+      FINAL_CORNER=$${session#*_} THREADS=2 $(OPENROAD) -no_init -no_splash -exit -threads 2 flow/final_timing.tcl \
+      > $(3)/$$session.log 2>&1; echo $$? > $(3)/$$session.status; } & \
+done; \
+wait; \
+for session in func_slow func_fast shift_slow shift_fast; do \
+  test "$$(cat $(3)/$$session.status)" = 0 || { tail -n 4 $(3)/$$session.log; exit 1; }; \
+  grep '^Final ' $(3)/$$session.log >> $(3)/timing.part || exit 1; \
+done
+mv $(3)/timing.part $(3)/timing.txt
+cat $(3)/timing.txt
+endef
+
+$(eval $(call content_stamp,final_timing,$(LAYOUT_DIR)/6_final.def $(SDC_FILES) flow/final_timing.tcl flow/settings.tcl,$(OPENROAD)))
+
+.PHONY: final-timing
+final-timing: $(LAYOUT_DIR)/timing/timing.txt
+
+$(LAYOUT_DIR)/timing/timing.txt: $(STAMPS)/final_timing.sha
+	$(call final_timing,$(LAYOUT_DIR)/6_final.def,constraints,$(LAYOUT_DIR)/timing)
+
+gds: $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.png $(LAYOUT_DIR)/timing/timing.txt
 
 $(LAYOUT_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	LAYOUT_DEF=$(LAYOUT_DIR)/6_final.def LAYOUT_GDS=$@ STREAM_INPUTS=$(LAYOUT_DIR)/stream_inputs.txt \
