@@ -10,10 +10,12 @@ set report_dir $b0_dir/reports
 file mkdir $report_dir
 
 # ECO targets
-# Hold is repaired to a few ps over B0's uncertainty and slew to 5% under its limit, because the
-# ECO's new wires and sign-off's extraction differ from this session's timing. A wider slew
-# margin did not converge: the new buffers' nets across the banks detour on the routed database.
-set eco_hold_margin_ps 3
+# This session reads hold up to 7 ps better than sign-off does near the limit (run 17: 6.96 ps at
+# worst over the 1,002 endpoints within 20 ps), from its own extraction, the port budgets' reference
+# register and its timer, so hold is repaired to 7 ps. Slew is repaired to 5% under the limit. On
+# run 17 this session read every pin over 95 ps within 1.5 ps of sign-off, and 5% is 5.5 ps. A wider
+# slew margin did not converge: the new buffers' nets across the banks detour on the routed database.
+set eco_hold_margin_ps 7
 set eco_slew_margin_pct 5
 # After the rounds, drivers of nets over 88% of the limit are made stronger: sign-off read one pin
 # 6.6 ps above this session's figure for it.
@@ -37,6 +39,15 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# Sign-off's timer carries a slew through a pin held constant, and this session's timer does not, so
+# the test_mode tree read 52 ps here and 110 ps in sign-off. Slew is judged and repaired with
+# test_mode free, and hold and setup with it held at 0 as the mode holds it.
+proc with_test_mode_free {script} {
+  unset_case_analysis [get_ports test_mode]
+  uplevel 1 $script
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 proc read_extracted_wires {spef_file} {
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef $spef_file
@@ -49,7 +60,9 @@ proc read_extracted_wires {spef_file} {
 proc timing_summary {label} {
   set setup [expr {[sta::worst_slack -max] * 1.0}]
   set hold [expr {[sta::worst_slack -min] * 1.0}]
-  set slew_misses [sta::max_slew_violation_count]
+  with_test_mode_free {
+    set slew_misses [sta::max_slew_violation_count]
+  }
   puts [format "ECO %s: setup %+.2f ps at SS, hold %+.2f ps at FF, %d pins over the transition limit" \
     $label $setup $hold $slew_misses]
   return [list $setup $hold $slew_misses]
@@ -81,7 +94,9 @@ proc signal_nets {block} {
 # A0 as read
 read_extracted_wires $b0_dir/a0.spef
 lassign [timing_summary "A0 under B0's constraints"] a0_setup a0_hold a0_slew_misses
-report_check_types -max_slew -violators > $report_dir/a0_slew.rpt
+with_test_mode_free {
+  report_check_types -max_slew -violators > $report_dir/a0_slew.rpt
+}
 report_checks -path_delay min -group_path_count 20 -format full -fields {slew cap fanout} > $report_dir/a0_hold.rpt
 
 set a0_cells [dict create]
@@ -111,7 +126,9 @@ proc stronger_master {master} {
 
 proc upsize_near_limit {limit_ps share} {
   set_max_transition [expr {$limit_ps * $share}] [current_design]
-  with_output_to_variable text {report_check_types -max_slew -violators}
+  with_test_mode_free {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+  }
   set_max_transition $limit_ps [current_design]
   set done [dict create]
   set count 0
@@ -169,9 +186,13 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     set upsized [upsize_near_limit $eco_transition_limit_ps $eco_upsize_share]
     puts "ECO round $round: $upsized drivers of nets near the transition limit made stronger"
   } else {
-    repair_design -slew_margin $eco_slew_margin_pct
+    with_test_mode_free {
+      repair_design -slew_margin $eco_slew_margin_pct
+    }
     repair_timing -hold -hold_margin $eco_hold_margin_ps
-    repair_design -slew_margin $eco_slew_margin_pct
+    with_test_mode_free {
+      repair_design -slew_margin $eco_slew_margin_pct
+    }
     if {[sta::worst_slack -max] < 0} {
       repair_timing -setup -setup_margin 0
     }
@@ -264,7 +285,9 @@ write_verilog -remove_cells [concat $filler_cells $tap_cell] $b0_dir/6_b0.v
 
 # B0 as written
 lassign [timing_summary "B0"] b0_setup b0_hold b0_slew_misses
-report_check_types -max_slew -violators > $report_dir/b0_slew.rpt
+with_test_mode_free {
+  report_check_types -max_slew -violators > $report_dir/b0_slew.rpt
+}
 report_checks -path_delay max -group_path_count 20 -format full -fields {slew cap fanout} > $report_dir/b0_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full -fields {slew cap fanout} > $report_dir/b0_hold.rpt
 
