@@ -55,7 +55,7 @@ Cells moved (limit 1%, 958)                        --                  14
 
 B0 keeps A0's macros, clock tree, pins and scan order: sign-off's frozen group passes (ports, clock
 tree, logic, pins, pin order, outline) and ``make b0-frozen`` finds the 18 macros and all 26,994
-scan flops where they were. ``make b0-eqcheck`` proves B0's netlist equal to A0's register by
+scan flops where they were. ``make b0-equivalence`` proves B0's netlist equal to A0's register by
 register with no input held, so the shift paths are compared too, and sign-off's equivalence check
 proves it against A0's final netlist as well.
 

@@ -50,7 +50,7 @@ level, so flat timing across a hierarchy does not apply.
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | same RTL | sign-off mutants |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | same RTL | sign-off coverage |
 | B0 ECO | at most 2,500 cells added or resized, 1% moved, setup at SS not negative | -- | 479 added, 147 resized, 14 moved; setup +54.8 ps | `make b0`, `make b0-frozen`, sign-off goals and frozen |
-| B0 proof | B0 equal to A0 | -- | equal, register by register with scan | `make b0-eqcheck`, sign-off equiv |
+| B0 proof | B0 equal to A0 | -- | equal, register by register with scan | `make b0-equivalence`, sign-off equiv |
 
 ## Using the repository
 
@@ -74,7 +74,7 @@ Other targets: `make synth`, `make place`, `make cts`, `make route`,
 inputs' content changes; `make b0` runs the B0 ECO on the final A0 database
 and `make b0-gds` streams B0; `make targets` runs the project's own target
 checks on A0, `make b0-checks` on B0 with its frozen items against A0, and
-`make b0-eqcheck` proves B0 equal to A0; `make check-faults` shows that each
+`make b0-equivalence` proves B0 equal to A0; `make check-faults` shows that each
 own check fails on a bad input; `make picture` redraws the picture above.
 `make signoff` rebuilds both steppings to GDS, runs the sign-off command on
 each and then the own checks; with `SIGNOFF_FLAGS=--record` it also records
