@@ -104,11 +104,13 @@ $(LAYOUT_DIR)/6_final.gds: $(STAMPS)/gds.sha
 $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl
 
-# The README's picture of the final layout, committed with this rule as its generator
+# The README's floorplan picture, committed with this rule as its generator. The regions are gone
+# from the final DEF, so they are read from the floorplan's.
 .PHONY: picture
-picture: $(LAYOUT_DIR)/6_final.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=doc/layout.png LAYOUT_IMAGE_WIDTH=640 \
-	  $(OPENROAD) -no_splash -exit flow/image.tcl
+picture: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/1_floorplan.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_VIEW=floorplan LAYOUT_DEF=$< \
+	  LAYOUT_REGIONS_DEF=$(LAYOUT_DIR)/1_floorplan.def LAYOUT_IMAGE=doc/layout.png LAYOUT_IMAGE_WIDTH=800 \
+	  $(OPENROAD) -gui -no_splash -exit flow/image.tcl
 
 # Floorplan and scan rules: the starting utilization on the floorplan, the rest on both stages
 check_floorplan: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/2_place.odb
