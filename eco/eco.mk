@@ -41,7 +41,8 @@ $(B0_DIR)/6_b0.png: $(B0_DIR)/6_b0.def flow/image.tcl
 # B0's final timing as sign-off reads it, on B0's constraints
 B0_SDC_FILES := $(addprefix $(B0_CONSTRAINTS)/,$(notdir $(SDC_FILES)))
 $(filter-out $(B0_SDC),$(B0_SDC_FILES)): $(B0_SDC) ;
-$(eval $(call content_stamp,b0_timing,$(B0_DIR)/6_b0.def $(B0_SDC_FILES) flow/final_timing.tcl flow/settings.tcl,$(OPENROAD)))
+$(eval $(call content_stamp,b0_timing,$(B0_DIR)/6_b0.def $(B0_SDC_FILES) flow/final_timing.tcl flow/settings.tcl \
+  $(TIMING_LIBERTY_DIR)/libraries.txt,$(OPENROAD)))
 
 .PHONY: b0-timing
 b0-timing: $(B0_DIR)/timing/timing.txt

@@ -39,8 +39,10 @@ if {$step eq "extract"} {
 # One mode at one corner
 set corner $::env(FINAL_CORNER)
 set mode $::env(FINAL_MODE)
+# The sequential libraries come from TIMING_LIBERTY_DIR, where their clock gates pass the clock in shift mode
 foreach lib [expr {$corner eq "slow" ? $liberty_files : $fast_liberty_files}] {
-  read_liberty $lib
+  set copy $::env(TIMING_LIBERTY_DIR)/[file tail $lib]
+  read_liberty [expr {[file exists $copy] ? $copy : $lib}]
 }
 read_def $::env(TIMING_DEF)
 read_spef $spef_file

@@ -66,6 +66,18 @@ $(LAYOUT_DIR)/5_final.odb: $(STAMPS)/final.sha
 $(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/5_final.odb
 	cp $(LAYOUT_DIR)/5_final.def $@
 
+# Sequential libraries for the final timing, whose clock gates pass the clock in shift mode
+TIMING_LIBERTY_DIR := $(BUILD)/liberty
+SEQ_LIBS := $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_*.lib)))
+
+$(eval $(call content_stamp,timing_liberty,flow/icg_liberty.py $(SEQ_LIBS),))
+
+$(TIMING_LIBERTY_DIR)/libraries.txt: $(STAMPS)/timing_liberty.sha
+	mkdir -p $(TIMING_LIBERTY_DIR)
+	python3 flow/icg_liberty.py $(TIMING_LIBERTY_DIR) $(SEQ_LIBS) > $@.part
+	test $$(grep -c 'conditions dropped' $@.part) -eq 6
+	mv $@.part $@
+
 # Final timing as sign-off reads it: $(call final_timing,DEF,CONSTRAINTS_DIR,TIMING_DIR) extracts the DEF with
 # the kit's rules, then times each mode at each corner in a session of its own, and summarises in timing.txt
 define final_timing
@@ -74,7 +86,8 @@ mkdir -p $(3)
 TIMING_STEP=extract TIMING_DIR=$(3) TIMING_DEF=$(1) THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -exit \
   -threads $(THREADS) flow/final_timing.tcl > $(3)/extract.log 2>&1 || { tail -n 4 $(3)/extract.log; exit 1; }
 for session in func_slow func_fast shift_slow shift_fast; do \
-  { TIMING_STEP=report TIMING_DIR=$(3) TIMING_DEF=$(1) TIMING_SDC_DIR=$(2) FINAL_MODE=$${session%_*} \
+  { TIMING_STEP=report TIMING_DIR=$(3) TIMING_DEF=$(1) TIMING_SDC_DIR=$(2) TIMING_LIBERTY_DIR=$(TIMING_LIBERTY_DIR) \
+      FINAL_MODE=$${session%_*} \
       FINAL_CORNER=$${session#*_} THREADS=2 $(OPENROAD) -no_init -no_splash -exit -threads 2 flow/final_timing.tcl \
       > $(3)/$$session.log 2>&1; echo $$? > $(3)/$$session.status; } & \
 done; \
@@ -87,7 +100,8 @@ mv $(3)/timing.part $(3)/timing.txt
 cat $(3)/timing.txt
 endef
 
-$(eval $(call content_stamp,final_timing,$(LAYOUT_DIR)/6_final.def $(SDC_FILES) flow/final_timing.tcl flow/settings.tcl,$(OPENROAD)))
+$(eval $(call content_stamp,final_timing,$(LAYOUT_DIR)/6_final.def $(SDC_FILES) flow/final_timing.tcl flow/settings.tcl \
+  $(TIMING_LIBERTY_DIR)/libraries.txt,$(OPENROAD)))
 
 .PHONY: final-timing
 final-timing: $(LAYOUT_DIR)/timing/timing.txt
