@@ -10,8 +10,8 @@ and codes it with a binary arithmetic coder, one bin per cycle. A packer
 merges the lanes' coded bytes onto one 128-bit stream whose beats carry their
 lane number. The block runs at 850 MHz in ASAP7 and is implemented flat.
 
-This document is the plan that the RTL, the reference model
-(``model/evaporite_model.py``) and the testbench are built from. The ports
+The RTL, the reference model (``model/evaporite_model.py``) and the testbench
+are built from this specification. The ports
 and registers are specified in *Evaporite-ARE interface*.
 
 Data flow
@@ -406,7 +406,7 @@ The bank address runs from the parser's decode logic straight into the bank,
 and the context index from the binarizer straight into the macros, so each
 has about 1,000 ps after the macros' early clock and setup. The macros'
 write-side inputs come from registers. The lane uses broadcast words only from
-its own reference buffer, which costs the cycle that the plan's slack of two
+its own reference buffer, which costs the cycle that the slack of two
 allowed for. FIRST_BIN reads 6 for such a record.
 
 A lane that holds its next record starts it after the end step of the current
@@ -475,7 +475,9 @@ reset. In ``test_mode`` the pins reset their domains directly.
 
 Every flip-flop is on one of 16 chains, stitched by placement. A chain that
 passes from ``ring_clk`` to ``clk`` flip-flops gets a lockup latch, and no chain
-ends on a synchronizer's first stage. Clock gates sit behind the wrapper
+ends on a synchronizer's first stage. The ``ring_clk`` flip-flops close the
+global order, so they end chain 14 and no chain takes that step: the netlist
+holds no lockup latch. Clock gates sit behind the wrapper
 ``clock_gate`` with the test enable on ``scan_en``.
 
 Each clock gets a buffered tree from its port. Over the registers of a clock,
@@ -487,11 +489,80 @@ count from that arrival, within reach of the registers behind the ports.
 The macros take their clock from the register tree about 50 ps ahead of
 their lane's registers.
 
+Timing exceptions
+-----------------
+
+Both modes carry the exceptions below, and no others. The endpoint counts are
+those of the paths that each exception matches on layout run 17, at SS for the
+bounds and the same paths' ends for the hold exceptions. Sign-off counts 13
+exceptions over 4,269 endpoints, taking each reset pin as an exception of its
+own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Endpoints
+     - Reason
+   * - func
+     - ``set_max_delay 1176`` from ``rst_n`` and ``ring_rst_n``
+     - 4
+     - The reset pins are asynchronous and only feed the synchronizers' first
+       stages, so one core period bounds the wire instead of a budget.
+   * - func
+     - ``set_false_path -hold`` from ``rst_n`` and ``ring_rst_n``
+     - 4
+     - No hold applies to an asynchronous input into a synchronizer.
+   * - func
+     - ``set_max_delay 1176`` from ``clk`` to ``ring_clk``
+     - 332
+     - Handshake requests and acknowledges into two-stage synchronizers, and
+       data held still until the acknowledge returns. One core period bounds
+       the skew between request and data.
+   * - func
+     - ``set_max_delay 1176`` from ``ring_clk`` to ``clk``
+     - 51
+     - The same handshake bound in the other direction.
+   * - func
+     - ``set_false_path -hold`` from ``clk`` to ``ring_clk``
+     - 332
+     - The clocks are asynchronous, so hold between them is not defined.
+   * - func
+     - ``set_false_path -hold`` from ``ring_clk`` to ``clk``
+     - 51
+     - As above.
+   * - shift
+     - ``set_max_delay 5000`` from ``rst_n`` and ``ring_rst_n``
+     - 1,722
+     - With ``test_mode`` at 1 the pins reset the logic directly, and the
+       tester holds them for half a shift period.
+   * - shift
+     - ``set_false_path -hold`` from ``rst_n`` and ``ring_rst_n``
+     - 1,722
+     - No hold applies to an asynchronous pin.
+   * - shift
+     - ``set_false_path -hold`` from ``ring_clk`` to 51 D pins in ``u_csr``
+     - 51
+     - The control registers' functional inputs from the ring (``write_target``,
+       ``write_clear``, ``lane_enable``, ``scratch`` and the first stages of two
+       synchronizers). ``scan_en`` holds SE at 1 on every flip-flop while
+       shifting, so these D pins are not selected. Every other path from
+       ``ring_clk`` to ``clk`` keeps its hold check.
+
+The last exception used to cover all hold from ``ring_clk`` to ``clk`` in shift
+mode. Without any exception those 51 pins miss hold at FF by up to 52 ps, on
+paths that shifting never uses. ``make shift-exceptions`` checks each pin that
+the exception names: a D pin on ``clk``, its SE held at 1 in shift mode, and
+reached from ``ring_clk``. The layout flow times func mode with ``scan_en`` free
+and adds a multicycle path of eight periods from it, which sign-off's modes do
+not use.
+
 Sizes
 -----
 
-The plan counted about 5,500 cells a lane and 7,000 shared, 51,000 in all. The
-first synthesis of the full RTL at SS (the flow's synthesis step, scan flops
+The first estimate counted about 5,500 cells a lane and 7,000 shared, 51,000
+in all. The first synthesis of the full RTL at SS (the flow's synthesis step, scan flops
 not yet swapped in) counted 76,540 cells:
 
 .. list-table:: Cells at the first full synthesis
@@ -540,21 +611,15 @@ not yet swapped in) counted 76,540 cells:
 
 A lane is mostly storage: 1,024 flip-flops of base FIFO (8 beats), about 500
 of record descriptors (two records with twelve operations each), 512 of output
-buffer, about 210 of value queue and 192 of reference words. The plan's count
-left these out. LANES may range from 6 to 10, and the value nearest 51,000
+buffer, about 210 of value queue and 192 of reference words. The first
+estimate left these out. LANES may range from 6 to 10, and the value nearest 51,000
 cells would be 6, but fewer than 8 lanes can't reach 7.5 bins per cycle, so
-LANES stays 8. The planned size is corrected to 77,000 cells. Nothing was
+LANES stays 8. The expected size is corrected to 77,000 cells. Nothing was
 added or cut to reach a size.
 
 The outline follows from the scan netlist's standard-cell area at 54%
 starting utilization, here the cell area over the core less the macros and
-the keep-out:
-
-- scan netlist cells 14,878 um2 (12,790 um2 from synthesis and 2,088 um2 of scan flops),
-- 18 macros 5,899 um2, keep-out 900 um2,
-- core 234.4 x 146.9 um (1.60 to 1), 34,431 um2.
-
-The lane pitch is the core width less the west port strip and the keep-out,
+the keep-out. Its frozen figures are in "RTL freeze" below. The lane pitch is the core width less the west port strip and the keep-out,
 over four, which leaves a context channel of about 33 um between the two
 macros of a lane.
 

@@ -1,4 +1,4 @@
-# Small helpers shared by the layout stages
+# Procedures used by every layout stage
 
 proc to_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]

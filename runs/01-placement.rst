@@ -8,10 +8,9 @@ What run 1 showed
 -----------------
 
 Setup was met with room (WNS +66.7 ps, the worst path in the byte stage of lane 7, the coder loop
-at +83.4 ps), so timing was not the problem. The trial global route was::
-
-   [INFO GRT-9010] 3340 gcell edges exceed the adjusted capacity by 4619 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (106.0, 119.7) (108.3, 122.0) um: 138% of what detailed routing can fill; 3.3% of the die is above 100%.
+at +83.4 ps), so timing was not the problem. The trial global route overflowed by 4,619 tracks on
+3,340 gcell edges. The tightest area, (106.0, 119.7) to (108.3, 122.0) um, asked for 138% of what
+detailed routing can fill, and 3.3% of the die was over 100%.
 
 All of the overflow lay in the column from x = 100 to 120 um, where the west bank and the abutting
 macro pairs of lanes 1 and 2 (south) and 5 and 6 (north) leave horizontal wires only M6 and the two
