@@ -20,17 +20,17 @@ evaporite-b0,bench_bins_per_cycle,7.588
 evaporite-b0,bench_cycles,26269
 evaporite-b0,bench_first_bin_cycles,6
 evaporite-b0,bench_flush_cycles,43
-evaporite-b0,cell_area_um2,16773.5
+evaporite-b0,cell_area_um2,16825
 evaporite-b0,core_area_um2,34438.7
 evaporite-b0,die_area_um2,36104.7
-evaporite-b0,eco_cells_changed,626
+evaporite-b0,eco_cells_changed,1388
 evaporite-b0,excepted_endpoints,4269
 evaporite-b0,exceptions,13
-evaporite-b0,hold_slack_ns,0.007074
+evaporite-b0,hold_slack_ns,0.009179
 evaporite-b0,max_delays_ns,6.176
 evaporite-b0,period_ns,1.176
-evaporite-b0,power_mw,128.584
-evaporite-b0,setup_slack_ns,0.054768
+evaporite-b0,power_mw,128.593
+evaporite-b0,setup_slack_ns,0.054759
 evaporite-b0,synth_cells,95873
 evaporite-b0,timed_endpoints,115130
-evaporite-b0,wire_length_um,795446
+evaporite-b0,wire_length_um,795987
