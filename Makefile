@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
+include flow/views.mk
 include checks/faults.mk
 
 # test cases against their generator
@@ -35,33 +36,27 @@ early: place
 .PHONY: ci
 ci: cases-check bench place check_floorplan rtl-equivalence early
 
-# the project's own target checks, beside sign-off: A0's, then B0's with its proof against A0
+# the project's own target checks, beside sign-off: A0's, then B0's with its proof against A0, then the views
 .PHONY: signoff-checks
 signoff-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory b0-checks || status=1; \
 	$(MAKE) --no-print-directory b0-equivalence || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
-# full sign-off from a clean checkout: both steppings to GDS, the sign-off command on both side by side, then the
-# own checks. SIGNOFF_FLAGS=--record writes the main figures into runs/signoff.csv, to be committed after a change
-# moves them. Each sign-off gets SIGNOFF_JOBS cores, so that the two together fill the machine.
+# full sign-off from a clean checkout: both steppings to GDS and their views, the sign-off command on each, then the
+# own checks.
+# The two sign-offs run one after the other: side by side they need more memory than a 47 GB machine has.
+# SIGNOFF_FLAGS=--record writes the main figures into runs/signoff.csv, to be committed after a change moves them.
 B0_CONFIG := signoff/evaporite_b0.toml
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: signoff
-signoff: gds b0-gds b0-constraints
-	@mkdir -p $(BUILD)/signoff
-	@$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/evaporite \
-	  > $(BUILD)/signoff/evaporite.log 2>&1 & a0=$$!; \
-	$(SIGNOFF) run $(B0_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/evaporite_b0 \
-	  > $(BUILD)/signoff/evaporite_b0.log 2>&1 & b0=$$!; \
-	status=0; \
-	wait $$a0 || status=1; \
-	cat $(BUILD)/signoff/evaporite.log; \
-	wait $$b0 || status=1; \
-	cat $(BUILD)/signoff/evaporite_b0.log; \
+signoff: gds b0-gds b0-constraints views
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/evaporite || status=1; \
+	$(SIGNOFF) run $(B0_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/evaporite_b0 || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status

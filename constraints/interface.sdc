@@ -2,7 +2,10 @@
 
 # port environment
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without it, so that no arc holds this driver and the top brings its own.
+if {![info exists ::block_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_max_transition 160 [current_design]
 
 # on-chip variation

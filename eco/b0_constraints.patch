@@ -14,10 +14,10 @@ diff -ru a/constraints/func.sdc b/constraints/func.sdc
 diff -ru a/constraints/interface.sdc b/constraints/interface.sdc
 --- a/constraints/interface.sdc
 +++ b/constraints/interface.sdc
-@@ -3,7 +3,7 @@
- # port environment
- set_load 10 [all_outputs]
- set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+@@ -6,7 +6,7 @@
+ if {![info exists ::block_views]} {
+     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+ }
 -set_max_transition 160 [current_design]
 +set_max_transition 110 [current_design]
  

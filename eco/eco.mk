@@ -6,10 +6,14 @@ B0_CONSTRAINTS := $(B0_DIR)/constraints
 B0_SDC := $(B0_CONSTRAINTS)/flow.sdc
 A0_DB := $(LAYOUT_DIR)/5_final.odb
 
+# B0's constraints come out of the patch together with its flow.sdc
+B0_SDC_FILES := $(addprefix $(B0_CONSTRAINTS)/,$(notdir $(SDC_FILES)))
+$(filter-out $(B0_SDC),$(B0_SDC_FILES)): $(B0_SDC) ;
+
 B0_ENV = THREADS=$(THREADS) A0_DB=$(A0_DB) B0_DIR=$(B0_DIR) SDC=$(B0_SDC) LAYOUT_DIR=$(LAYOUT_DIR)
 
 $(eval $(call content_stamp,b0_constraints,$(SDC_FILES) eco/b0_constraints.patch,))
-$(eval $(call content_stamp,b0,$(A0_DB) $(B0_SDC) eco/b0.tcl $(COMMON_SCRIPTS),))
+$(eval $(call content_stamp,b0,$(A0_DB) $(B0_SDC_FILES) eco/b0.tcl $(COMMON_SCRIPTS),))
 $(eval $(call content_stamp,b0_gds,$(B0_DIR)/6_b0.def flow/gds.py,$(KLAYOUT)))
 
 .PHONY: b0-constraints b0 b0-gds b0-checks b0-equivalence b0-frozen
@@ -39,8 +43,6 @@ $(B0_DIR)/6_b0.png: $(B0_DIR)/6_b0.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl
 
 # B0's final timing as sign-off reads it, on B0's constraints
-B0_SDC_FILES := $(addprefix $(B0_CONSTRAINTS)/,$(notdir $(SDC_FILES)))
-$(filter-out $(B0_SDC),$(B0_SDC_FILES)): $(B0_SDC) ;
 $(eval $(call content_stamp,b0_timing,$(B0_DIR)/6_b0.def $(B0_SDC_FILES) flow/final_timing.tcl flow/settings.tcl \
   $(TIMING_LIBERTY_DIR)/libraries.txt,$(OPENROAD)))
 
