@@ -12,7 +12,13 @@ working tree: the flow changes that its record describes, and in runs 1 to 11 th
 synthesis read. Run 15 ran on ``4abc748``, where the flow of run 14 was committed, with no change in
 the flow. Run 16 ran on ``0bcc5de``, with no uncommitted change, and run 17 on ``31d59eb`` with the
 grid settings of its record, which were then committed. Setup and hold of the final runs are on
-extracted wires, those of routes stopped before that on the global routes (GR).
+extracted wires, those of routes stopped before that on the global routes (GR). These are the layout
+tool's own figures, with both corners in one session. Sign-off reads run 17 at +55.5 ps of setup and
++6.7 ps of hold, and ``make final-timing`` now reads it as sign-off does (*Final timing as sign-off
+reads it*). Runs 18 and 19 are ECOs on run 17's database, on ``b4a0b84`` and ``25a24c6``, and their
+figures are the ECO's own timing at 10 ps of hold uncertainty.
+
+The hand-off views of run 17 and of the B0 ECO have their own record (*Hand-off views of A0 and B0*).
 
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================
 Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC       Area um2   What changed
@@ -35,4 +41,5 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 16     06           final      +18.3       0         +11.35      116        0         22,968     scan reorder rewires only the scan output's own path
 17     07           final      +42.3       0         +11.89      44         0         22,789     M5 to M7 power straps for the drop at the context macros
 18     08           b0 ECO     +41.6       0         +7.20       --         0         --         B0 ECO on run 17, hold at 10 ps of uncertainty
+19     08, 09       b0 ECO     +41.6       0         +9.19       --         0         --         slew read with test_mode free, hold repaired to 7 ps
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================

@@ -1,0 +1,373 @@
+Evaporite-ARE integration notes
+===============================
+
+Evaporite-ARE is the eight-lane arithmetic encoder of aligned sequencing reads
+in the genomic storage controller. It is a flat ASAP7 block with about 96,000
+cells in its final netlist and 18 SRAM macros, a core clock of 850 MHz and a
+register ring at 100 MHz. It comes in two steppings with the same function,
+pins and clock tree. A0 is layout run 17. B0 is an ECO on A0's routed
+database that meets a tighter hold and transition target. Both are signed off
+in release 1.0.
+
+Views
+-----
+
+``make views`` writes the views of both steppings from their final databases,
+``build/layout/5_final.odb`` for A0 and ``build/b0/6_b0.odb`` for B0. It builds
+those databases first only when they are missing or out of date (``make final``
+and ``make b0``). The views go to ``build/views/a0`` and ``build/views/b0``
+under the same names, and ``make signoff`` builds them too. The GDS of each
+stepping comes from ``make gds`` and ``make b0-gds``. ``make views-check``
+reads every view back with the open tools and compares the Liberty models'
+port arcs with the block's own timing of the same paths. They agree within
+0.5 ps (*Hand-off views of A0 and B0*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``build/layout/6_final.gds``, ``build/b0/6_b0.gds``
+     - the routed block, cells merged in
+   * - Abstract
+     - ``evaporite.lef``
+     - pins, obstructions on M1 to M7 over the whole block except the keep-out and a spacing round each pin, and VDD and VSS as pins on the M8 and M9 straps
+   * - Timing at SS and FF
+     - ``evaporite_ss.lib``, ``evaporite_ff.lib``
+     - port timing of func mode, each corner written with only that corner's Liberty loaded
+   * - Netlist
+     - ``evaporite.v``
+     - final netlist with the scan chains
+   * - Parasitics
+     - ``evaporite_slow.spef``, ``evaporite_fast.spef``
+     - one extraction, since the kit has one set of extraction rules
+   * - Constraints
+     - ``evaporite_func.sdc``, ``evaporite_shift.sdc``
+     - each mode as the block is signed off in it, B0's with B0's hold uncertainty and transition limit
+
+The Liberty models are written from constraints without the ``BUFx4`` driving
+cell that the block's constraints put on its inputs. Otherwise the driver's
+delay would be counted into each arc. There is no Liberty model of shift mode,
+and the shift constraints give the scan ports the tester's budget. The SRAM
+macros have typical views only, which the block reads at both corners with a
+10% derate. Arcs that pass through a macro, and the block's power, are
+therefore estimates.
+
+Pins
+----
+
+The die is 238.788 x 151.200 um with the core 2.16 um inside it. Positions
+below are pin centres from the die origin, taken from the final A0 database. B0
+has the same pins in the same places. Each data port is registered next to its
+pin through a two-entry skid buffer, ``tready`` outputs included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer
+     - Position (um)
+     - Pitch (um)
+     - Clock
+     - Budget in / out (ps)
+   * - ``rec_*`` (147)
+     - west, M4
+     - y 77.292 to 147.372
+     - 0.480
+     - clk
+     - 600 / 600
+   * - ``ref_*`` (67)
+     - west, M4
+     - y 4.044 to 73.740
+     - 1.056
+     - clk
+     - 600 / 600
+   * - ``cod_*`` (151)
+     - east, M4
+     - y 2.988 to 118.188
+     - 0.768
+     - clk
+     - 500 / 500
+   * - ``ring_in_*``, ``ring_out_*``
+     - south, M5
+     - x 123.612 to 124.092, 127.452 to 127.932
+     - 0.480
+     - ring_clk
+     - 4,000 / 4,000
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``
+     - south, M5
+     - x 124.572 to 126.972
+     - 0.480
+     - (see "Clocks" and "Resets")
+     -
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - south, M5
+     - x 115.932 to 123.132 (k = 0 to 7), 128.412 to 135.612 (k = 8 to 15)
+     - 0.480
+     - the chain's clock
+     - 600 / 600 in func, 4,000 / 4,000 in shift
+
+A budget is the share of the cycle that the chip takes outside the block. It
+counts from the mean clock arrival at the block's registers, not from the clock
+pin, so the chip's registers on these paths should be clocked at that mean (see
+"Clocks"), and any offset from it comes out of the chip's share. The minimum
+delay is 0 in both directions, so the block meets hold on an input that changes
+right at that edge. Inputs are timed as driven by a ``BUFx4`` and outputs as
+loaded with 10 fF.
+
+On the south edge the pins run west to east in this order: the pairs
+``scan_in[k]``, ``scan_out[k]`` for chains 0 to 7, then ``ring_in_data``,
+``ring_in_valid``, ``ring_clk``, ``ring_rst_n``, ``rst_n``, ``clk``,
+``scan_en``, ``test_mode``, ``ring_out_data``, ``ring_out_valid``, and the
+pairs for chains 8 to 15. No pin stands on the north edge or on the east edge
+beside the keep-out.
+
+Clocks
+------
+
+``clk`` runs at 850 MHz (1.176 ns) and ``ring_clk`` at 100 MHz. The two are
+asynchronous and exchange only handshakes through synchronizers. Each has a
+buffered tree from its pin. The macros hang on the ``clk`` register tree about
+50 ps ahead of the registers of their lane, which the context loop relies on.
+In shift mode the tester drives both pins at 100 MHz, and the shift constraints
+give the two clocks the same edges at the pins, so they must be driven in
+phase.
+
+We measured the trees on the routed databases with the layout tool, one corner
+per session with only that corner's Liberty loaded, the functional constraints,
+and parasitics extracted from each database. A figure is the rising-edge
+arrival at a clock pin, midway between its early and late arrival under the 5%
+derate, with an ideal edge at the block's clock pin. Insertion is the mean over
+the register clock pins, and skew is the spread between the earliest and the
+latest register.
+
+.. list-table:: Clock arrival from the block's pin (ps)
+   :header-rows: 1
+
+   * - Database
+     - Corner
+     - Clock
+     - Insertion
+     - Registers
+     - Skew
+     - Macro clock pins
+   * - A0, layout run 17
+     - SS
+     - clk
+     - 272.1
+     - 251.9 to 294.7
+     - 42.8
+     - 211.0 to 230.7
+   * - A0, layout run 17
+     - SS
+     - ring_clk
+     - 157.9
+     - 153.6 to 164.3
+     - 10.7
+     -
+   * - A0, layout run 17
+     - FF
+     - clk
+     - 153.3
+     - 141.4 to 165.7
+     - 24.2
+     - 120.0 to 131.6
+   * - A0, layout run 17
+     - FF
+     - ring_clk
+     - 90.8
+     - 86.8 to 94.8
+     - 8.0
+     -
+   * - B0 ECO, run 19
+     - SS
+     - clk
+     - 272.3
+     - 252.1 to 295.0
+     - 42.8
+     - 211.2 to 231.0
+   * - B0 ECO, run 19
+     - SS
+     - ring_clk
+     - 157.9
+     - 153.6 to 164.3
+     - 10.7
+     -
+   * - B0 ECO, run 19
+     - FF
+     - clk
+     - 153.4
+     - 141.5 to 165.8
+     - 24.3
+     - 120.1 to 131.8
+   * - B0 ECO, run 19
+     - FF
+     - ring_clk
+     - 90.8
+     - 86.8 to 94.8
+     - 8.0
+     -
+
+With the ``BUFx4`` that the block's constraints put on the clock pins, all
+arrivals move later by about 33 ps at SS and 12 ps at FF, and the skew stays
+the same. That gives the 305 ps and 165 ps of ``clk`` insertion that
+``make targets`` reports. Sessions with the shift constraints gave the same figures,
+because the tree and its gates are the same in both modes. The registers next
+to the ports sit within 14.8 ps of the ``clk`` mean at SS and 8.7 ps at FF, and
+within 2.6 ps of the ``ring_clk`` mean. The specification allows 5% of the
+period for skew (58.8 ps for ``clk``) and a third of it for insertion (392 ps).
+
+To balance the chip's tree with the block, take the insertion above plus the
+delay of the chip's driver at the pin. The arrivals are nominal for each
+corner, so the chip's OCV derates come on top.
+
+Resets
+------
+
+Each domain has an active-low reset pin, sampled by a two-stage synchronizer on
+its own clock and applied synchronously. The clocks must run during reset. The
+reset of one domain leaves the other domain working, as *Evaporite-ARE
+interface*, section "Resets", describes in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum low
+     - What it resets
+     - What the other domain does
+   * - ``rst_n``
+     - 40 ns (four ``ring_clk`` periods), so that the ring domain sees it
+     - records, windows, lanes, counters and sequence numbers, all context words, CONTROL. No port accepts a transfer while its logic is in reset, and ``rec_tready`` stays low for 128 cycles after it while the contexts are cleared
+     - the ring answers CORE_RESET for all registers but ID, and reads NOT_VALID after it until each shadow is refreshed
+   * - ``ring_rst_n``
+     - none in the specification. We ask for two ``ring_clk`` periods (20 ns), so that the synchronizer is sure to see it. The testbench holds it low for five
+     - the ring node, its shadows and its side of both handshakes, and a frame in flight
+     - the core keeps coding with the register values it holds, and a ring write whose handshake was in flight either completes or is lost
+
+The pins are asynchronous. The wire from each pin to its synchronizer is
+bounded to one core period in func mode, and no hold check applies to it. With
+``test_mode`` at 1 the pins reset their domains directly, for the tester.
+
+Scan
+----
+
+All 26,994 flip-flops are on 16 chains, ``scan_in[k]`` to ``scan_out[k]``,
+numbered west to east. Chains 1 and 3 hold 1,688 flops and the others 1,687.
+Chain 14 holds the 504 ``ring_clk`` flops at its end, after 1,183 ``clk``
+flops, so ``scan_out[14]`` is timed on ``ring_clk`` and the other scan ports on
+``clk``. The stitching puts a lockup latch (``DLLx1``) on any step from a
+``ring_clk`` flop to a ``clk`` flop. Because the ``ring_clk`` flops end their
+chain, no chain has such a step, and the final netlists of A0 and B0 hold no
+lockup latch. No chain ends on the first stage of a synchronizer.
+
+``scan_en`` and ``test_mode`` are static and must be held at 0 in func mode.
+Shift mode holds both at 1, with both clocks at 100 MHz from the tester and
+4 ns each way at the scan ports against the chain's clock. ``scan_en`` also
+drives the test enable of all 983 clock gates, so no register stops while
+shifting. It has a buffer tree, and the layout gave it eight core periods to
+settle. These are the only two modes. There is no constrained capture mode.
+
+Power
+-----
+
+The block is fed at points on its M9 straps where the M8 and M9 straps of the
+same net cross. The points lie on a 40 um grid in both directions, starting at
+(12.16, 12.16) um for VDD, with VSS offset by 20 um in x and y. That gives 23
+VDD and 18 VSS points on the core and none in the keep-out. The chip's bumps or
+its grid must feed the block at these points. The block's grid runs M1 and M2
+rails, M5 to M7 straps, and 1.6 um M8 and M9 straps in two sets every 40 um
+with one more strap of each net along each core edge.
+
+Sign-off computes the static drop at SS from the power of its run of the
+testbench's workload, 128.6 mW for the whole block, with an ideal source at
+every feed point.
+
+.. list-table:: Static drop at SS, 0.63 V (sign-off of A0 and B0 in release 1.0)
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop
+     - Worst point (A0)
+     - Left of the chip's 3%
+   * - VDD
+     - 2.45% (15.5 mV)
+     - upper context macro of lane 7
+     - 0.55% (3.4 mV)
+   * - VSS
+     - 2.74% (17.3 mV)
+     - lower context macro of lane 4
+     - 0.26% (1.6 mV)
+
+The drop of the chip's grid and bumps down to the feed points adds to the
+block's own, so the chip's budget of 3% per rail is shared between them. The
+block uses the share in the table and leaves the rest to the chip. VSS is the
+tighter rail because the bump offset gives it fewer points than VDD. If the
+chip cannot hold its part within 1.6 mV on VSS, the two shares have to be set
+again together. The context macros draw most of the current (4.7 mW each on the
+workload), and their drop builds up between their M4 pins and the M8 straps
+(*Static drop at the context macros*, the record of layout run 17).
+
+North-east keep-out
+-------------------
+
+A 30 um square at the north-east corner of the core, from (206.628, 119.040) to
+(236.628, 149.040) um, is left to the chip's thermal and process monitor, which
+is placed there to sense this block. The block has no cells or power straps in
+it, all routing and cut layers carry an obstruction over it, and the abstract
+leaves it free on all layers. The monitor must therefore take its supply and
+signals from the chip. The coded output pins on the east edge stop below the
+square, and the four lane slots of the north row end west of it.
+
+A0 and B0
+---------
+
+B0 raises the hold uncertainty from 5 to 10 ps and cuts the maximum transition
+from 160 to 110 ps. ``make b0`` runs the ECO script on A0's final database with
+A0's constraints patched to those two values (``make b0-constraints``), and it
+writes ``build/b0/6_b0.odb``. The script only adds and resizes cells on data
+nets. ``make b0-equivalence`` proves B0's netlist equal to A0's register by
+register with the scan paths included, and sign-off proves it again. The
+macros, clock tree, pins and pin order, outline and scan order are frozen,
+which sign-off and ``make b0-checks`` confirm against A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - B0
+   * - Hold uncertainty, maximum transition
+     - 5 ps, 160 ps
+     - 10 ps, 110 ps
+   * - Cells changed
+     - none (the base)
+     - 1,149 added, 239 resized, none removed, 15 moved (limits 2,500 and 958)
+   * - Setup at SS, hold at FF (sign-off)
+     - +55.5 ps, +6.7 ps
+     - +54.8 ps, +9.2 ps
+   * - Worst data transition at SS (sign-off)
+     - 116.4 ps
+     - 100.9 ps
+   * - Cell area, power (sign-off)
+     - 16,734.8 um2, 128.58 mW
+     - 16,825 um2, 128.59 mW
+   * - Clock tree
+     - as in "Clocks"
+     - A0's tree, its arrivals within 0.3 ps of A0's
+
+For the chip, B0 differs from A0 in the cells on its data nets, its constraints
+and its views. The pins, the clock insertion and the static drop are the same.
+
+Open items
+----------
+
+- Nothing is open in sign-off for either stepping.
+- Timing through the SRAM macros and the block's power rest on typical-only
+  macro views and are estimates (see "Views").
+- The views are not part of the sign-off command's run. ``make views-check``
+  compares 21 ports of the four interfaces with the block's timing, at zero
+  input slew and a 10 fF load, and no view has been tried in a chip-level run.
+  The abstract has no antenna data.
