@@ -1,4 +1,4 @@
-# B0 readiness fault: the clock buffer with the most loads becomes a BUFx2
+# B0 readiness fault: the clock buffer whose net spans the most wire becomes a BUFx2
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -8,16 +8,37 @@ set block [ord::get_db_block]
 
 set weak_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
+# A net's half perimeter, in database units; a weak driver on a short net can stay under the limit
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 set buffer ""
-set most_loads 0
+set widest 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [$net getITermCount] > $most_loads} {
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [$net getITermCount] < 9} {
+    continue
+  }
+  set span [net_span $net]
+  if {$span > $widest} {
     set buffer [$driver getInst]
-    set most_loads [$net getITermCount]
+    set widest $span
   }
 }
 if {$buffer eq ""} {
@@ -32,4 +53,5 @@ if {![$buffer swapMaster $weak_master]} {
 finish_reroute [list [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]]
 
 write_db $::env(FAULT_DB)
-puts "FAULT clock buffer [plain_name $buffer] ($old_master, [expr {$most_loads - 1}] loads on [[[$buffer findITerm Y] getNet] getName]) made a BUFx2"
+set net [[$buffer findITerm Y] getNet]
+puts "FAULT clock buffer [plain_name $buffer] ($old_master, [expr {[$net getITermCount] - 1}] loads over [format %.1f [expr {$widest / double([$block getDbUnitsPerMicron])}]] um of half perimeter on [$net getName]) made a BUFx2"
