@@ -3,10 +3,11 @@ Hand-off views of A0 and B0
 
 ``make views`` writes the views that the chip is built with, for A0 from the final database of
 layout run 17 (``5_final.odb``) and for B0 from the database of the B0 ECO on it (``6_b0.odb``, run
-18 in the table of runs). ``make views-check`` reads them back with the open tools and compares the
-Liberty models with the block's own timing. Both ran on commit ``53b5cd1`` with the view scripts and
-the constraint guard uncommitted, with 4 threads. The figures below are labelled by the database
-they came from: "A0 layout run 17 flow" and "B0 ECO".
+19 in the table of runs). ``make views-check`` reads them back with the open tools and compares the
+Liberty models with the block's own timing. Both were developed on commit ``53b5cd1`` against run 17
+and run 18's B0, with 4 threads, and both ran again in the release 1.0 run (``make signoff`` on a
+clean checkout of ``a8c356d``, 8 threads), where the checks passed on A0 and on run 19's B0. The
+figures below are from the release run and name the database they came from.
 
 The views of each stepping land in ``build/views/a0`` and ``build/views/b0``:
 
@@ -27,11 +28,10 @@ nodes (of 97,470 nets).
 
 The guard in ``interface.sdc`` changes no constraint that the flow or sign-off reads, but the
 content stamps see a changed file, so the next ``make`` of a layout stage redoes A0 from synthesis.
-It ran twice here with 4 threads, about five minutes to ``make final`` each time, and every stage's
-DEF, ``5_final.odb`` and ``5_final.v`` came out byte for byte as in run 17. The first time the B0
-ECO ran again as well, with the same ``6_b0.odb``, ``6_b0.def`` and ``6_b0.v`` as before; the second
-time its stamp, which covers B0's ``flow.sdc`` but not the files that it sources, saw no change. The
-B0 constraint patch now carries the guard's lines as its context.
+It ran twice during development with 4 threads, about five minutes to ``make final`` each time, and
+every stage's DEF, ``5_final.odb`` and ``5_final.v`` came out byte for byte as in run 17. The B0
+ECO's stamp covered only B0's ``flow.sdc`` then, not the files that it sources; it now covers every
+B0 constraint file. The B0 constraint patch carries the guard's lines as its context.
 
 Abstract
 --------
@@ -117,35 +117,35 @@ difference in brackets, in ps:
 
 ==================  ======================  ===============  ===============  =============  =============
 Port                Arc                     A0 SS            A0 FF            B0 SS          B0 FF
-                                            (layout run 17)  (layout run 17)  (B0 ECO)       (B0 ECO)
+                                            (layout run 17)  (layout run 17)  (run 19)       (run 19)
 ==================  ======================  ===============  ===============  =============  =============
-``rec_tdata[0]``    setup                   -94.7 (+0.00)    -64.1 (+0.00)    -92.1 (+0.00)  -63.5 (+0.00)
-``rec_tdata[0]``    hold                    205.7 (+0.00)    123.8 (+0.00)    194.3 (+0.00)  120.7 (+0.00)
-``rec_tvalid``      setup                   -22.2 (+0.00)    -28.6 (+0.00)    -22.3 (+0.00)  -28.7 (+0.00)
-``rec_tvalid``      hold                    204.7 (+0.00)    123.9 (+0.00)    200.9 (+0.00)  122.7 (+0.00)
-``rec_tready``      clock to output, late   528.1 (+0.11)    271.2 (+0.31)    528.1 (+0.12)  271.2 (+0.30)
-``rec_tready``      clock to output, early  431.2 (-0.27)    227.7 (-0.03)    431.3 (-0.27)  227.7 (-0.03)
-``ref_tdata[0]``    setup                   -102.8 (+0.00)   -68.9 (+0.00)    -69.0 (+0.00)  -55.0 (+0.00)
-``ref_tdata[0]``    hold                    208.9 (+0.00)    124.5 (+0.00)    178.6 (+0.00)  111.0 (+0.00)
-``ref_tready``      clock to output, late   532.8 (+0.50)    273.0 (+0.37)    533.4 (+0.50)  273.2 (+0.37)
-``ref_tready``      clock to output, early  446.4 (-0.29)    232.0 (-0.05)    446.8 (-0.30)  232.2 (-0.05)
-``cod_tready``      setup                   92.8 (+0.00)     30.8 (+0.00)     92.8 (+0.00)   30.8 (+0.00)
-``cod_tready``      hold                    179.3 (+0.00)    112.4 (+0.00)    179.3 (+0.00)  112.4 (+0.00)
-``cod_tdata[0]``    clock to output, late   480.5 (+0.41)    253.8 (+0.30)    480.5 (+0.40)  253.8 (+0.30)
-``cod_tdata[0]``    clock to output, early  400.2 (-0.07)    216.1 (-0.16)    400.2 (-0.07)  216.1 (-0.16)
-``cod_tvalid``      clock to output, late   509.3 (+0.46)    260.8 (+0.32)    509.3 (+0.46)  260.8 (+0.32)
-``cod_tvalid``      clock to output, early  418.4 (-0.23)    221.1 (-0.12)    418.4 (-0.23)  221.1 (-0.12)
-``ring_in_valid``   setup                   -25.5 (+0.00)    -25.5 (+0.00)    -0.1 (+0.00)   -12.9 (+0.00)
-``ring_in_valid``   hold                    104.2 (+0.00)    64.8 (+0.00)     79.2 (+0.00)   53.3 (+0.00)
-``ring_in_data``    setup                   -22.8 (+0.00)    -24.8 (+0.00)    -15.0 (+0.00)  -20.3 (+0.00)
-``ring_in_data``    hold                    101.2 (+0.00)    63.0 (+0.00)     91.6 (+0.00)   58.9 (+0.00)
-``ring_out_valid``  clock to output, late   465.9 (+0.08)    231.9 (+0.24)    465.9 (+0.08)  231.9 (+0.24)
-``ring_out_valid``  clock to output, early  387.7 (-0.05)    199.6 (-0.03)    387.7 (-0.05)  199.6 (-0.03)
+``rec_tdata[0]``    setup                   -94.7 (+0.00)    -64.1 (+0.00)    -64.4 (+0.00)  -50.9 (+0.00)
+``rec_tdata[0]``    hold                    205.7 (+0.00)    123.8 (+0.00)    192.3 (+0.00)  120.9 (+0.00)
+``rec_tvalid``      setup                   -22.2 (+0.00)    -28.6 (+0.00)    5.0 (+0.00)    -16.2 (+0.00)
+``rec_tvalid``      hold                    204.7 (+0.00)    123.9 (+0.00)    180.5 (+0.00)  112.9 (+0.00)
+``rec_tready``      clock to output, late   528.1 (+0.11)    271.2 (+0.31)    528.0 (+0.11)  271.2 (+0.30)
+``rec_tready``      clock to output, early  431.2 (-0.27)    227.7 (-0.03)    431.2 (-0.28)  227.7 (-0.03)
+``ref_tdata[0]``    setup                   -102.8 (+0.00)   -68.9 (+0.00)    -63.0 (+0.00)  -52.3 (+0.00)
+``ref_tdata[0]``    hold                    208.9 (+0.00)    124.5 (+0.00)    178.4 (+0.00)  112.0 (+0.00)
+``ref_tready``      clock to output, late   532.8 (+0.50)    273.0 (+0.37)    533.7 (+0.50)  273.3 (+0.36)
+``ref_tready``      clock to output, early  446.4 (-0.29)    232.0 (-0.05)    447.1 (-0.29)  232.4 (-0.05)
+``cod_tready``      setup                   92.8 (+0.00)     30.8 (+0.00)     92.6 (+0.00)   30.7 (+0.00)
+``cod_tready``      hold                    179.3 (+0.00)    112.4 (+0.00)    179.5 (+0.00)  112.5 (+0.00)
+``cod_tdata[0]``    clock to output, late   480.5 (+0.41)    253.8 (+0.30)    480.6 (+0.40)  253.9 (+0.29)
+``cod_tdata[0]``    clock to output, early  400.2 (-0.07)    216.1 (-0.16)    400.3 (-0.07)  216.2 (-0.16)
+``cod_tvalid``      clock to output, late   509.3 (+0.46)    260.8 (+0.32)    509.5 (+0.47)  260.9 (+0.31)
+``cod_tvalid``      clock to output, early  418.4 (-0.23)    221.1 (-0.12)    418.6 (-0.23)  221.2 (-0.11)
+``ring_in_valid``   setup                   -25.5 (+0.00)    -25.5 (+0.00)    -0.2 (+0.00)   -12.9 (+0.01)
+``ring_in_valid``   hold                    104.2 (+0.00)    64.8 (+0.00)     79.3 (+0.00)   53.4 (+0.00)
+``ring_in_data``    setup                   -22.8 (+0.00)    -24.8 (+0.00)    4.5 (+0.01)    -9.6 (+0.00)
+``ring_in_data``    hold                    101.2 (+0.00)    63.0 (+0.00)     67.1 (+0.00)   48.1 (+0.00)
+``ring_out_valid``  clock to output, late   465.9 (+0.08)    231.9 (+0.24)    466.0 (+0.08)  231.9 (+0.25)
+``ring_out_valid``  clock to output, early  387.7 (-0.05)    199.6 (-0.03)    387.7 (-0.06)  199.6 (-0.03)
 ==================  ======================  ===============  ===============  =============  =============
 
 The FF models carry FF timing throughout, well below the SS figures, so neither corner took the
-other's clock-to-output. B0's input arcs differ from A0's on the input paths that the ECO changed
-(``rec_tdata[0]``, ``ref_tdata[0]``, ``ring_in_valid``).
+other's clock-to-output. B0's input arcs differ from A0's on the input paths that the ECO's hold
+repair changed, every input of the table but ``cod_tready``.
 
 Read-back
 ---------
@@ -161,13 +161,15 @@ sta's slacks, with the driving cells that the mode constraints hold:
 ====================  ===========  =========  ===========  =========
 Read-back in sta      A0 setup     A0 hold    B0 setup     B0 hold
 ====================  ===========  =========  ===========  =========
-func, slow SPEF, SS   +43.84 ps    +26.87 ps  +43.81 ps    +21.87 ps
-func, fast SPEF, FF   +361.63 ps   +11.89 ps  +361.65 ps   +7.20 ps
-shift, slow SPEF, SS  +3941.49 ps  +26.87 ps  +3941.79 ps  +21.87 ps
+func, slow SPEF, SS   +43.84 ps    +26.87 ps  +43.78 ps    +24.17 ps
+func, fast SPEF, FF   +361.63 ps   +11.89 ps  +356.14 ps   +9.19 ps
+shift, slow SPEF, SS  +3941.49 ps  +26.87 ps  +3941.47 ps  +24.17 ps
 ====================  ===========  =========  ===========  =========
 
-Hold at FF matches run 17's final report (+11.89 ps) and the B0 ECO's (+7.20 ps). These are the
-views' timing in sta, not sign-off's.
+Hold at FF matches the layout tool's own reading of run 17 (+11.89 ps) and of the B0 ECO of run 19
+(+9.19 ps), because the views' SPEF is the layout tool's extraction. These are the views' timing in
+sta, not sign-off's, which reads A0's hold at +6.7 ps and B0's at +9.2 ps (*Final timing as
+sign-off reads it*).
 
 The check fails on a bad view
 -----------------------------
@@ -193,6 +195,11 @@ minutes, most of it in the six sta read-backs of the netlist and SPEF, 70 to 90 
 
 Not checked
 -----------
+
+* The SPEF views are the layout tool's extraction and the models come from its timing. Sign-off
+  extracts with OpenRCX, and on run 17 the layout tool read hold up to 5.8 ps better than sign-off
+  near the limit (*Final timing as sign-off reads it*). The views were not compared with sign-off's
+  reading.
 
 * Only the 21 compared ports were timed on both sides, at 0 slew and 10 fF. The scaling of the
   clock-to-output arcs covers all 170 outputs, the other table points are not compared, and the
