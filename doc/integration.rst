@@ -367,6 +367,12 @@ Open items
 - Nothing is open in sign-off for either stepping.
 - Timing through the SRAM macros and the block's power rest on typical-only
   macro views and are estimates (see "Views").
+- The SPEF views and the Liberty models come from the layout tool's own
+  extraction and timing, which read hold up to 5.8 ps better than sign-off
+  near the limit on run 17. The parasitics that sign-off reads are
+  ``build/layout/timing/final.spef`` and ``build/b0/timing/final.spef``
+  (``make final-timing``, ``make b0-timing``), and a chip that times the block
+  flat should use those.
 - The views are not part of the sign-off command's run. ``make views-check``
   compares 21 ports of the four interfaces with the block's timing, at zero
   input slew and a 10 fF load, and no view has been tried in a chip-level run.

@@ -3,9 +3,8 @@ Evaporite-ARE interface
 
 Evaporite-ARE has three AXI4-Stream ports on ``clk`` (records in, reference
 load, coded output), a serial register ring on ``ring_clk``, and scan ports.
-This document gives what is seen at each of them, fully enough to verify the
-block from its pins. The record, window and coded formats are in
-*Evaporite-ARE specification*.
+What is seen at each of them is enough to verify the block from its pins. The
+record, window and coded formats are in *Evaporite-ARE specification*.
 
 Ports
 -----

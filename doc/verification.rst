@@ -340,7 +340,9 @@ What is not checked
 - NOT_VALID after a core reset. The first reads after it may answer
   NOT_VALID or the right value, because the clock runs and the refresh order
   is not visible at the pins.
-- Scan and ``test_mode``.
+- Scan and ``test_mode`` in the bench. The scan shift simulation among the own
+  target checks shifts every chain of the final netlist, and the four-state
+  run covers the reset paths of the RTL.
 - FLUSH_MAX in the runs that stall ``cod_tready`` (backpressure, alphabet
   and context), where no bound applies.
 
@@ -421,8 +423,8 @@ Own target checks
 Besides the bench, the project has its own checks of the targets that
 sign-off does not measure. They are the floorplan and scan rules
 (``make check_floorplan``), the SLVT share, the hold-buffer area, the clock
-targets, B0 readiness, the scan shift and four-state simulations
-(``make targets``) and B0's frozen items (``make b0-frozen``). A check that
+targets, B0 readiness, the pins of the shift mode's hold exception, the scan
+shift and four-state simulations (``make targets``) and B0's frozen items (``make b0-frozen``). A check that
 never fails proves nothing, so ``make check-faults`` gives each of them a bad
 input on which it must fail.
 
@@ -441,9 +443,9 @@ those not caught. Faults that rewire the routed database route the changed
 nets again, because extraction refuses a net whose metal no longer reaches
 its pins.
 
-The first figure in the table is the check's result on A0 (on the placed and
-floorplan databases for the floorplan rules), the second its result on the bad
-input.
+The first figure in the table is the check's result on A0, layout run 17, in
+the release 1.0 run (on the placed and floorplan databases for the floorplan
+rules), the second its result on the bad input.
 
 .. list-table::
    :header-rows: 1
@@ -455,40 +457,49 @@ input.
      - Bad input
      - Line printed
    * - SLVT share
-     - 2.38% and 30.00% of the standard cells
+     - 4.52% and 30.00% of the standard cells
      - at most 28%
-     - 26,846 RVT and LVT cells of A0 swapped to their SLVT twins
-     - ``FAIL slvt_share: 29162 of 97204 standard cells are SLVT (30.00%,
+     - 24,432 RVT and LVT cells of A0 swapped to their SLVT twins
+     - ``FAIL slvt_share: 28762 of 95873 standard cells are SLVT (30.00%,
        limit 28%)``
    * - Hold buffers
-     - 1.52% and 15.30% of the standard-cell area
+     - 1.22% and 12.66% of the standard-cell area
      - under 10%
      - two BUFx24 cells, named as hold repair names its buffers
-       (``hold<N>``), in front of each of the 3,146 hold buffers
-     - ``FAIL hold_buffers: 9438 hold buffers take 3009.2 of 19665.4 um2 of
-       standard cells (15.30%, limit under 10%)``
+       (``hold<N>``), in front of each of the 2,506 hold buffers
+     - ``FAIL hold_buffers: 7518 hold buffers take 2397.0 of 18927.0 um2 of
+       standard cells (12.66%, limit under 10%)``
    * - Clock targets
-     - ``clk`` skew at SS 39.8 ps and 313.6 ps, and 0 and 1 faults in the
+     - ``clk`` skew at SS 42.8 ps and 273.6 ps, and 0 and 1 faults in the
        clock report
      - skew at most 5% of the period, insertion at most a third, no fault
-     - the 14 registers of the leaf ``clknet_leaf_140_clk`` moved onto the
-       ``clk`` port net
+     - the 15 registers of the leaf
+       ``clknet_leaf_0_g_lane_0__u_lane_u_output_buffer__0405_`` moved onto
+       the ``clk`` port net
      - ``FAIL clock_targets: 2 clocks reported at both corners, 1 faults in
-       the clock report, 2 figures over their limits: clk skew 313.6 ps at ss
-       (limit 58.8); clk skew 154.4 ps at ff (limit 58.8)``
+       the clock report, 2 figures over their limits: clk skew 273.6 ps at ss
+       (limit 58.8); clk skew 121.3 ps at ff (limit 58.8)``
    * - B0 readiness, clock net
      - 0 and 1 clock nets over 110 ps at SS
      - none
-     - the driver of ``clknet_leaf_126_clk`` (BUFx12f, 19 loads) made a
-       BUFx2
+     - the driver of the clock net that spans the most wire,
+       ``clknet_4_7__f_clk`` (BUFx16f, 10 loads over 156 um), made a BUFx2
      - ``FAIL b0_estimate: 1 clock nets over 110 ps, which the frozen tree
-       keeps``
+       keeps, such as clknet_4_7__f_clk``
    * - B0 readiness, cells
-     - 0 and 1,908 cells to add or resize
-     - 2,500 cells, and 1% of the cells moved (972)
-     - 3,018 buffers and inverters of x4 and up with six or more loads made
-       BUFx2 or INVx1, which leaves 1,503 nets over 110 ps
-     - ``FAIL b0_estimate: about 1908 cells moved, over 1% of 97204``
+     - 4 and 1,827 cells to add or resize
+     - 2,500 cells, and 1% of the cells moved (958)
+     - 2,758 buffers and inverters with six or more loads made BUFx2 or
+       INVx1, which leaves 1,400 nets over 110 ps
+     - ``FAIL b0_estimate: about 1827 cells moved, over 1% of 95873``
+   * - Shift exception
+     - 0 and 912 of 51 and 963 pins that are no deselected input from
+       ``ring_clk``
+     - none
+     - a copy of the constraints whose hold exception from ``ring_clk`` takes
+       every D pin in ``u_csr``
+     - ``FAIL shift_exceptions: 912 of 963 pins in the shift mode's hold
+       exception are not deselected functional inputs from ring_clk``
    * - Scan shift
      - 16 and 15 chains shifting
      - all 16
@@ -528,11 +539,13 @@ input.
        further east, in place of B0
      - ``FAIL b0_frozen: 18 macros against 18, 1 changed or gone``
 
-All eleven faults were caught. The whole target took 3 min 4 s and 3 min 15 s
-in two runs on 4 threads, with one layout session at a time, before the
-crossed-chain fault was added. In an earlier run the scan shift
-simulation alone took 18 minutes, because the simulator hit an internal fault
-and started the run anew. The check's verdict was the same.
+All twelve faults were caught on layout run 17 at commit ``e338222``, in
+2 min of 4 threads. On that database the clock-net fault first weakened the
+buffer with the most loads, a short gated net whose slew stayed under 110 ps
+with a BUFx2, so the bad input was not bad and the fault went uncaught. It now
+weakens the buffer whose net spans the most wire. In an earlier run the scan
+shift simulation alone took 18 minutes, because the simulator hit an internal
+fault and started the run anew. The check's verdict was the same.
 
 Some rules cannot be made to fail, or were not tried:
 
@@ -540,13 +553,17 @@ Some rules cannot be made to fail, or were not tried:
   comes from the estimate over both. One data net over 110 ps, or a few hold
   endpoints under 0 with 10 ps of uncertainty, passes by design, because B0's
   limit counts the cells that the ECO may change. The clock-net fault also
-  left 101 hold endpoints under 0, estimated at 163 cells, which alone would
+  left 369 hold endpoints under 0, estimated at 715 cells, which alone would
   have passed. At this size the 2,500-cell limit cannot fail on its own,
-  because 1% of 97,204 cells (972) is lower and fails first.
+  because 1% of the cells (958) is lower and fails first.
 - An unknown control register whose value only selects a branch of the RTL
   does not show at the ports. With the reset of ``lane_enable`` taken out by
   hand, no control output was unknown, and the four-state run failed only
   because none of the 20 packets came out.
+- The B0 readiness check reads slew with ``test_mode`` held constant, as the
+  ECO did before run 19, so it misses the ``test_mode`` tree. On A0 it counts
+  4 nets over 110 ps where the ECO, reading with ``test_mode`` free, counts 14.
+  Its hold figure is the layout tool's, up to 7 ps better than sign-off's.
 - The hold-buffer check counts only cells named ``hold<N>``. A hold buffer
   put in under another name is not counted.
 - Of the floorplan rules, only the macro orientation and the pin sides were
