@@ -74,13 +74,12 @@ The test command, which CI runs through `.ci/run` on a clean checkout, is
 
     make ci THREADS=8
 
-CI passed on clean clones of the release commit `a8c356d` (745 s) and of
-`e433043` (782 s), each with an empty HOME and the lock check run.
-
 It checks the test cases against their generator, runs the bench, its
 coverage, mutants and the lock through the sign-off command, synthesizes, places, holds
 the placed design to the floorplan and scan targets, proves the placed
 netlist equal to the RTL, and runs the early sign-off on the placed design.
+CI passed on clean clones of the release commit `a8c356d` (745 s) and of
+`e433043` (782 s), each with an empty HOME and the lock check run.
 
 | Target | What it does |
 |---|---|
