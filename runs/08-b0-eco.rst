@@ -87,7 +87,9 @@ Run 18's B0 sign-off, on commit ``b4a0b84``, failed on one pin::
          fail slew/func/SS: 1 pins over; worst load_slew42575/A 0.1102 ns (at most 0.11)
    SIGNOFF FAIL evaporite-b0 (not signed off): 28 passed; failed: electrical
 
-Run 19's B0 passed on commit ``501ec1d`` (a clean checkout, 7 threads, 43 minutes)::
+Run 19's B0 passed on commit ``501ec1d`` (run 21: a clean checkout, 7 threads, 43 minutes). A0's
+sign-off ran beside it and was killed by the kernel for memory after 7 minutes, its own process at
+10.7 GB on a 47 GB machine, so ``make signoff`` now runs the two one after the other::
 
    PASS  electrical   13 of 13 items passed, 862 s
    PASS  slack        36 of 36 items passed, 873 s
@@ -96,7 +98,7 @@ Run 19's B0 passed on commit ``501ec1d`` (a clean checkout, 7 threads, 43 minute
    figures: ... setup_slack_ns=0.054759 hold_slack_ns=0.009179 ... eco_cells_changed=1388
    SIGNOFF PASS evaporite-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The release 1.0 run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``a8c356d``,
+The release 1.0 run (run 22), ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``a8c356d``,
 rebuilt the same B0 database (the same ``6_b0.def`` byte for byte) and passed again, in 35 minutes
 with 8 threads, its figures within 2% of the recorded ones::
 

@@ -18,6 +18,15 @@ tool's own figures, with both corners in one session. Sign-off reads run 17 at +
 reads it*). Runs 18 and 19 are ECOs on run 17's database, on ``b4a0b84`` and ``25a24c6``, and their
 figures are the ECO's own timing at 10 ps of hold uncertainty.
 
+Runs 20 to 22 time or sign off databases that earlier runs made, and their figures are sign-off's
+reading: worst setup at SS and hold at FF over both modes, and DRC from the kit's deck. Run 20 is
+``make final-timing`` on run 17's database at ``d19e519``. Run 21 is ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of ``501ec1d``, with both sign-offs started side by
+side; the kernel killed A0's for memory after its crossings check, and B0's passed and gave the
+recorded figures. Run 22 is the release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of ``a8c356d``, with the sign-offs one after the other. It rebuilt run 17 and run 19's B0
+byte for byte and passed both, with every own check and the views' read-back.
+
 The hand-off views of run 17 and of the B0 ECO have their own record (*Hand-off views of A0 and B0*).
 
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================
@@ -42,4 +51,9 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 17     07           final      +42.3       0         +11.89      44         0         22,789     M5 to M7 power straps for the drop at the context macros
 18     08           b0 ECO     +41.6       0         +7.20       --         0         --         B0 ECO on run 17, hold at 10 ps of uncertainty
 19     08, 09       b0 ECO     +41.6       0         +9.19       --         0         --         slew read with test_mode free, hold repaired to 7 ps
+20     09           timing     +55.45      0         +6.72       --         --        --         run 17 timed as sign-off reads it (OpenRCX, one corner a session)
+21 A0  08           sign-off   --          --        --          --         --        --         A0 and B0 side by side: A0's run killed for memory
+21 B0  08           sign-off   +54.8       0         +9.2        --         0         --         B0 of run 19: SIGNOFF PASS, figures recorded
+22 A0  08, 09, 10   sign-off   +55.5       0         +6.7        --         0         --         release 1.0, make signoff from a clean checkout: SIGNOFF PASS
+22 B0  08, 09, 10   sign-off   +54.8       0         +9.2        --         0         --         release 1.0, same run: SIGNOFF PASS
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================

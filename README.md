@@ -13,7 +13,8 @@ ASAP7 at 850 MHz with 18 SRAM macros.
 ## Status
 
 **Release 1.0: A0 and B0 are signed off.** `make signoff
-SIGNOFF_FLAGS=--release`, run on a clean checkout of commit `a8c356d` with
+SIGNOFF_FLAGS=--release` (run 22 in the table of runs, *Layout runs*), run on
+a clean checkout of commit `a8c356d` with
 an empty build folder and 8 threads, rebuilt both steppings from the RTL to
 GDS and gave SIGNOFF PASS for `evaporite` (A0, layout run 17) and
 `evaporite-b0` (B0, the ECO of run 19), with 29 and 30 checks passed and the
@@ -47,8 +48,9 @@ none of which that run read.
 | B0 proof | B0 equal to A0 | -- | equal, register by register with scan | `make b0-equivalence`, sign-off equiv |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | built; port arcs within 0.5 ps of the block | built; within 0.5 ps | `make views`, `make views-check` |
 
-All figures in the table come from that release run: sign-off's reports, the
-own checks and, for the ECO's counts, `make b0`. The runs behind them are recorded in `runs/` (*B0 ECO and its closure
+All figures in the table come from that release run, run 22 at commit
+`a8c356d`: sign-off's reports, the own checks and, for the ECO's counts,
+`make b0`. The runs behind them are recorded in `runs/` (*B0 ECO and its closure
 record*, *Final timing as sign-off reads it*, *Hand-off views of A0 and B0*).
 
 Open items: none in `signoff/pending`. Timing through the SRAM macros and
