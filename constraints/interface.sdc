@@ -6,7 +6,7 @@ set_load 10 [all_outputs]
 if {![info exists ::block_views]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_max_transition 160 [current_design]
+set_max_transition [expr {[info exists ::env(MAX_TRANSITION_PS)] ? $::env(MAX_TRANSITION_PS) : 160}] [current_design]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -1,10 +1,15 @@
 # Evaporite-ARE scan shift mode: both clocks at 100 MHz from the tester
 
+# level settings
+# A0's figures, unless a level's configuration or make sets them in the environment (the 900 MHz grade does).
+set shift_period 10000
+set hold_uncertainty [expr {[info exists ::env(HOLD_UNCERTAINTY_PS)] ? $::env(HOLD_UNCERTAINTY_PS) : 5}]
+
 # clocks
-create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
-set_clock_uncertainty -hold 5 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -28,7 +33,7 @@ scan_port_budget 4000 $chains $core_clock $ring_clock
 
 # asynchronous resets
 # The reset pins reach the logic straight through reset_sync in this mode, and the tester holds them for half a period.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay [expr {$shift_period / 2}] -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # No hold check on an asynchronous pin.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
