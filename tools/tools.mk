@@ -43,7 +43,7 @@ SYNTH_SDC := constraints/func.sdc
 SYNTH_SDC_FILES := $(SYNTH_SDC) constraints/interface.sdc constraints/scan_chains.sdc
 SLVT_LIMIT := 0.28
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(SYNTH_SDC_FILES) tools/synth.tcl $(SYNTH_LIBS),$(SLVT_LIMIT)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(SYNTH_SDC_FILES) tools/synth.tcl $(SYNTH_LIBS),$(SLVT_LIMIT) $(LEVEL_SETTINGS)))
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
