@@ -1,8 +1,31 @@
 # Evaporite-ARE build: synthesis, layout stages, checks and sign-off
 THREADS ?= 8
+SIGNOFF := signoff
+
+# levels
+# A0, with its B0 ECO, builds in build/. The 900 MHz grade builds in build/g900 from the same scripts (make grade-TARGET),
+# and its clock and electrical targets reach the constraints through the environment, taken from its sign-off
+# configuration so that the flow and sign-off read the same figures.
+LEVEL ?= a0
+ifeq ($(LEVEL),a0)
 BUILD := build
 CONFIG := signoff/evaporite.toml
-SIGNOFF := signoff
+else ifeq ($(LEVEL),g900)
+BUILD := build/g900
+CONFIG := signoff/evaporite_900.toml
+level_var = $(or $(shell sed -n 's/.*$(1) = "\([0-9.]*\)".*/\1/p' $(CONFIG) | sort -u),$(error $(CONFIG) sets no $(1)))
+export CLK_PERIOD_PS := $(call level_var,CLK_PERIOD_PS)
+export HOLD_UNCERTAINTY_PS := $(call level_var,HOLD_UNCERTAINTY_PS)
+export MAX_TRANSITION_PS := $(call level_var,MAX_TRANSITION_PS)
+export LAYOUT_LEVEL := g900
+else
+$(error LEVEL is a0 or g900)
+endif
+LEVEL_SETTINGS := $(LEVEL) $(CLK_PERIOD_PS) $(HOLD_UNCERTAINTY_PS) $(MAX_TRANSITION_PS)
+
+.PHONY: grade-%
+grade-%:
+	$(MAKE) --no-print-directory LEVEL=g900 $*
 
 .PHONY: all
 all: place
@@ -32,12 +55,23 @@ bench:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/layout/2_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-# continuous integration
-.PHONY: ci
-ci: cases-check bench place check_floorplan rtl-equivalence early
+# continuous integration, with the grade's placement and early sign-off after A0's
+.PHONY: ci ci-grade
+ci: cases-check bench place check_floorplan rtl-equivalence early ci-grade
 
-# the project's own target checks, beside sign-off: A0's, then B0's with its proof against A0, then the views
-.PHONY: signoff-checks
+ci-grade:
+	$(MAKE) --no-print-directory LEVEL=g900 place check_floorplan early
+
+# full sign-off from a clean checkout
+# Every level is built to GDS with its views first, then the sign-off command and the own checks run on each. The
+# sign-offs run one after the other, since side by side they need more memory than a 47 GB machine has.
+# SIGNOFF_FLAGS=--record writes the main figures into runs/signoff.csv, to be committed after a change moves them.
+B0_CONFIG := signoff/evaporite_b0.toml
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-level signoff-checks level-build
+ifeq ($(LEVEL),a0)
+# A0's own checks, then B0's with its proof against A0, then the views
 signoff-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory targets || status=1; \
@@ -46,17 +80,35 @@ signoff-checks:
 	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
-# full sign-off from a clean checkout: both steppings to GDS and their views, the sign-off command on each, then the
-# own checks.
-# The two sign-offs run one after the other: side by side they need more memory than a 47 GB machine has.
-# SIGNOFF_FLAGS=--record writes the main figures into runs/signoff.csv, to be committed after a change moves them.
-B0_CONFIG := signoff/evaporite_b0.toml
-SIGNOFF_FLAGS ?=
+level-build: gds b0-gds b0-constraints views
 
-.PHONY: signoff
-signoff: gds b0-gds b0-constraints views
+signoff-level:
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/evaporite || status=1; \
 	$(SIGNOFF) run $(B0_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/evaporite_b0 || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
+
+signoff: level-build
+	$(MAKE) --no-print-directory LEVEL=g900 level-build
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	$(MAKE) --no-print-directory LEVEL=g900 signoff-level || status=1; \
+	exit $$status
+else
+signoff-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
+	exit $$status
+
+level-build: gds views
+
+signoff-level:
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(notdir $(basename $(CONFIG))) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+signoff: level-build signoff-level
+endif

@@ -2,7 +2,8 @@
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
-CHECKS := slvt-share hold-buffers clock-targets b0-readiness shift-exceptions scan-shift four-state
+CHECKS := slvt-share hold-buffers clock-targets $(if $(filter a0,$(LEVEL)),b0-readiness) shift-exceptions scan-shift \
+  four-state
 
 # The latest layout stage present; CHECK_DB=FILE names another
 CHECK_DB ?= $(firstword $(wildcard $(addprefix $(LAYOUT_DIR)/,5_final.odb 4_route.odb 3_cts.odb 2_place.odb)))

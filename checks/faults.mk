@@ -5,8 +5,13 @@ ifndef FAULTS_MAKEFILE
 FAULTS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
 FAULT_DIR := $(BUILD)/faults
+# The grade has no B0 stepping, so the faults that need one are A0's alone
+B0_FAULTS := b0_clock_slew b0_weak_drivers frozen_macro
 FAULTS := slvt hold_buffers clock_tree b0_clock_slew b0_weak_drivers scan_link scan_cross four_state \
     floorplan_macro floorplan_pin frozen_macro shift_exception
+ifneq ($(LEVEL),a0)
+FAULTS := $(filter-out $(B0_FAULTS),$(FAULTS))
+endif
 FAULT_LAYOUT_RUN = THREADS=$(CHECK_THREADS) $(PNR) $(PNR_FLAGS) -threads $(CHECK_THREADS)
 A0_FINAL_DB := $(LAYOUT_DIR)/5_final.odb
 

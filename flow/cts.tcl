@@ -64,7 +64,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin_pct
+repair_slew $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement

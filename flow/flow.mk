@@ -11,7 +11,8 @@ SDC_FILES ?= $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
 LAYOUT_ENV = THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) LAYOUT_DIR=$(LAYOUT_DIR)
 LAYOUT_TOOL = $(if $(PNR),,$(error PNR names no layout tool; tools/tools.mk sets it))$(PNR) $(PNR_FLAGS)
 
-COMMON_SCRIPTS := flow/settings.tcl flow/helpers.tcl flow/scan.tcl scripts/region_utilization.tcl
+COMMON_SCRIPTS := flow/settings.tcl flow/helpers.tcl flow/scan.tcl scripts/region_utilization.tcl \
+  $(if $(LAYOUT_LEVEL),flow/settings_$(LAYOUT_LEVEL).tcl)
 FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/floorplan.tcl flow/outline.tcl flow/macros.tcl \
   flow/rows.tcl flow/pins.tcl flow/pdn.tcl flow/regions.tcl
 PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl flow/place_reports.tcl flow/ir_estimate.tcl scripts/plan_paths.tcl
@@ -19,7 +20,7 @@ CTS_SCRIPTS := $(COMMON_SCRIPTS) flow/cts.tcl flow/macro_clocks.tcl scripts/cloc
 ROUTE_SCRIPTS := $(COMMON_SCRIPTS) flow/route.tcl
 FINAL_SCRIPTS := $(COMMON_SCRIPTS) flow/final.tcl scripts/clock_report.tcl scripts/plan_paths.tcl
 
-$(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS),$(NETLIST) $(SDC)))
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS),$(NETLIST) $(SDC) $(LEVEL_SETTINGS)))
 $(eval $(call content_stamp,place,$(LAYOUT_DIR)/1_floorplan.odb $(SDC_FILES) $(PLACE_SCRIPTS),$(SDC)))
 $(eval $(call content_stamp,cts,$(LAYOUT_DIR)/2_place.odb $(SDC_FILES) $(CTS_SCRIPTS),$(SDC)))
 $(eval $(call content_stamp,route,$(LAYOUT_DIR)/3_cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS),$(SDC)))
@@ -101,7 +102,7 @@ cat $(3)/timing.txt
 endef
 
 $(eval $(call content_stamp,final_timing,$(LAYOUT_DIR)/6_final.def $(SDC_FILES) flow/final_timing.tcl flow/settings.tcl \
-  $(TIMING_LIBERTY_DIR)/libraries.txt,$(OPENROAD)))
+  $(TIMING_LIBERTY_DIR)/libraries.txt,$(OPENROAD) $(LEVEL_SETTINGS)))
 
 .PHONY: final-timing
 final-timing: $(LAYOUT_DIR)/timing/timing.txt

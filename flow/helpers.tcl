@@ -169,3 +169,14 @@ proc adopt_cells_in_regions {block} {
   }
   return $adopted
 }
+
+# Slew repair, with test_mode free where the level reads slew as sign-off does
+proc repair_slew {margin_pct} {
+  if {!$::slew_with_test_mode_free} {
+    repair_design -slew_margin $margin_pct
+    return
+  }
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $margin_pct
+  set_case_analysis 0 [get_ports test_mode]
+}

@@ -45,7 +45,7 @@ global_placement -timing_driven -incremental -density $place_density
 # there, in two rounds at least.
 for {set round 1} {$round <= $place_repair_rounds} {incr round} {
   estimate_parasitics -placement
-  repair_design -slew_margin $slew_margin_pct
+  repair_slew $slew_margin_pct
   repair_timing -setup -setup_margin $setup_margin_ps
   puts "Regions: [adopt_cells_in_regions $block] repair cells join the region they stand in"
   detailed_placement

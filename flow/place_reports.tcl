@@ -12,6 +12,14 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 10 -format full -fields {slew cap fanout} > $report_dir/2_place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/2_place_limits.rpt
 
+# endpoints within 100 ps
+set out [open $report_dir/2_place_endpoints.txt w]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -slack_max 100] {
+  puts $out "[get_full_name [get_property $path endpoint]] [get_property $path slack]"
+}
+close $out
+
 source scripts/plan_paths.tcl
 
 # scan_en must reach its loads through a tree of buffers or inverter pairs, not one net

@@ -25,10 +25,10 @@ global_route -congestion_report_file $report_dir/4_route_congestion.rpt -verbose
 
 # Repair on the global routes, then route again what the repair changed
 estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin_pct
+repair_slew $route_slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
-repair_design -slew_margin $route_slew_margin_pct
+repair_slew $route_slew_margin_pct
 global_route -start_incremental
 detailed_placement
 check_placement -verbose

@@ -125,6 +125,7 @@ set top_signal_layer M7
 set place_density 0.60
 # Keep nets near 100 ps against the 160 ps limit
 set slew_margin_pct 37
+set slew_with_test_mode_free 0
 set setup_margin_ps 0
 set place_repair_rounds 4
 set routing_layer_adjustment 0.25
@@ -179,3 +180,8 @@ set context_macro_power 0.0047
 set bank_macro_power 0.0024
 set net_activity 0.1
 set slow_corner_supply 0.63
+
+# A speed grade's own targets replace A0's above
+if {[info exists ::env(LAYOUT_LEVEL)] && $::env(LAYOUT_LEVEL) ne "a0"} {
+  source flow/settings_$::env(LAYOUT_LEVEL).tcl
+}
