@@ -4,7 +4,10 @@ Evaporite-ARE design review
 The plan was reviewed before design work by reviewers who had no part in it,
 from the requirements and the plan alone. Each finding below came with a
 failing case worked through the plan, and the plan was changed for each one.
-A second set of cases from a later reading of the plan follows (S1 to S4).
+A second set of cases from a later reading of the plan follows (S1 to S4),
+and then the findings on the plan for the 900 MHz grade (G0 to G7), which
+was reviewed the same way before its work began, from the requirements, the
+plan, the grade's limits and the records of release 1.0.
 The last column names the bench run or flow run that covers the finding; the
 bench runs are described in *Evaporite-ARE verification*.
 
@@ -102,3 +105,43 @@ bench runs are described in *Evaporite-ARE verification*.
      - minor
      - ``rst_n`` must stay low for at least four ``ring_clk`` periods. While the ring domain sees the core reset it clears its shadow valid bits and its side of both handshakes.
      - bench run ``reset_core`` with a 40 ns reset
+   * - G0
+     - The grade was first planned at 950 MHz. In A0's final timing at SS the reference fetch word (34 cells, mostly SLVT already) has +55.5 ps, fetch valid +61.0, the coder's range +63.8 and the base space +67.7, so at 1,052.6 ps they miss by 56 to 68 ps with the cheap lever already spent.
+     - serious
+     - The grade is 900 MHz on the frozen RTL, where the same groups miss by about 9, 4 and 1 ps and every other group keeps 2 ps or more.
+     - placed and final timing of the grade by endpoint group (``scripts/endpoint_groups.py``), *900 MHz speed grade* in the run records
+   * - G1
+     - The plan named the coder loop from the context macros as the group to fix, but the worst paths start at lane registers (the coder's bin type register, the record buffer's head), out of reach of the macro clock lead.
+     - serious
+     - The lane's register paths are groups of their own, closed by sizing, placement and threshold voltage, and shown at placement before other levers.
+     - the same timing by group
+   * - G2
+     - A larger macro clock lead needs buffers tapped near the root, where trunks reached 110.4 ps, over the grade's 110 ps, and delaying the registers meets the insertion bound of a third of the period.
+     - serious
+     - At most about 40 ps more lead. The grade keeps A0's lead of about 50 ps.
+     - the grade's clock report (macro lead, insertion) and sign-off's clocks and electrical checks
+   * - G3
+     - An RTL change that adds a cycle can't pass the locked bench, which fails any record whose first bin is not exactly 6 cycles and counts the flush from the same figure.
+     - serious
+     - The grade keeps every cycle count and the frozen RTL.
+     - the locked bench in the grade's sign-off
+   * - G4
+     - The flow holds ``test_mode`` at 0 and read a pin at 52 ps that sign-off read at 110.15 ps. A0 signed off at 116.4 ps, and its slew margins are percentages of the limit (37% and 45%), which at 110 ps would aim at 69 and 60.5 ps. The grade has no ECO.
+     - serious
+     - The grade's flow reads and repairs slew with ``test_mode`` free, with targets of 100 ps up to the tree and 88 ps on the global routes.
+     - sign-off's electrical check on the grade, against ``make grade-final-timing``
+   * - G5
+     - The drop estimate at placement holds the macros at their 850 MHz power (4.7 and 2.4 mW), so it reads the grade's drop low, while sign-off would read about 2.74 x 1.06 = 2.9% on VSS.
+     - serious
+     - The estimate scales the macros' power with the clock and is compared with A0's sign-off figure before the grid is judged.
+     - the grade's placement estimate against its sign-off ir figure
+   * - G6
+     - Parser to lanes starts at the parser's deal registers, so a faster threshold voltage on the dealing logic does not shorten a path that spends its time in wire.
+     - minor
+     - Its lever is repeaters and sizing on the lane side.
+     - placed timing by group
+   * - G7
+     - The scaled macro power is rounded: 3 x 900/850 = 3.176 mW and 2 x 900/850 = 2.118 mW.
+     - minor
+     - Rounded up on purpose, to 3.18 and 2.12 mW.
+     - none needed

@@ -684,6 +684,71 @@ The placement stage estimates the drop with the macros at the figures above
 and the cells at 10% activity, so that a grid that cannot meet 3% shows long
 before sign-off.
 
+900 MHz speed grade
+-------------------
+
+The high-end card gets a faster grade of the same block, level
+``evaporite-900``. It has the frozen RTL, the outline, the pin edges and the
+macros of A0, and every cycle count, so the first bin still comes exactly 6
+cycles after a record is accepted. It is built from the same scripts in a
+build folder of its own and has no ECO stepping. Its limits differ from A0's
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - A0
+     - 900 MHz grade
+     - Reason
+   * - ``clk`` period in ``func``
+     - 1,176 ps
+     - 1,111.1 ps
+     - the grade's purpose
+   * - ``ring_clk``, scan shift
+     - 10 ns
+     - 10 ns
+     - unchanged
+   * - hold uncertainty, every clock in both modes
+     - 5 ps
+     - 10 ps
+     - the grade tapes out after the aging data, so it takes B0's targets from the start
+   * - maximum transition
+     - 160 ps
+     - 110 ps
+     - as above
+   * - macro power in the static drop
+     - 2 mW a context macro, 3 mW a bank
+     - 2.12 and 3.18 mW
+     - the stated power scales with the clock, rounded up
+   * - port budgets
+     - 600, 500 and 4,000 ps
+     - the same in ps
+     - they stand for wires across the die, which do not scale with the clock
+
+One cycle is 64.9 ps shorter than A0's. A0's final timing at SS left four
+endpoint groups within that of the limit, all register to register inside
+a lane: the reference fetch word (record buffer head to reference buffer,
+about 34 cells and mostly SLVT already), its fetch valid, the coder's range
+and the record buffer's base space. The levers for these are sizing,
+threshold voltage within the 28% SLVT share and placement of the fetch logic
+beside its record buffer. The macro clock lead does not help them, and it
+can grow by only about 40 ps, because buffers tapped nearer the root break
+110 ps on the trunks and a later register clock meets the insertion bound of
+a third of the period (370 ps).
+
+The grade's flow reads slew with ``test_mode`` free, as sign-off does,
+because it has no ECO to catch a net that case analysis hides. Its slew
+targets are A0's in picoseconds, 100 ps up to the clock tree and 88 ps on the
+global routes. Hold is repaired for the 10 ps of uncertainty plus 7 ps, the
+largest amount by which the layout tool read hold better than sign-off on
+A0's routed database. The drop estimate at placement scales the macros'
+power with the clock and is held against A0's sign-off figure before the
+grid is judged.
+
+Throughput at 7.5 bins a cycle is 6.75 Gbins/s at 900 MHz, against 6.38
+Gbins/s at 850 MHz.
+
 Unit interfaces
 ---------------
 
