@@ -1,10 +1,11 @@
-# Cells that the B0 ECO would add or resize, from the counts of both modes, against its limits
+# B0 ECO estimate against its cell and move limits
 
 set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
+set b0_stepping [expr {[info exists ::env(B0_STEPPING)] && $::env(B0_STEPPING) eq "1"}]
 set modes {func shift}
 set b0_max_transition 110.0
 set cell_limit 2500
-set moved_limit 0.01
+set moved_limit_pct 1.0
 
 proc figure {name value} {
   puts "FIGURE $name $value"
@@ -15,20 +16,25 @@ proc verdict {passed text} {
   exit [expr {$passed ? 0 : 1}]
 }
 
-# counts of each mode
-set net_slew [dict create]
-set clock_nets [dict create]
-set endpoint_slack [dict create]
-set buffer_delay none
-foreach mode $modes {
-  set path $check_dir/b0_$mode.txt
+proc read_lines {path} {
   if {![file exists $path]} {
     verdict 0 "$path is missing"
   }
   set file [open $path]
   set lines [split [string trim [read $file]] \n]
   close $file
-  foreach line $lines {
+  return $lines
+}
+
+# readings of each mode
+set databases {}
+set net_slew [dict create]
+set net_pin [dict create]
+set clock_nets [dict create]
+set endpoint_slack [dict create]
+foreach mode $modes {
+  set path $check_dir/b0_$mode.txt
+  foreach line [read_lines $path] {
     if {[string match #* $line]} {
       continue
     }
@@ -36,18 +42,11 @@ foreach mode $modes {
       database {
         lappend databases [lindex $line 1]
       }
-      cells {
-        lappend cell_counts [lindex $line 1]
-      }
-      hold_buffer_delay_ps {
-        if {[lindex $line 1] ne "none"} {
-          set buffer_delay [lindex $line 1]
-        }
-      }
       net {
-        lassign $line - net slew clock
+        lassign $line - net slew clock pin
         if {![dict exists $net_slew $net] || $slew > [dict get $net_slew $net]} {
           dict set net_slew $net $slew
+          dict set net_pin $net $pin
         }
         if {$clock} {
           dict set clock_nets $net 1
@@ -65,38 +64,57 @@ foreach mode $modes {
     }
   }
 }
-if {![info exists databases] || [llength [lsort -unique $databases]] != 1 || [llength $cell_counts] != [llength $modes]} {
-  verdict 0 "the counts of [join $modes " and "] do not come from one database"
-}
-set cells [lindex $cell_counts 0]
 
-# Estimate: a signal net over the limit takes a buffer or a larger driver, and one more cell for each further
-# 110 ps, and a hold endpoint one hold buffer for each buffer delay that it misses by. Legalizing a new or
-# resized cell is taken to move one neighbour.
-set slew_cells 0
-dict for {net slew} $net_slew {
-  if {![dict exists $clock_nets $net]} {
-    incr slew_cells [expr {max(1, int(ceil($slew / $b0_max_transition)) - 1)}]
+# the ECO's first round, tried on the same database
+set path $check_dir/b0_trial.txt
+set trial [dict create]
+foreach line [read_lines $path] {
+  if {[string match #* $line]} {
+    continue
+  }
+  lassign $line key value
+  if {$key eq "database"} {
+    lappend databases $value
+  } elseif {$key in {added resized removed} && [string is integer -strict $value]} {
+    dict set trial $key $value
+  } else {
+    verdict 0 "unreadable line in $path: $line"
   }
 }
-set hold_cells 0
-if {[dict size $endpoint_slack] > 0} {
-  if {$buffer_delay eq "none"} {
-    verdict 0 "hold endpoints miss, and no hold buffer was found to measure"
-  }
-  dict for {endpoint slack} $endpoint_slack {
-    incr hold_cells [expr {int(ceil(-$slack / $buffer_delay))}]
+if {[dict size $trial] != 3} {
+  verdict 0 "$path lacks the trial's counts"
+}
+if {[llength $databases] != [llength $modes] + 1 || [llength [lsort -unique $databases]] != 1} {
+  verdict 0 "the readings of [join $modes ", "] and the trial do not come from one database"
+}
+
+# A0's cells, counted from the frozen-item dump as b0_frozen.tcl counts them
+set path $check_dir/b0_a0_dump.txt
+set base_cells [dict create]
+foreach line [read_lines $path] {
+  if {[lindex $line 0] eq "cell"} {
+    dict set base_cells [lindex $line 1] 1
   }
 }
-set changed [expr {$slew_cells + $hold_cells}]
-set moved_allowed [expr {int($moved_limit * $cells)}]
+if {[dict size $base_cells] == 0} {
+  verdict 0 "$path lists no cells"
+}
+
+# The ECO places what it adds or resizes with every other cell locked, so only resized cells can move, and a removed
+# cell counts as moved
+set changed [expr {[dict get $trial added] + [dict get $trial resized]}]
+set moved_at_most [expr {[dict get $trial resized] + [dict get $trial removed]}]
+set base_count [dict size $base_cells]
+set moved_allowed [expr {int($base_count * $moved_limit_pct / 100.0)}]
 
 figure b0_slew_nets [expr {[dict size $net_slew] - [dict size $clock_nets]}]
 figure b0_slew_clock_nets [dict size $clock_nets]
 figure b0_hold_endpoints [dict size $endpoint_slack]
-figure b0_cells_for_slew $slew_cells
-figure b0_cells_for_hold $hold_cells
+figure b0_cells_added [dict get $trial added]
+figure b0_cells_resized [dict get $trial resized]
 figure b0_cells_changed $changed
+figure b0_cells_moved_at_most $moved_at_most
+figure b0_a0_cells $base_count
 figure b0_cells_moved_allowed $moved_allowed
 
 # The clock tree is frozen in B0, so a clock net over the limit can't be mended by the ECO
@@ -104,13 +122,28 @@ set misses {}
 if {[dict size $clock_nets] > 0} {
   lappend misses "[dict size $clock_nets] clock nets over [format %.0f $b0_max_transition] ps, which the frozen tree keeps, such as [lindex [dict keys $clock_nets] 0]"
 }
+if {$b0_stepping} {
+  set data_nets [dict filter $net_slew script {net slew} {expr {![dict exists $clock_nets $net]}}]
+  if {[dict size $data_nets] > 0} {
+    set worst [lindex [lsort -stride 2 -index 1 -real -decreasing $data_nets] 0]
+    lappend misses "B0 has [dict size $data_nets] data nets over [format %.0f $b0_max_transition] ps at SS, worst\
+      [dict get $net_pin $worst] at [dict get $net_slew $worst] ps on $worst"
+  }
+  if {[dict size $endpoint_slack] > 0} {
+    set worst [lindex [lsort -stride 2 -index 1 -real $endpoint_slack] 0]
+    lappend misses "B0 has [dict size $endpoint_slack] hold endpoints under 0 at FF, worst $worst at\
+      [dict get $endpoint_slack $worst] ps"
+  }
+}
 if {$changed > $cell_limit} {
   lappend misses "$changed cells changed, over $cell_limit"
 }
-if {$changed > $moved_allowed} {
-  lappend misses "about $changed cells moved, over 1% of $cells"
+if {$moved_at_most > $moved_allowed} {
+  lappend misses "up to $moved_at_most cells moved, over 1% of A0's $base_count"
 }
 if {[llength $misses] > 0} {
   verdict 0 [join $misses "; "]
 }
-verdict 1 "about $changed cells added or resized (limit $cell_limit) and as many moved (limit $moved_allowed)"
+set subject [expr {$b0_stepping ? "B0 meets its transition and hold limits; a further round" : "the ECO's first round"}]
+verdict 1 "$subject would add [dict get $trial added] cells and resize [dict get $trial resized] (limit $cell_limit),\
+  and move at most $moved_at_most (limit $moved_allowed, 1% of A0's $base_count cells)"

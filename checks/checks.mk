@@ -49,12 +49,20 @@ hold-buffers:
 clock-targets:
 	$(call check_run,clock_targets,$(CHECK_LAYOUT_RUN) checks/clock_targets.tcl)
 
-# B0 readiness: each mode in a session of its own, then the estimate over both
+# B0 readiness: B0's limits in each mode, the ECO's first round tried with the flow's constraints, A0's cells for the
+# move limit, then the estimate over all of them. A database named 6_b0.odb is a B0 stepping, which must meet B0's
+# limits as it stands, and its move limit comes from A0's final database.
+CHECK_B0_STEPPING = $(if $(filter %/6_b0.odb,$(CHECK_DB)),1,0)
+CHECK_A0_DB = $(if $(filter 1,$(CHECK_B0_STEPPING)),$(LAYOUT_DIR)/5_final.odb,$(CHECK_DB))
+
 b0-readiness:
-	@rm -f $(CHECK_DIR)/b0_func.txt $(CHECK_DIR)/b0_shift.txt
+	@rm -f $(addprefix $(CHECK_DIR)/b0_,func.txt shift.txt trial.txt a0_dump.txt)
 	$(call check_run,b0_func,CHECK_MODE=func $(CHECK_LAYOUT_RUN) checks/b0_readiness.tcl)
 	$(call check_run,b0_shift,CHECK_MODE=shift $(CHECK_LAYOUT_RUN) checks/b0_readiness.tcl)
-	$(call check_run,b0_estimate,CHECK_DIR=$(CHECK_DIR) tclsh checks/b0_estimate.tcl)
+	$(call check_run,b0_trial,CHECK_MODE=flow $(CHECK_LAYOUT_RUN) checks/b0_readiness.tcl)
+	$(call check_run,b0_a0_cells,THREADS=$(CHECK_THREADS) CHECK_DIR=$(CHECK_DIR) CHECK_DB=$(CHECK_A0_DB) \
+	  FROZEN_DUMP=$(CHECK_DIR)/b0_a0_dump.txt $(PNR) $(PNR_FLAGS) -threads $(CHECK_THREADS) checks/frozen_dump.tcl)
+	$(call check_run,b0_estimate,CHECK_DIR=$(CHECK_DIR) B0_STEPPING=$(CHECK_B0_STEPPING) tclsh checks/b0_estimate.tcl)
 
 # Shift mode's hold exception from ring_clk to clk, pin by pin
 shift-exceptions:

@@ -487,11 +487,12 @@ rules), the second its result on the bad input.
      - ``FAIL b0_estimate: 1 clock nets over 110 ps, which the frozen tree
        keeps, such as clknet_4_7__f_clk``
    * - B0 readiness, cells
-     - 4 and 1,827 cells to add or resize
-     - 2,500 cells, and 1% of the cells moved (958)
+     - 1,223 and 4,948 cells to add or resize
+     - 2,500 cells, and 1% of A0's cells moved (958)
      - 2,758 buffers and inverters with six or more loads made BUFx2 or
-       INVx1, which leaves 1,400 nets over 110 ps
-     - ``FAIL b0_estimate: about 1827 cells moved, over 1% of 95873``
+       INVx1, which leaves 2,623 nets over 110 ps
+     - ``FAIL b0_estimate: 4948 cells changed, over 2500; up to 2157 cells
+       moved, over 1% of A0's 95891``
    * - Shift exception
      - 0 and 912 of 51 and 963 pins that are no deselected input from
        ``ring_clk``
@@ -546,24 +547,37 @@ with a BUFx2, so the bad input was not bad and the fault went uncaught. It now
 weakens the buffer whose net spans the most wire. In an earlier run the scan
 shift simulation alone took 18 minutes, because the simulator hit an internal
 fault and started the run anew. The check's verdict was the same.
+The B0 readiness rows come from a later run of the check, with the ECO trial
+described below, on the same database of run 17, where both of its faults
+were caught again in about a minute each.
 
 Some rules cannot be made to fail, or were not tried:
 
-- The two B0 runs by mode pass whenever they have measured, and the verdict
-  comes from the estimate over both. One data net over 110 ps, or a few hold
-  endpoints under 0 with 10 ps of uncertainty, passes by design, because B0's
-  limit counts the cells that the ECO may change. The clock-net fault also
-  left 369 hold endpoints under 0, estimated at 715 cells, which alone would
-  have passed. At this size the 2,500-cell limit cannot fail on its own,
-  because 1% of the cells (958) is lower and fails first.
+- The B0 readiness runs by mode and its ECO trial pass whenever they have
+  measured, and the verdict comes from the estimate over them. On A0, data
+  nets over 110 ps and hold endpoints under 0 pass by design, because B0's
+  limits count the cells that the ECO may change. The estimate is the ECO's
+  first round, run on the database with the ECO's margins and never written.
+  On A0 it adds 1,024 cells and resizes 199, exactly as round 1 of run 19
+  did, against 1,149 and 239 for the whole ECO (1,223 of 1,388). The later
+  rounds mend nets that come out longer after detailed routing, pad hold
+  endpoints again and make 21 drivers stronger, which the trial cannot
+  foresee. Its moved count is a bound, the cells resized or removed, because
+  the ECO places only what it adds or resizes (it moved 15).
 - An unknown control register whose value only selects a branch of the RTL
   does not show at the ports. With the reset of ``lane_enable`` taken out by
   hand, no control output was unknown, and the four-state run failed only
   because none of the 20 packets came out.
-- The B0 readiness check reads slew with ``test_mode`` held constant, as the
-  ECO did before run 19, so it misses the ``test_mode`` tree. On A0 it counts
-  4 nets over 110 ps where the ECO, reading with ``test_mode`` free, counts 14.
-  Its hold figure is the layout tool's, up to 7 ps better than sign-off's.
+- The B0 readiness check reads slew with ``scan_en`` and ``test_mode`` free,
+  as the ECO does, and so counts 5 nets over 110 ps on A0 where it counted 4,
+  the ``test_mode`` tree now among them. A database named ``6_b0.odb`` is
+  taken for a B0 stepping and must meet B0's limits as it stands. On run 18's
+  B0 the check fails on ``load_slew42575/A``, which it reads at 118.6 ps and
+  sign-off at 110.2 ps, so its slew figure is the layout tool's and not
+  sign-off's. Its hold figure is the layout tool's too, up to 7 ps better
+  than sign-off's, and the B0 stepping's hold rule was not faulted. The trial
+  repeats the steps of ``eco/b0.tcl`` and takes only its margins from there,
+  so a new step in the ECO must be added to the check as well.
 - The hold-buffer check counts only cells named ``hold<N>``. A hold buffer
   put in under another name is not counted.
 - Of the floorplan rules, only the macro orientation and the pin sides were
