@@ -4,7 +4,9 @@
 SYNTH := gatesyn
 PNR := laypnr
 PNR_FLAGS := -no_init -no_splash -exit
-PNR_RUN = $(PNR) $(PNR_FLAGS) -threads $(THREADS)
+# layout script runs: $(PNR_RUN) SCRIPT at $(THREADS), $(call pnr_run,N) SCRIPT at N threads
+pnr_run = $(PNR) $(PNR_FLAGS) -threads $(1)
+PNR_RUN = $(call pnr_run,$(THREADS))
 SIM := poppy
 EQCHECK := eqcheck
 
