@@ -1,9 +1,10 @@
-# Stream of the final DEF with the cells' own layouts (klayout -zz -r, see flow/flow.mk)
+# GDS of a final DEF (klayout -zz -r)
 import os
 import re
 
 import pya
 
+# Stream inputs
 inputs = {"lef": [], "gds": []}
 with open(os.environ["STREAM_INPUTS"]) as listing:
     for line in listing:
@@ -16,8 +17,8 @@ with open(os.environ["STREAM_INPUTS"]) as listing:
         else:
             inputs[kind] = value
 
-# The technology file names its LEF relative to the DEF's folder, so every LEF is given by
-# its full path; a missing one would lose vias with only a warning
+# The technology file names its LEF relative to the DEF's folder, so every LEF is given by its
+# full path. A missing LEF would lose vias with only a warning.
 technology = pya.Technology()
 technology.load(inputs["tech"])
 options = technology.load_layout_options
@@ -29,7 +30,7 @@ layout.read(os.environ["LAYOUT_DEF"], options)
 top_name = inputs["top"]
 top_index = layout.cell(top_name).cell_index()
 
-# Cells keep their names but lose the LEF abstract, and take their layout from the GDS
+# Cell layouts from the GDS files
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
@@ -40,6 +41,7 @@ stream = pya.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(top_name).copy_tree(layout.cell(top_name))
 
+# Empty or unplaced cells
 errors = 0
 allowed = re.compile(inputs["allow_empty"])
 for cell in stream.each_cell():
@@ -53,8 +55,11 @@ for cell in stream.each_cell():
         print(f"stream: error: {cell.name} is not placed in {top_name}")
         errors += 1
 
-# KLayout ends with 0 on sys.exit, so errors are raised to give a failing exit code
+# KLayout ends with 0 on sys.exit, so errors are raised to give a failing exit code.
 if errors:
     raise RuntimeError(f"stream: {errors} errors, no GDS written")
-stream.write(os.environ["LAYOUT_GDS"])
+# No dates in the stream, so that a rebuild gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+stream.write(os.environ["LAYOUT_GDS"], options)
 print(f"stream: wrote {os.environ['LAYOUT_GDS']} with {stream.cells()} cells")
