@@ -1,4 +1,4 @@
-# B0 against A0: macros and scan order unchanged, cells added or resized and cells moved within the ECO's limits
+# B0's frozen items against A0
 
 set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
 set cell_limit 2500
@@ -38,7 +38,7 @@ set a0 [read_dump $::env(A0_DUMP)]
 set b0 [read_dump $::env(B0_DUMP)]
 set failures {}
 
-# macros and scan order: line for line
+# macros and scan order
 foreach {kind what} {macro macros chain "scan chain elements"} {
   set before [lsort [dict get $a0 $kind]]
   set after [lsort [dict get $b0 $kind]]

@@ -1,19 +1,19 @@
-# The project's own target checks, for what sign-off does not measure
+# Target checks beside sign-off
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
 CHECKS := slvt-share hold-buffers clock-targets $(if $(filter a0,$(LEVEL)),b0-readiness) shift-exceptions scan-shift \
   four-state
 
-# The latest layout stage present; CHECK_DB=FILE names another
+# Newest layout stage, or CHECK_DB=FILE
 CHECK_DB ?= $(firstword $(wildcard $(addprefix $(LAYOUT_DIR)/,5_final.odb 4_route.odb 3_cts.odb 2_place.odb)))
 
 CHECK_LAYOUT_RUN = THREADS=$(CHECK_THREADS) CHECK_DIR=$(CHECK_DIR) CHECK_DB=$(CHECK_DB) \
     $(if $(CHECK_CONSTRAINTS),CHECK_CONSTRAINTS=$(CHECK_CONSTRAINTS)) \
-    $(PNR) $(PNR_FLAGS) -threads $(CHECK_THREADS)
+    $(call pnr_run,$(CHECK_THREADS))
 
-# $(call check_run,NAME,COMMAND) keeps the output in NAME.log and shows its figures. The check passes on exit 0
-# with a PASS line, so a crash or a run that stops early fails too.
+# $(call check_run,NAME,COMMAND), output in NAME.log
+# A check passes only on exit 0 with a PASS line, so a crash or a run that stops early fails.
 define check_run
 @mkdir -p $(CHECK_DIR)
 @echo "check $(1)"
@@ -26,7 +26,7 @@ endef
 
 .PHONY: targets $(CHECKS)
 
-# Every check runs, on one database, even after a failure; the summary names the failures
+# Every check, even after a failure
 targets:
 	@echo "target checks on $(or $(CHECK_DB),no layout database)"
 	@for database in $(if $(CHECK_DB),$(wildcard $(LAYOUT_DIR)/*.odb)); do \
@@ -38,20 +38,20 @@ targets:
 	if [ -n "$$failed" ]; then echo "target checks failed:$$failed"; exit 1; fi; \
 	echo "target checks passed"
 
-# Vt mix and hold buffers, from the cells alone
+# Cell checks
 slvt-share:
 	$(call check_run,slvt_share,$(CHECK_LAYOUT_RUN) checks/slvt_share.tcl)
 
 hold-buffers:
 	$(call check_run,hold_buffers,$(CHECK_LAYOUT_RUN) checks/hold_buffers.tcl)
 
-# Clock trees, through the flow's clock report
+# Clock trees
 clock-targets:
 	$(call check_run,clock_targets,$(CHECK_LAYOUT_RUN) checks/clock_targets.tcl)
 
-# B0 readiness: B0's limits in each mode, the ECO's first round tried with the flow's constraints, A0's cells for the
-# move limit, then the estimate over all of them. A database named 6_b0.odb is a B0 stepping, which must meet B0's
-# limits as it stands, and its move limit comes from A0's final database.
+# B0 readiness
+# A database named 6_b0.odb is a B0 stepping, which must meet B0's limits as it stands, and its move limit comes
+# from A0's final database.
 CHECK_B0_STEPPING = $(if $(filter %/6_b0.odb,$(CHECK_DB)),1,0)
 CHECK_A0_DB = $(if $(filter 1,$(CHECK_B0_STEPPING)),$(LAYOUT_DIR)/5_final.odb,$(CHECK_DB))
 
@@ -61,21 +61,21 @@ b0-readiness:
 	$(call check_run,b0_shift,CHECK_MODE=shift $(CHECK_LAYOUT_RUN) checks/b0_readiness.tcl)
 	$(call check_run,b0_trial,CHECK_MODE=flow $(CHECK_LAYOUT_RUN) checks/b0_readiness.tcl)
 	$(call check_run,b0_a0_cells,THREADS=$(CHECK_THREADS) CHECK_DIR=$(CHECK_DIR) CHECK_DB=$(CHECK_A0_DB) \
-	  FROZEN_DUMP=$(CHECK_DIR)/b0_a0_dump.txt $(PNR) $(PNR_FLAGS) -threads $(CHECK_THREADS) checks/frozen_dump.tcl)
+	  FROZEN_DUMP=$(CHECK_DIR)/b0_a0_dump.txt $(call pnr_run,$(CHECK_THREADS)) checks/frozen_dump.tcl)
 	$(call check_run,b0_estimate,CHECK_DIR=$(CHECK_DIR) B0_STEPPING=$(CHECK_B0_STEPPING) tclsh checks/b0_estimate.tcl)
 
-# Shift mode's hold exception from ring_clk to clk, pin by pin
+# Shift mode's hold exception
 shift-exceptions:
 	$(call check_run,shift_exceptions,$(CHECK_LAYOUT_RUN) checks/shift_exceptions.tcl)
 
-# Scan shift on the netlist of the database, with the scan order of its stage
+# Scan shift simulation
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_ORDER ?= $(LAYOUT_DIR)/$(if $(filter %/2_place.odb,$(CHECK_DB)),scan_order.txt,scan_order_cts.txt)
 KIT_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 MACRO_MODELS := models/fakeregfile_128x64.sv checks/fakeram_256x64.sv
 
-# The kit has models of its RVT cells only. The LVT and SLVT cells have the same functions, so their models are
-# the RVT files with the cell names changed and without the primitives, which the RVT files already define.
+# The kit models its RVT cells only. The LVT and SLVT models are the RVT files with the cell names
+# changed, less the primitives that the RVT files already define.
 SCAN_CELL_MODELS := $(foreach model,$(KIT_CELL_MODELS),$(foreach flavour,L SL,\
     $(SCAN_DIR)/models/$(basename $(notdir $(model)))_$(flavour).v))
 
@@ -95,7 +95,7 @@ scan-shift:
 	done
 	$(call check_run,scan_shift,$(SCAN_SIM))
 
-# Four-state run of the RTL through the traffic of one case
+# Four-state RTL run on one case
 FOUR_STATE_CASE ?= tests/cases/carry
 FOUR_STATE_SIM = $(call sim_run,four_state_tb,$(RTL_FILES) $(MACRO_MODELS) checks/four_state_tb.sv,$(KIT_CELL_MODELS),\
     +case=$(FOUR_STATE_CASE),$(CHECK_THREADS))

@@ -1,16 +1,16 @@
-# Insertion delay and skew of each clock at both corners, from the flow's own clock report
+# Clock insertion and skew
 
 set check_mode func
 source checks/session.tcl
 source scripts/clock_report.tcl
 
-# The report leaves the mean arrival of each clock and the arrival at every register clock pin
+# Figures left by the clock report
 foreach name {clock_mean register_clock clock_report_misses ::register_arrival(slow) ::register_arrival(fast)} {
   if {![info exists $name]} {
     verdict clock_targets 0 "the clock report left no $name"
   }
 }
-# Skew at most 5% of the period and insertion at most a third of it, at either corner
+# Limits as shares of the period
 set skew_share 0.05
 set insertion_share [expr {1.0 / 3.0}]
 set over {}

@@ -1,6 +1,6 @@
-# Bad inputs for the project's own target checks, each of which must make its check fail
+# Faults for the target checks
 
-# Read once, whether the Makefile includes this file or it is given with -f after the Makefile
+# Read once, whether the Makefile includes this file or it is given with -f after the Makefile.
 ifndef FAULTS_MAKEFILE
 FAULTS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
@@ -12,12 +12,12 @@ FAULTS := slvt hold_buffers clock_tree b0_clock_slew b0_weak_drivers scan_link s
 ifneq ($(LEVEL),a0)
 FAULTS := $(filter-out $(B0_FAULTS),$(FAULTS))
 endif
-FAULT_LAYOUT_RUN = THREADS=$(CHECK_THREADS) $(PNR) $(PNR_FLAGS) -threads $(CHECK_THREADS)
+FAULT_LAYOUT_RUN = THREADS=$(CHECK_THREADS) $(call pnr_run,$(CHECK_THREADS))
 A0_FINAL_DB := $(LAYOUT_DIR)/5_final.odb
 
 .PHONY: check-faults $(addprefix fault-,$(FAULTS))
 
-# Every fault runs, one after the other, even after a failure; the summary names those not caught
+# Every fault, even after a failure
 check-faults:
 	@failed=; for fault in $(FAULTS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(FAULTS_MAKEFILE) fault-$$fault \
@@ -26,10 +26,9 @@ check-faults:
 	if [ -n "$$failed" ]; then echo "faults not caught:$$failed"; exit 1; fi; \
 	echo "all $(words $(FAULTS)) faults caught"
 
-# Each fault sets FAULT_MAKE, the command that writes the bad input into its own folder and prints a FAULT
-# line, FAULT_CHECK, the check's make target with its overrides, and FAULT_EXPECTED, the line the check
-# must print. The fault counts as caught only when the check exits non-zero and prints that line, so a
-# check that passes, or stops before its verdict, fails here.
+# Each fault sets FAULT_MAKE (writes the bad input and prints a FAULT line), FAULT_CHECK (the check's
+# target with overrides) and FAULT_EXPECTED (the line the check must print). A fault is caught only
+# when the check exits non-zero with that line, so a check that passes or stops early fails here.
 FAULT_HERE = $(FAULT_DIR)/$*
 FAULT_DB_RUN = FAULT_SOURCE=$(A0_FINAL_DB) FAULT_DB=$(FAULT_HERE)/$*.odb $(FAULT_LAYOUT_RUN) checks/faults/$*.tcl
 ON_FAULT_DB = CHECK_DB=$(FAULT_HERE)/$*.odb CHECK_DIR=$(FAULT_HERE)
@@ -64,7 +63,7 @@ fault-clock_tree: FAULT_MAKE = $(FAULT_DB_RUN)
 fault-clock_tree: FAULT_CHECK = clock-targets $(ON_FAULT_DB)
 fault-clock_tree: FAULT_EXPECTED = ^FAIL clock_targets: .*[1-9][0-9]* figures over their limits: clk skew
 
-# B0 readiness: a clock net over the limit, and more cells to mend than the ECO may change
+# B0 readiness
 fault-b0_clock_slew: FAULT_MAKE = $(FAULT_DB_RUN)
 fault-b0_clock_slew: FAULT_CHECK = b0-readiness $(ON_FAULT_DB)
 fault-b0_clock_slew: FAULT_EXPECTED = ^FAIL b0_estimate: [0-9]+ clock nets over 110 ps
@@ -88,13 +87,14 @@ fault-four_state: FAULT_MAKE = tclsh checks/faults/rtl_reset.tcl $(FAULT_RTL_DIR
 fault-four_state: FAULT_CHECK = four-state RTL_FILES="$(patsubst rtl/%,$(FAULT_RTL_DIR)/%,$(RTL_FILES))" CHECK_DIR=$(FAULT_HERE)
 fault-four_state: FAULT_EXPECTED = ^FAIL four_state: [1-9][0-9]* cycles with an unknown control output
 
-# shift mode's hold exception, widened past the functional inputs from ring_clk
+# shift mode's hold exception
 fault-shift_exception: FAULT_MAKE = tclsh checks/faults/shift_exception.tcl $(FAULT_HERE)/constraints
 fault-shift_exception: FAULT_CHECK = shift-exceptions CHECK_CONSTRAINTS=$(FAULT_HERE)/constraints CHECK_DB=$(A0_FINAL_DB) \
     CHECK_DIR=$(FAULT_HERE)
 fault-shift_exception: FAULT_EXPECTED = ^FAIL shift_exceptions: [1-9][0-9]* of [0-9]+ pins
 
-# Floorplan: the bad stage stands beside a link to the good one, and -o keeps make from rebuilding either
+# Floorplan
+# The bad stage stands beside a link to the good one, and -o keeps make from rebuilding either.
 FLOORPLAN_FAULT_CHECK = check_floorplan LAYOUT_DIR=$(FAULT_HERE) THREADS=$(CHECK_THREADS) \
     -o $(FAULT_HERE)/1_floorplan.odb -o $(FAULT_HERE)/2_place.odb
 
@@ -110,7 +110,7 @@ fault-floorplan_pin: FAULT_MAKE = ln -s $(abspath $(LAYOUT_DIR)/1_floorplan.odb)
 fault-floorplan_pin: FAULT_CHECK = $(FLOORPLAN_FAULT_CHECK)
 fault-floorplan_pin: FAULT_EXPECTED = ^MISS pin cod_tvalid at .* is not on the east edge
 
-# B0 frozen items, with a copy of A0 whose bank macro moved standing in for B0
+# B0 frozen items, a moved copy of A0 as B0
 fault-frozen_macro: FAULT_MAKE = FAULT_SOURCE=$(A0_FINAL_DB) FAULT_DB=$(FAULT_HERE)/6_b0.odb $(FAULT_LAYOUT_RUN) \
     checks/faults/frozen_macro.tcl
 fault-frozen_macro: FAULT_CHECK = b0-frozen B0_DIR=$(FAULT_HERE) CHECK_DIR=$(FAULT_HERE)/checks -o $(FAULT_HERE)/6_b0.odb

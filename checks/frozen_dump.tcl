@@ -1,4 +1,4 @@
-# What the B0 ECO must keep, from the database CHECK_DB, into FROZEN_DUMP: macros, scan chains and cells
+# Items that the B0 ECO must keep
 
 source checks/session.tcl
 source flow/scan.tcl
@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# scan chains, element by element from scan_in to scan_out
+# scan chains
 set flops 0
 for {set k 0} {$k < $scan_chain_count} {incr k} {
   set net [[$block findBTerm "scan_in\[$k\]"] getNet]

@@ -1,11 +1,11 @@
-# Area of the hold buffers against the standard-cell area of the newest layout database
+# Hold-buffer area share
 
 source checks/session.tcl
 
 set hold_area_limit 0.10
 
-# Hold repair names each cell it inserts hold<N>; any other master under that name would mean the
-# prefix no longer tells them apart
+# Hold repair names its cells hold<N>. Any other master under that name would mean that the
+# prefix no longer tells them apart.
 set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0

@@ -1,4 +1,4 @@
-# Netlist of the newest layout database and the length of each scan chain, for the scan shift simulation
+# Netlist and chain lengths for the scan shift run
 
 source checks/session.tcl
 source flow/scan.tcl
@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The order file must name every scan flop of this database once
+# Order file against the database
 if {![file exists $order_file]} {
   verdict scan_netlist 0 "$order_file is missing"
 }
@@ -46,6 +46,7 @@ if {[llength $missing] > 0} {
   verdict scan_netlist 0 "$order_file leaves out [llength $missing] scan flops, such as [lindex $missing 0]"
 }
 
+# Chain lengths and netlist
 file mkdir $check_dir/scan
 set out [open $lengths_file w]
 puts $out "// Scan chain lengths written by checks/scan_netlist.tcl from $order_file"
@@ -55,7 +56,7 @@ foreach length $lengths {
 close $out
 write_verilog -remove_cells [concat $filler_cells $tap_cell] $netlist_file
 
-# Clock gates whose test enable is tied off stop their registers while shifting, which the simulation shows
+# Clock gates with a tied test enable
 set tied_gates 0
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SE]

@@ -1,4 +1,4 @@
-# Start of every layout check: the database named by CHECK_DB, and its timing in check_mode where that is set
+# Common start of the layout checks
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -7,7 +7,7 @@ proc figure {name value} {
   puts "FIGURE $name $value"
 }
 
-# Ends the run with its verdict, so that exit 1 is a miss or something that could not be read
+# Verdict line and exit status
 proc verdict {check passed text} {
   puts "[expr {$passed ? "PASS" : "FAIL"}] $check: $text"
   exit [expr {$passed ? 0 : 1}]
@@ -26,6 +26,7 @@ proc is_routed {block} {
   return 0
 }
 
+# Inputs
 if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
   error "CHECK_DB names no layout database ([expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "unset"}])"
 }
@@ -56,7 +57,7 @@ if {[info exists check_mode]} {
   read_sdc $constraints_dir/$check_mode.sdc
   source $rc_script
   if {$routed} {
-    # as the final stage does: one extraction, read by each corner
+    # one extraction for both corners, as in the final stage
     file mkdir $check_dir
     extract_parasitics -ext_model_file $extraction_rules
     set spef_file $check_dir/[file rootname [file tail $check_db]]_$check_mode.spef

@@ -1,4 +1,4 @@
-# Shift mode's hold exception from ring_clk to clk: each pin it names is a functional D pin that scan_en deselects
+# Pins of the shift mode's hold exception
 
 set check_mode shift
 source checks/session.tcl
@@ -7,8 +7,8 @@ if {![info exists ring_captures] || [llength $ring_captures] == 0} {
   verdict shift_exceptions 0 "the shift constraints name no ring_captures pins"
 }
 
-# Every named pin is the D pin of a scan flop on clk, whose SE the mode holds at 1, and is reached from ring_clk.
-# A pin that no ring_clk path reaches would widen the exception for nothing.
+# Each pin must be the D pin of a scan flop on clk with SE at 1, and be reached from ring_clk. A pin
+# that no ring_clk path reaches would widen the exception for nothing.
 set ring_registers [all_registers -cells -clock ring_clk]
 set problems {}
 foreach pin $ring_captures {

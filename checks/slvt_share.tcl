@@ -1,10 +1,10 @@
-# Share of SLVT cells among the standard cells of the newest layout database
+# SLVT share of the standard cells
 
 source checks/session.tcl
 
 set slvt_limit 0.28
 
-# Taps, fill and decap cells carry no logic and are left out, as are the macros
+# Logic cells by flavour
 set cells 0
 set slvt_cells 0
 set left_out 0

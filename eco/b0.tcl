@@ -1,4 +1,4 @@
-# B0 stepping ECO on the routed A0 database: hold at 10 ps of uncertainty, transition at 110 ps
+# B0 ECO on the routed A0 database
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -10,20 +10,21 @@ set report_dir $b0_dir/reports
 file mkdir $report_dir
 
 # ECO targets
-# This session reads hold up to 7 ps better than sign-off does near the limit (run 17: 6.96 ps at
-# worst over the 1,002 endpoints within 20 ps), from its own extraction, the port budgets' reference
-# register and its timer, so hold is repaired to 7 ps. Slew is repaired to 5% under the limit. On
-# run 17 this session read every pin over 95 ps within 1.5 ps of sign-off, and 5% is 5.5 ps. A wider
-# slew margin did not converge: the new buffers' nets across the banks detour on the routed database.
+# This session reads hold up to 7 ps better than sign-off near the limit (run 17, 6.96 ps at worst
+# over the 1,002 endpoints within 20 ps), so hold is repaired to 7 ps.
 set eco_hold_margin_ps 7
+# On run 17 this session read every pin over 95 ps within 1.5 ps of sign-off, so slew is repaired to
+# 5% (5.5 ps) under the limit. A wider margin did not converge, because the new buffers' nets across
+# the banks detour on the routed database.
 set eco_slew_margin_pct 5
-# After the rounds, drivers of nets over 88% of the limit are made stronger: sign-off read one pin
-# 6.6 ps above this session's figure for it.
+# A last round makes the drivers of nets over 88% of the limit stronger, because sign-off read one
+# pin 6.6 ps above this session's figure for it.
 set eco_transition_limit_ps 110
 set eco_upsize_share 0.88
 set eco_cell_limit 2500
 set eco_move_limit_pct 1.0
 
+# A0 under B0's constraints
 define_corners slow fast
 foreach lib $liberty_files {
   read_liberty -corner slow $lib
@@ -39,9 +40,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Sign-off's timer carries a slew through a pin held constant, and this session's timer does not, so
-# the test_mode tree read 52 ps here and 110 ps in sign-off. Slew is judged and repaired with
-# test_mode free, and hold and setup with it held at 0 as the mode holds it.
+# Sign-off's timer carries a slew through a pin held constant and this session's does not, so the
+# test_mode tree read 52 ps here and 110 ps in sign-off. Slew is therefore judged and repaired with
+# test_mode free, and hold and setup with it held at 0.
 proc with_test_mode_free {script} {
   unset_case_analysis [get_ports test_mode]
   uplevel 1 $script
@@ -56,7 +57,7 @@ proc read_extracted_wires {spef_file} {
   }
 }
 
-# Worst setup at SS, hold at FF and count of slew misses, in ps
+# Worst setup, worst hold and slew misses
 proc timing_summary {label} {
   set setup [expr {[sta::worst_slack -max] * 1.0}]
   set hold [expr {[sta::worst_slack -min] * 1.0}]
@@ -68,7 +69,7 @@ proc timing_summary {label} {
   return [list $setup $hold $slew_misses]
 }
 
-# A net's pins, each with its cell, master and place; a net whose record changes loses its wires
+# Pins of a net with their cells, masters and places
 proc net_record {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -110,8 +111,7 @@ foreach net [signal_nets $block] {
   dict set a0_nets [$net getName] [net_record $net]
 }
 
-# Drivers of the nets within reach of the limit, two sizes up. Only sizes change, so no net gains
-# a buffer, and clock nets, which the frozen tree keeps, are left alone.
+# Drivers near the limit go two sizes up. Clock nets are left alone, because the tree is frozen.
 proc stronger_master {master} {
   if {![regexp {^(BUF|INV)x([0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> kind size flavour]} {
     return ""
@@ -162,9 +162,8 @@ proc upsize_near_limit {limit_ps share} {
 }
 
 # Repair rounds
-# A round repairs on the extracted wires, places what it added or resized with every other cell
-# locked, routes the nets it touched and extracts again. Detailed routes can come out longer than
-# the estimates that the repair used, so a further round follows while a pin is over the limit.
+# Detailed routes can come out longer than the repair's estimates, so another round follows while
+# a pin is over the limit.
 set eco_rounds 4
 set rerouted 0
 set upsize_round 0
@@ -178,14 +177,14 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     dict set round_nets [$net getName] [net_record $net]
   }
 
-  # Fill leaves first so that new and resized cells find room, and comes back after placement.
-  # Slew is repaired again after hold, whose repair may downsize a driver.
+  # Repair without fill
   remove_fillers
   global_route -start_incremental
   if {$upsize_round} {
     set upsized [upsize_near_limit $eco_transition_limit_ps $eco_upsize_share]
     puts "ECO round $round: $upsized drivers of nets near the transition limit made stronger"
   } else {
+    # Slew is repaired again after hold, whose repair may downsize a driver.
     with_test_mode_free {
       repair_design -slew_margin $eco_slew_margin_pct
     }
@@ -198,6 +197,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     }
   }
 
+  # Placement of new and resized cells only
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -213,11 +213,11 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   }
   check_placement -verbose
 
-  # Wires of every net whose pins changed or moved are routed again
+  # Routes of changed nets
   set round_rerouted 0
   foreach net [signal_nets $block] {
     set name [$net getName]
-    # the repair itself may have taken the wires off a net whose pins stayed
+    # The repair may have taken the wires off a net whose pins stayed.
     set has_wire [expr {[$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2}]
     if {$has_wire && [dict exists $round_nets $name] && [dict get $round_nets $name] eq [net_record $net]} {
       continue
@@ -238,6 +238,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   filler_placement $filler_cells
   global_connect
 
+  # Timing on the new routes
   read_extracted_wires $b0_dir/b0.spef
   lassign [timing_summary "round $round, $round_rerouted nets routed again"] round_setup round_hold round_slew_misses
   if {$upsize_round} {
@@ -249,7 +250,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
 }
 check_placement -verbose
 
-# Cells added, resized, removed and moved against A0
+# Changes against A0
 set added 0
 set resized 0
 set moved 0
@@ -279,6 +280,7 @@ foreach name [dict keys $a0_cells] {
   }
 }
 
+# Database, DEF and netlist
 write_db $b0_dir/6_b0.odb
 write_def $b0_dir/6_b0.def
 write_verilog -remove_cells [concat $filler_cells $tap_cell] $b0_dir/6_b0.v
@@ -291,6 +293,7 @@ with_test_mode_free {
 report_checks -path_delay max -group_path_count 20 -format full -fields {slew cap fanout} > $report_dir/b0_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full -fields {slew cap fanout} > $report_dir/b0_hold.rpt
 
+# Summary
 set a0_count [dict size $a0_cells]
 set move_limit [expr {int($a0_count * $eco_move_limit_pct / 100.0)}]
 set out [open $b0_dir/eco_summary.txt w]

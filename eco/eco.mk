@@ -1,12 +1,12 @@
-# B0 stepping: an ECO on the routed A0 database. A0's RTL, constraints and scripts stay as they are; B0's
-# constraints are eco/b0_constraints.patch applied to a copy of constraints/.
+# B0 stepping, an ECO on the routed A0 database
 
 B0_DIR := $(BUILD)/b0
 B0_CONSTRAINTS := $(B0_DIR)/constraints
 B0_SDC := $(B0_CONSTRAINTS)/flow.sdc
 A0_DB := $(LAYOUT_DIR)/5_final.odb
 
-# B0's constraints come out of the patch together with its flow.sdc
+# B0's constraints are a patched copy of constraints/. The other files come out of the patch with
+# flow.sdc.
 B0_SDC_FILES := $(addprefix $(B0_CONSTRAINTS)/,$(notdir $(SDC_FILES)))
 $(filter-out $(B0_SDC),$(B0_SDC_FILES)): $(B0_SDC) ;
 
@@ -29,7 +29,7 @@ $(B0_SDC): $(STAMPS)/b0_constraints.sha
 b0: $(B0_DIR)/6_b0.odb
 
 $(B0_DIR)/6_b0.odb: $(STAMPS)/b0.sha
-	$(B0_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -log $(B0_DIR)/6_b0.log eco/b0.tcl || { rm -f $@; exit 1; }
+	$(B0_ENV) $(PNR_RUN) -log $(B0_DIR)/6_b0.log eco/b0.tcl || { rm -f $@; exit 1; }
 
 $(B0_DIR)/6_b0.def: $(B0_DIR)/6_b0.odb
 
@@ -42,7 +42,7 @@ $(B0_DIR)/6_b0.gds: $(STAMPS)/b0_gds.sha
 $(B0_DIR)/6_b0.png: $(B0_DIR)/6_b0.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl
 
-# B0's final timing as sign-off reads it, on B0's constraints
+# B0 final timing
 $(eval $(call content_stamp,b0_timing,$(B0_DIR)/6_b0.def $(B0_SDC_FILES) flow/final_timing.tcl flow/settings.tcl \
   $(TIMING_LIBERTY_DIR)/libraries.txt,$(OPENROAD)))
 
@@ -52,14 +52,13 @@ b0-timing: $(B0_DIR)/timing/timing.txt
 $(B0_DIR)/timing/timing.txt: $(STAMPS)/b0_timing.sha
 	$(call final_timing,$(B0_DIR)/6_b0.def,$(B0_CONSTRAINTS),$(B0_DIR)/timing)
 
-# Proof that B0's netlist equals A0's, scan included
+# B0 against A0, scan included
 b0-equivalence: $(B0_DIR)/6_b0.odb
 	$(call netlist_equivalence,$(LAYOUT_DIR)/5_final.v,$(B0_DIR)/6_b0.v,$(B0_DIR)/equivalence)
 
-# The project's own checks on B0: the target checks on its database, then macros, scan order and the ECO's
-# cell and movement limits against A0
+# Own checks on B0, its targets and its frozen items against A0
 B0_CHECK_DIR := $(B0_DIR)/checks
-FROZEN_DUMP_RUN = THREADS=$(CHECK_THREADS) CHECK_DIR=$(B0_CHECK_DIR) $(PNR) $(PNR_FLAGS) -threads $(CHECK_THREADS)
+FROZEN_DUMP_RUN = THREADS=$(CHECK_THREADS) CHECK_DIR=$(B0_CHECK_DIR) $(call pnr_run,$(CHECK_THREADS))
 
 b0-checks: $(B0_DIR)/6_b0.odb
 	@status=0; \

@@ -1,4 +1,4 @@
-# Stage 3: clock trees, macro clocks, repair of setup at SS and hold at FF, detailed placement
+# Stage 3: clock trees
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -20,9 +20,8 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# The regions have done their work in global placement. As fences they would keep the tree's
-# buffers out of the lanes and far from their registers (236 ps of skew at SS against 29 ps
-# without them), so they go before the tree is built.
+# The regions go before the tree is built. As fences they kept the tree's buffers out of the
+# lanes and far from their registers (236 ps of skew at SS against 29 ps without them).
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
@@ -30,8 +29,8 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# The tree builder would put the macros on a tree of their own, clocked well ahead of the
-# registers, so their clock pins leave the net until the register tree stands
+# The macros' clock pins leave the net until the register tree stands, because the tree builder
+# would give them a tree of their own, clocked well ahead of the registers.
 set macro_clock_iterms [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -47,22 +46,24 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: [dict size $macro_clock_iterms] macros off the clock net"
 
+# Register tree
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -sink_clustering_max_diameter $clock_leaf_diameter
 report_cts -out_file $build_dir/reports/3_cts_tree.rpt
 
-# Shift steps from one leaf net to another are what needs hold buffers, so the chains now
-# follow the leaves
+# Shift steps between leaf nets are what need hold buffers, so the chains now follow the leaves.
 lassign [reorder_scan_chains $block $scan_chain_count $build_dir/scan_order_cts.txt] kept_chains removed_buffers
 puts "Scan: chains in leaf order, $kept_chains left as they were, $removed_buffers unloaded buffers removed"
 
+# Macro clocks
 source flow/macro_clocks.tcl
 global_connect
 
-# Port budgets follow the mean arrival of the built tree
+# Port budgets follow the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# Repair, setup at SS and hold at FF
 estimate_parasitics -placement
 repair_slew $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
@@ -74,6 +75,7 @@ global_connect
 write_db $build_dir/3_cts.odb
 write_def $build_dir/3_cts.def
 
+# Reports
 set report_dir $build_dir/reports
 estimate_parasitics -placement
 puts "Timing after the clock tree (setup at SS, hold at FF):"

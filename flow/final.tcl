@@ -1,4 +1,4 @@
-# Stage 5: fill, checks, final database, DEF and netlist, then the planned paths and clock trees on extracted wires
+# Stage 5: final database and reports
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -18,22 +18,23 @@ source $rc_script
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 
+# Fill
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# Markers that the detailed router left, from its own report
+# Router markers left
 set drc_file [open $report_dir/4_route_drc.rpt]
 set drc_markers [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
 puts "Final checks: $drc_markers router markers left in 4_route_drc.rpt"
 
-# The database goes out before extraction, which drops the router's patches
+# The database goes out before extraction, which drops the router's patches.
 write_db $build_dir/5_final.odb
 write_def $build_dir/5_final.def
 write_verilog -remove_cells [concat $filler_cells $tap_cell] $build_dir/5_final.v
 
-# Inputs of the stream, for the KLayout script
+# Stream inputs
 set out [open $build_dir/stream_inputs.txt w]
 puts $out "# Stream inputs written by flow/final.tcl: kind, then path or pattern"
 puts $out "tech $klayout_tech"
@@ -47,7 +48,7 @@ puts $out "allow_empty $gds_allow_empty"
 puts $out "top $design_top"
 close $out
 
-# The kit has one set of extraction rules; each corner reads the same parasitics
+# The kit has one set of extraction rules, so both corners read the same parasitics.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/5_final.spef
 foreach corner {slow fast} {

@@ -1,10 +1,9 @@
-# Final timing as sign-off reads it: the routed DEF extracted with the kit's rules, then each mode at each
-# corner in a session of its own. TIMING_STEP=extract writes the parasitics, TIMING_STEP=report one mode at
-# one corner.
+# Final timing as sign-off reads it
 
 source flow/settings.tcl
 set_thread_count $thread_count
 
+# TIMING_STEP is extract or report
 set step $::env(TIMING_STEP)
 set timing_dir $::env(TIMING_DIR)
 set spef_file $timing_dir/final.spef
@@ -15,8 +14,8 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 
 # Extraction
-# The technology LEF gives no resistance, so each cut takes the kit's value from its RC script, and each
-# metal layer that script's ohms a micron at the layer's width.
+# The technology LEF gives no resistance, so cuts and metals take it from the kit's RC script,
+# metals at their own width.
 if {$step eq "extract"} {
   read_def $::env(TIMING_DEF)
   set tech [ord::get_db_tech]
@@ -39,7 +38,7 @@ if {$step eq "extract"} {
 # One mode at one corner
 set corner $::env(FINAL_CORNER)
 set mode $::env(FINAL_MODE)
-# The sequential libraries come from TIMING_LIBERTY_DIR, where their clock gates pass the clock in shift mode
+# The sequential libraries come from TIMING_LIBERTY_DIR, whose clock gates pass the clock in shift mode.
 foreach lib [expr {$corner eq "slow" ? $liberty_files : $fast_liberty_files}] {
   set copy $::env(TIMING_LIBERTY_DIR)/[file tail $lib]
   read_liberty [expr {[file exists $copy] ? $copy : $lib}]
@@ -56,7 +55,7 @@ puts [format "Final %s: worst %s slack %+.2f ps" $label [expr {$side eq "max" ? 
 report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 2 > $timing_dir/${mode}_$corner.rpt
 
-# Every endpoint within 100 ps, for comparisons with other readings
+# Endpoints within 100 ps
 set out [open $timing_dir/${mode}_${corner}_endpoints.txt w]
 foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
     -unique_paths_to_endpoint -slack_max 100] {
@@ -64,6 +63,7 @@ foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -end
 }
 close $out
 
+# Slew limits at SS
 if {$corner eq "slow"} {
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -digits 2}
   set out [open $timing_dir/${mode}_limits.rpt w]

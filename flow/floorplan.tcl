@@ -1,4 +1,4 @@
-# Stage 1: outline, macros, keep-out, rows and taps, pins, scan flops, power grid and regions
+# Stage 1: floorplan
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -18,6 +18,7 @@ link_design $design_top
 read_sdc $sdc_file
 set_dont_use $dont_use_cells
 
+# Site
 set db [ord::get_db]
 set block [ord::get_db_block]
 foreach lib [$db getLibs] {
@@ -43,7 +44,7 @@ puts "Scan: [connect_gate_test_enables $block $scan_enable_net] clock gates take
 source flow/pdn.tcl
 source flow/regions.tcl
 
-# Starting utilization as the specification defines it, on the scan netlist
+# Starting utilization on the scan netlist
 set scan_netlist_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -1,5 +1,4 @@
-# Layout stages from the floorplan to the GDS. tools/tools.mk gives the layout tool's command (PNR, PNR_FLAGS)
-# and the content stamps, so a stage is redone when the content of its inputs changes.
+# Layout stages, floorplan to GDS
 
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
@@ -9,8 +8,10 @@ SDC ?= constraints/flow.sdc
 SDC_FILES ?= $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
 
 LAYOUT_ENV = THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) LAYOUT_DIR=$(LAYOUT_DIR)
+# without a thread count, for flow/views.mk
 LAYOUT_TOOL = $(if $(PNR),,$(error PNR names no layout tool; tools/tools.mk sets it))$(PNR) $(PNR_FLAGS)
 
+# stage scripts
 COMMON_SCRIPTS := flow/settings.tcl flow/helpers.tcl flow/scan.tcl scripts/region_utilization.tcl \
   $(if $(LAYOUT_LEVEL),flow/settings_$(LAYOUT_LEVEL).tcl)
 FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/floorplan.tcl flow/outline.tcl flow/macros.tcl \
@@ -20,6 +21,7 @@ CTS_SCRIPTS := $(COMMON_SCRIPTS) flow/cts.tcl flow/macro_clocks.tcl scripts/cloc
 ROUTE_SCRIPTS := $(COMMON_SCRIPTS) flow/route.tcl
 FINAL_SCRIPTS := $(COMMON_SCRIPTS) flow/final.tcl scripts/clock_report.tcl scripts/plan_paths.tcl
 
+# content stamps
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS),$(NETLIST) $(SDC) $(LEVEL_SETTINGS)))
 $(eval $(call content_stamp,place,$(LAYOUT_DIR)/1_floorplan.odb $(SDC_FILES) $(PLACE_SCRIPTS),$(SDC)))
 $(eval $(call content_stamp,cts,$(LAYOUT_DIR)/2_place.odb $(SDC_FILES) $(CTS_SCRIPTS),$(SDC)))
@@ -35,11 +37,11 @@ place: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/2_place.png
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	mkdir -p $(LAYOUT_DIR)
-	$(LAYOUT_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -log $(LAYOUT_DIR)/1_floorplan.log flow/floorplan.tcl \
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/1_floorplan.log flow/floorplan.tcl \
 	  || { rm -f $@; exit 1; }
 
 $(LAYOUT_DIR)/2_place.odb: $(STAMPS)/place.sha
-	$(LAYOUT_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -log $(LAYOUT_DIR)/2_place.log flow/place.tcl \
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/2_place.log flow/place.tcl \
 	  || { rm -f $@; exit 1; }
 
 $(LAYOUT_DIR)/2_place.png: $(LAYOUT_DIR)/2_place.odb flow/image.tcl
@@ -49,25 +51,25 @@ $(LAYOUT_DIR)/2_place.png: $(LAYOUT_DIR)/2_place.odb flow/image.tcl
 cts: $(LAYOUT_DIR)/3_cts.odb
 
 $(LAYOUT_DIR)/3_cts.odb: $(STAMPS)/cts.sha
-	$(LAYOUT_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -log $(LAYOUT_DIR)/3_cts.log flow/cts.tcl \
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/3_cts.log flow/cts.tcl \
 	  || { rm -f $@; exit 1; }
 
 route: $(LAYOUT_DIR)/4_route.odb
 
 $(LAYOUT_DIR)/4_route.odb: $(STAMPS)/route.sha
-	$(LAYOUT_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -log $(LAYOUT_DIR)/4_route.log flow/route.tcl \
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/4_route.log flow/route.tcl \
 	  || { rm -f $@; exit 1; }
 
 final: $(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/6_final.def
 
 $(LAYOUT_DIR)/5_final.odb: $(STAMPS)/final.sha
-	$(LAYOUT_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -log $(LAYOUT_DIR)/5_final.log flow/final.tcl \
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(LAYOUT_DIR)/5_final.log flow/final.tcl \
 	  || { rm -f $@; exit 1; }
 
 $(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/5_final.odb
 	cp $(LAYOUT_DIR)/5_final.def $@
 
-# Sequential libraries for the final timing, whose clock gates pass the clock in shift mode
+# Sequential libraries for the final timing, with clock gates that pass the clock in shift mode
 TIMING_LIBERTY_DIR := $(BUILD)/liberty
 SEQ_LIBS := $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_*.lib)))
 
@@ -79,8 +81,7 @@ $(TIMING_LIBERTY_DIR)/libraries.txt: $(STAMPS)/timing_liberty.sha
 	test $$(grep -c 'conditions dropped' $@.part) -eq 6
 	mv $@.part $@
 
-# Final timing as sign-off reads it: $(call final_timing,DEF,CONSTRAINTS_DIR,TIMING_DIR) extracts the DEF with
-# the kit's rules, then times each mode at each corner in a session of its own, and summarises in timing.txt
+# Final timing as sign-off reads it, $(call final_timing,DEF,CONSTRAINTS_DIR,TIMING_DIR)
 define final_timing
 rm -rf $(3)
 mkdir -p $(3)
@@ -119,15 +120,15 @@ $(LAYOUT_DIR)/6_final.gds: $(STAMPS)/gds.sha
 $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ $(OPENROAD) -no_splash -exit flow/image.tcl
 
-# The README's floorplan picture, committed with this rule as its generator. The regions are gone
-# from the final DEF, so they are read from the floorplan's.
+# README picture
+# The final DEF has no regions, so they are read from the floorplan's DEF.
 .PHONY: picture
 picture: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/1_floorplan.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_VIEW=floorplan LAYOUT_DEF=$< \
 	  LAYOUT_REGIONS_DEF=$(LAYOUT_DIR)/1_floorplan.def LAYOUT_IMAGE=doc/layout.png LAYOUT_IMAGE_WIDTH=800 \
 	  $(OPENROAD) -gui -no_splash -exit flow/image.tcl
 
-# Floorplan and scan rules: the starting utilization on the floorplan, the rest on both stages
+# Floorplan and scan rules on both stages
 check_floorplan: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/2_place.odb
-	$(LAYOUT_ENV) LAYOUT_DB=$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_TOOL) scripts/check_floorplan.tcl
-	$(LAYOUT_ENV) LAYOUT_DB=$(LAYOUT_DIR)/2_place.odb $(LAYOUT_TOOL) scripts/check_floorplan.tcl
+	$(LAYOUT_ENV) LAYOUT_DB=$(LAYOUT_DIR)/1_floorplan.odb $(PNR_RUN) scripts/check_floorplan.tcl
+	$(LAYOUT_ENV) LAYOUT_DB=$(LAYOUT_DIR)/2_place.odb $(PNR_RUN) scripts/check_floorplan.tcl

@@ -1,4 +1,4 @@
-# Procedures used by every layout stage
+# Helpers for every layout stage
 
 proc to_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -8,7 +8,7 @@ proc to_um {dbu_value} {
   return [expr {double($dbu_value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# Snap a length in microns to a grid step, also in microns
+# Grid snapping in microns
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
@@ -21,7 +21,7 @@ proc snap_nearest {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-# Instance names keep the RTL hierarchy with escaped brackets (g_lane\[3\].u_lane...)
+# Instance name without the escapes of its brackets (g_lane\[3\].u_lane)
 proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
 }
@@ -52,8 +52,7 @@ proc is_tap {master} {
   return [string equal [$master getType] CORE_WELLTAP]
 }
 
-# Unit of an instance by its name: lane0 to lane7, parser, loader, hub, merge_west,
-# merge_east, packer (its final stage), csr, ring or top
+# Unit of an instance by name
 proc unit_of {name} {
   if {[regexp {^g_lane\[([0-9]+)\]\.} $name -> lane]} {
     return lane$lane
@@ -72,9 +71,8 @@ proc unit_of {name} {
   return top
 }
 
-# Unit of every standard cell. Synthesis may name combinational cells without their
-# hierarchy (_12345_), so such a cell takes the unit that most of its neighbours have,
-# over nets of a few pins only, repeated until nothing changes.
+# Synthesis may name glue cells without their hierarchy (_12345_). Such a cell takes the unit
+# of most of its neighbours on nets of a few pins, repeated until nothing changes.
 proc instance_units {block} {
   set units [dict create]
   set open {}
@@ -139,8 +137,7 @@ proc is_buffer_or_inverter {master} {
   return [regexp {^(BUF|HB|INV|CKINV|CKBUF)} [$master getName]]
 }
 
-# Cells that repair or scan stitching put down inside a region join its group, so that
-# legalization keeps them there rather than moving them out past the region's edge
+# New cells inside a region join its group, or legalization would move them out past its edge.
 proc adopt_cells_in_regions {block} {
   set regions {}
   foreach region [$block getRegions] {

@@ -1,15 +1,12 @@
 #!/usr/bin/env python3
-"""Copies of the kit's sequential Liberty files whose clock-gate arcs that pass the clock carry no condition.
-
-With scan_en holding SE at 1 the timer passes no rising edge through an arc under the condition
-"(ENA) + (!ENA * SE)", so the registers behind every clock gate go untimed in shift mode. The arcs of the
-gate's closed state keep their condition.
-"""
+"""Sequential Liberty files without the conditions on their open clock-gate arcs."""
 import re
-
-OPEN_GATE = "(ENA) + (!ENA * SE)"
 import sys
 from pathlib import Path
+
+# With SE held at 1 the timer passes no rising edge through an arc under this condition, so the
+# registers behind every clock gate would go untimed in shift mode. The closed-state arcs keep theirs.
+OPEN_GATE = "(ENA) + (!ENA * SE)"
 
 
 def strip_gate_conditions(text):

@@ -1,4 +1,4 @@
-# Picture of a layout DEF: a stage without its power grid, or the README's floorplan (LAYOUT_IMAGE_VIEW)
+# Layout pictures
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -12,7 +12,6 @@ set view [expr {[info exists ::env(LAYOUT_IMAGE_VIEW)] ? $::env(LAYOUT_IMAGE_VIE
 
 # Stage view
 if {$view eq "stage"} {
-  # LAYOUT_IMAGE_WIDTH gives a picture of that many pixels across
   if {[info exists ::env(LAYOUT_IMAGE_WIDTH)]} {
     set scale [list -width $::env(LAYOUT_IMAGE_WIDTH)]
   } else {
@@ -22,6 +21,7 @@ if {$view eq "stage"} {
     $::env(LAYOUT_IMAGE)
   exit
 }
+# Floorplan view
 if {$view ne "floorplan"} {
   error "LAYOUT_IMAGE_VIEW is $view, not stage or floorplan"
 }
@@ -29,8 +29,7 @@ if {![gui::enabled]} {
   error "the floorplan view draws through the GUI, so run it with -gui"
 }
 
-# Regions: the flow drops them after placement, so a later DEF takes them from the floorplan's
-# DEF (LAYOUT_REGIONS_DEF)
+# The flow drops the regions after placement, so a later DEF takes them from LAYOUT_REGIONS_DEF.
 if {[llength [$block getRegions]] == 0} {
   if {![info exists ::env(LAYOUT_REGIONS_DEF)]} {
     error "$::env(LAYOUT_DEF) has no regions and LAYOUT_REGIONS_DEF names no DEF that has"
@@ -76,8 +75,8 @@ if {[llength $regions] == 0} {
   error "no regions found to draw"
 }
 
-# The GUI draws no plain boxes, so the core, the keep-out and the pin spans are drawn as regions of
-# their own. They exist only in this session and are never written.
+# The GUI draws no plain boxes, so the core, the keep-out and the pin spans are drawn as regions
+# that exist only in this session.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_x2 [to_um [$die xMax]]
@@ -94,7 +93,7 @@ gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Labels" visible true
 gui::set_display_controls "Misc/Highlight selected" visible true
 
-# Highlight groups (0 green, 1 yellow, 2 cyan, 3 magenta, 4 red, 7 blue), with legend colours to match
+# Highlight groups (0 green, 1 yellow, 2 cyan, 3 magenta, 4 red, 7 blue)
 set context_group 0
 set bank_group 1
 set lane_group 2
@@ -128,8 +127,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Regions, each named in its largest box. A tall narrow strip (hub) is named near its top, clear
-# of the banks, and the edge strips (ports_west, packer_east) are too narrow for a name.
+# Region names in their largest box
 foreach region $regions {
   set region_name [$region getName]
   set group [expr {[string match lane* $region_name] ? $lane_group : $shared_group}]
@@ -168,8 +166,7 @@ foreach blockage [$block getBlockages] {
     [format "%g x %g um" [to_um [$box getDX]] [to_um [$box getDY]]]
 }
 
-# Pin edges, by name stem (rec_*, clk). Stems that overlap on one edge, as scan_* around clk on the
-# south edge, share one span.
+# Pin spans by name stem, overlapping stems merged
 set spans [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -253,8 +250,9 @@ if {![dict exists $spans north]} {
     -color $pin_color "no signal pins on the north edge"
 }
 
-# Legend above, outline figures below. Labels keep their size in pixels, so the legend is laid
-# out from an estimate of 0.7 of the label size per character.
+# Legend and outline figures
+# Labels keep their size in pixels, so the legend is laid out at an estimated 0.7 label sizes
+# per character.
 set image_width $::env(LAYOUT_IMAGE_WIDTH)
 set area [list -40 -27 [expr {$die_x2 + 40}] [expr {$die_y2 + 22}]]
 set microns_per_pixel [expr {([lindex $area 2] - [lindex $area 0]) / double($image_width)}]

@@ -1,10 +1,10 @@
-# First static drop estimate at the slow corner, fed at the bumps of bumps.txt.
-# Macros count at their stated power, cells at what the timing libraries give with every
-# net toggling at the activity set in the settings (no workload has run on this netlist yet).
+# Static drop estimate at SS
 
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
+# No workload has run on this netlist, so the macros take the power given in the settings and the
+# cells a uniform activity.
 set macro_power 0.0
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] \
@@ -18,6 +18,7 @@ set_power_activity -global -activity $net_activity
 report_power > $report_dir/2_place_power.rpt
 puts [format "Drop estimate: macros %.1f mW, cells as in %s" [expr {1000 * $macro_power}] $report_dir/2_place_power.rpt]
 
+# Feed points
 set supply_volts [dict create VDD $slow_corner_supply VSS 0.0]
 set bumps [open $build_dir/bumps.txt]
 set sources [dict create VDD {} VSS {}]
@@ -30,6 +31,7 @@ while {[gets $bumps line] >= 0} {
 }
 close $bumps
 
+# Drop on each net
 foreach net {VDD VSS} {
   set source_file $report_dir/2_place_sources_$net.csv
   set out [open $source_file w]

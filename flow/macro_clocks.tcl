@@ -1,11 +1,10 @@
-# Macro clocks, taken from the register tree ahead of each macro's own unit
+# Macro clock buffers
 
 proc pin_arrival {iterm} {
   return [get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
-# Nets of a clock's tree that carry the clock uninverted and ungated: from the port through
-# buffers and inverter pairs, never behind a clock gate
+# Uninverted, ungated nets of a clock tree
 proc plain_clock_nets {block port} {
   set found {}
   set nets [list [list [[$block findBTerm $port] getNet] 0]]
@@ -28,7 +27,7 @@ proc plain_clock_nets {block port} {
   return $found
 }
 
-# Mean slow-corner arrival at the clock pins of the registers whose names start with prefix
+# Mean SS clock arrival of a unit's registers
 proc register_arrival {block prefix} {
   set total 0.0
   set count 0
@@ -51,7 +50,7 @@ proc unit_prefix_of_macro {inst} {
   return $::unit_prefix(hub)
 }
 
-# Sink of a net nearest to a point, as {distance_um iterm}
+# Nearest sink, as {distance_um iterm}
 proc nearest_sink {net x y} {
   set best {}
   foreach iterm [$net getITerms] {
@@ -67,8 +66,7 @@ proc nearest_sink {net x y} {
   return $best
 }
 
-# Candidates and targets are read from the tree as built, before any macro buffer loads it.
-# The macros' clock pins are off their net since the tree was built (macro_clock_iterms).
+# Candidate nets and arrival targets, read before any macro buffer loads the tree
 set clock_root_net [[$block findBTerm clk] getNet]
 set candidate_nets [lsearch -all -inline -not -exact [plain_clock_nets $block clk] $clock_root_net]
 set macro_targets [dict create]
@@ -81,14 +79,13 @@ dict for {inst iterms} $macro_clock_iterms {
   dict set macro_targets $inst [expr {[dict get $unit_arrivals $prefix] - $macro_clock_lead}]
 }
 
-# Lead of a macro over the registers of its unit at SS, as timed now
+# Lead of a macro over its unit at SS
 proc macro_lead {inst} {
   set arrival [pin_arrival [lindex [dict get $::macro_clock_iterms $inst] 0]]
   return [expr {[dict get $::macro_targets $inst] + $::macro_clock_lead - $arrival}]
 }
 
-# Plain tree nets with a sink within reach of the buffer, best first by the arrival at that
-# sink against the arrival wanted at the buffer's input
+# Nets in reach, ranked by arrival
 proc ranked_nets {buffer nets arrival_wanted reach} {
   lassign [inst_center $buffer] x y
   set ranked {}
@@ -101,7 +98,7 @@ proc ranked_nets {buffer nets arrival_wanted reach} {
   return [lmap item [lsort -real -index 0 $ranked] {lindex $item 1}]
 }
 
-# Worst slow-corner slew at the sinks of a net
+# Worst SS slew at a net's sinks
 proc net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -120,10 +117,7 @@ proc hang_buffer {buffer net} {
   $input connect $net
 }
 
-# A buffer in front of each macro's clock pins, just past the pin halo. The nets that rank
-# best are each tried and timed, and the buffer stays on the one whose lead comes nearest to
-# macro_clock_lead without a slew above macro_clock_max_slew at the net's sinks. The tree is
-# not repaired after this, so a long wire to a weak trunk buffer would keep its slew.
+# One buffer per macro, just past its pin halo
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set macro_buffers [dict create]
 dict for {inst iterms} $macro_clock_iterms {
@@ -142,8 +136,9 @@ dict for {inst iterms} $macro_clock_iterms {
   }
   dict set macro_buffers $inst $buffer
 
-  # The second ranking takes the delay from the buffer's input to the macro pins as timed on
-  # the best net of the first
+  # Trials on the best-ranked nets, the second round with the buffer delay timed in the first.
+  # Every trial checks the slew, because the tree is not repaired after this and a long wire to
+  # a weak trunk buffer would keep its slew.
   set delay $macro_clock_buffer_delay
   set best {}
   set tried {}
@@ -174,6 +169,7 @@ dict for {inst iterms} $macro_clock_iterms {
 }
 estimate_parasitics -placement
 
+# Report
 dict for {inst buffer} $macro_buffers {
   puts [format "Macro clock: %-44s on %-28s lead %5.1f ps at SS" [plain_name $inst] \
     [[[$buffer findITerm A] getNet] getName] [macro_lead $inst]]

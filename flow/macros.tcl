@@ -1,6 +1,6 @@
-# Context macro pairs on the south and north edges, reference banks in the middle band
+# Macro placement
 
-# Four lane slots across the north row, between the west strip and the keep-out
+# Lane slots
 set lane_pitch [snap_down [expr {($core_width - $west_strip_width - $keepout_size) / 4.0}] $site_width]
 set channel_width [expr {$lane_pitch - 2 * $context_width}]
 if {$channel_width < $channel_min_width} {
@@ -10,26 +10,25 @@ set lanes_x1 [expr {$core_x1 + [snap_nearest $west_strip_width $site_width]}]
 set lanes_x2 [expr {$lanes_x1 + 4 * $lane_pitch}]
 puts [format "Macros: lane pitch %.3f um, channel %.3f um" $lane_pitch $channel_width]
 
-# Middle band between the macro rows, split at its middle into a south and a north half
+# Middle band
 set band_y1 [expr {$core_y1 + $context_height}]
 set band_y2 [expr {$core_y2 - $context_height}]
 set band_height [expr {$band_y2 - $band_y1}]
 set band_middle [expr {$core_y1 + [snap_nearest [expr {$core_height / 2}] $row_height]}]
 
-# Parser and loader take the west end of the band, sized for their cells
+# Parser and loader block
 set parser_loader_area [expr {$unit_area(parser) + $unit_area(loader)}]
 set parser_block_width [expr {max($parser_block_min_width, \
   $parser_loader_area / ($band_height * $region_target_utilization))}]
 set parser_block_width [snap_up $parser_block_width $site_width]
 
-# The packer's final stage takes a strip along the east edge below the keep-out, and the
-# lanes' band reaches that strip
+# Packer strip along the east edge
 set packer_strip_width [expr {max($packer_strip_min_width, \
   $unit_area(packer) / (($core_height - $keepout_size) * $region_target_utilization))}]
 set packer_strip_width [snap_up $packer_strip_width $site_width]
 set band_x2 [expr {$core_x2 - $packer_strip_width}]
 
-# The banks split the band into four equal lane segments, two on each side
+# Banks between the lane segments
 set bank_block_width [expr {2 * $bank_width + $hub_channel_width}]
 set lane_segment [expr {($band_x2 - $lanes_x1 - $parser_block_width - $bank_block_width) / 4.0}]
 if {$lane_segment <= 0} {
@@ -50,7 +49,7 @@ proc context_pair {block lane} {
     error "lane $lane has [llength $pair] context macros, not 2"
   }
 
-  # The lower macro (index bit 7 low) goes west when the names tell which is which
+  # The lower macro (index bit 7 low) goes west where the names tell which is which.
   set pair [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} $pair]
   if {[regexp {(^|[._])(lo|low|lower)($|[._\[])} [plain_name [lindex $pair 1]]]} {
     set pair [lreverse $pair]
@@ -58,6 +57,7 @@ proc context_pair {block lane} {
   return $pair
 }
 
+# Context macros
 set macro_placements {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   lassign [context_pair $block $lane] west east
@@ -65,14 +65,14 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   set x [expr {$lanes_x1 + $slot * $lane_pitch}]
   set y [expr {$lane < 4 ? $core_y1 : $core_y2 - $context_height}]
 
-  # West macro mirrored so that its pins face east into the channel. The east macro abuts the
-  # next lane's west macro exactly, off the site grid: the 10 nm gap that snapping left between
-  # their obstructions broke the spacing rule on M1 to M3.
+  # The east macro abuts the next lane's west macro exactly, off the site grid, because the 10 nm
+  # gap that snapping left between their obstructions broke the spacing rule on M1 to M3.
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
   place_macro -macro_name [$east getName] -location [list [expr {$x + $lane_pitch - $context_width}] $y] -orientation R0
   lappend macro_placements $west $east
 }
 
+# Banks
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_macro} {
@@ -88,13 +88,14 @@ set east_x [snap_down [expr {$bank_x2 - $bank_width - $core_x1}] $site_width]
 place_macro -macro_name [$bank_east getName] -location [list [expr {$core_x1 + $east_x}] $bank_y] -orientation R0
 lappend macro_placements $bank_west $bank_east
 
+# Report
 foreach inst $macro_placements {
   set box [$inst getBBox]
   puts [format "Macros: %-40s %-4s (%8.3f %8.3f) (%8.3f %8.3f)" [plain_name $inst] [$inst getOrient] \
     [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
 }
 
-# Soft blockages in front of the pin edges: the placer keeps logic out, later hold buffers may go in
+# Pin-edge halos
 foreach inst $macro_placements {
   set box [$inst getBBox]
   set halo [expr {[[$inst getMaster] getName] eq $bank_macro ? $bank_pin_halo : $context_pin_halo}]

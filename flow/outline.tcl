@@ -1,5 +1,6 @@
-# Outline from the measured cell area, grown to the scan netlist
+# Core outline
 
+# Areas, with each flop at its scan twin's size
 set macro_area 0.0
 set cell_area 0.0
 set scan_growth 0.0
@@ -31,6 +32,7 @@ foreach inst [$block getInsts] {
 set scan_area [expr {$cell_area + $scan_growth}]
 set keepout_area [expr {$keepout_size * $keepout_size}]
 
+# Macro sizes
 set context_master [$db findMaster $context_macro]
 set bank_master [$db findMaster $bank_macro]
 set context_width [to_um [$context_master getWidth]]
@@ -38,19 +40,18 @@ set context_height [to_um [$context_master getHeight]]
 set bank_width [to_um [$bank_master getWidth]]
 set bank_height [to_um [$bank_master getHeight]]
 
-# Free area at the target utilization, plus macros and keep-out, at 1.6:1
+# Core at the target utilization
 set needed_area [expr {$scan_area / $target_utilization + $macro_area + $keepout_area}]
 set core_width [expr {sqrt($needed_area * $aspect_ratio)}]
 set core_height [expr {$needed_area / $core_width}]
 
-# The height moves in steps of 2.16 um, which keep the rows (0.27 um) and the
-# macro pins on M4 tracks (0.048 um) in step at both core edges
+# The height moves in steps of 2.16 um, which keep the rows (0.27 um) and the macro pins on
+# M4 tracks (0.048 um) in step at both core edges.
 set height_step 2.16
 set core_width [snap_nearest $core_width $site_width]
 set core_height [snap_nearest $core_height $height_step]
 
-# The macro rows set a floor: west strip, four pairs with their channels and the keep-out
-# across, two context macros and a bank with a few rows between them up
+# Floor set by the macro rows
 set width_floor [expr {$west_strip_width + 4 * (2 * $context_width + $channel_min_width + 2 * $site_width) + $keepout_size}]
 set height_floor [expr {2 * $context_height + $bank_height + 4 * $row_height}]
 if {$core_width < $width_floor} {
@@ -71,6 +72,7 @@ foreach unit [lsort [array names unit_area]] {
   puts [format "Outline: unit %-8s %8.1f um2" $unit $unit_area($unit)]
 }
 
+# Die and tracks
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name \
@@ -84,7 +86,7 @@ set core_y1 [to_um [$core yMin]]
 set core_x2 [to_um [$core xMax]]
 set core_y2 [to_um [$core yMax]]
 
-# Keep-out at the north-east corner: no cells, no wires, no grid
+# North-east keep-out
 set keepout [list [expr {$core_x2 - $keepout_size}] [expr {$core_y2 - $keepout_size}] $core_x2 $core_y2]
 lassign [lmap value $keepout {to_dbu $value}] keepout_x1 keepout_y1 keepout_x2 keepout_y2
 odb::dbBlockage_create $block $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2

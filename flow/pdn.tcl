@@ -1,11 +1,11 @@
-# Power grid: M1/M2 rails, M5 to M7 straps, wide M8/M9 straps fed by bumps, macro
-# grids with M5 straps across the macros' M4 supply pins, nothing in the keep-out
+# Power grid
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Core grid
 define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -followpins
@@ -14,9 +14,9 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 
-# Each bump must land on a crossing of its own net's straps: VDD straps stand a quarter
-# bump pitch in from the core edge, VSS straps half a pitch further. A second set, a quarter
-# pitch on, doubles the metal on these power-only layers without moving the bumps.
+# Each bump must land on a crossing of its own net's straps, so VDD straps stand a quarter bump
+# pitch in from the core edge and VSS straps half a pitch further. A second set, a quarter pitch
+# on, doubles the metal on these power-only layers without moving the bumps.
 for {set set_index 0} {$set_index < $top_strap_sets} {incr set_index} {
   set offset [expr {$bump_pitch / 4 * (1 + $set_index) - $top_strap_width / 2}]
   foreach layer {M8 M9} {
@@ -24,10 +24,9 @@ for {set set_index 0} {$set_index < $top_strap_sets} {incr set_index} {
   }
 }
 
-# The rows of context macros along the south and north edges draw most of the current, and
-# the bump pattern can leave either net's nearest top strap 20 um or more from an edge, so
-# both nets get one more M8 strap along the south and north edges and one more M9 strap
-# along the west and east edges, where the outer macros of both rows stand
+# The context macro rows draw most of the current, and the bump pattern can leave a net's
+# nearest top strap 20 um or more from an edge. Both nets therefore get one more strap along
+# each edge, on M8 at the south and north and on M9 at the west and east.
 foreach {layer extent} [list M8 $core_height M9 $core_width] {
   foreach {net near_offset far_offset} [list \
     VSS $top_strap_width [expr {$extent - 2 * $top_strap_width}] \
@@ -38,15 +37,17 @@ foreach {layer extent} [list M8 $core_height M9 $core_width] {
     }
   }
 }
+# Vias
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
 
-# Wider cut pitches on V6 and V8 keep the vias apart as the deck wants
+# V6 and V8 take wider cut pitches to keep their vias as far apart as the deck wants.
 add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
+# Macro grids, M5 straps across the macros' M4 supply pins
 foreach {grid cell} [list context_grid $context_macro bank_grid $bank_macro] {
   define_pdn_grid -macro -name $grid -cells $cell -voltage_domains CORE -starts_with POWER
   add_pdn_stripe -grid $grid -layer M5 -width [dict get $macro_strap width] \
@@ -56,8 +57,7 @@ foreach {grid cell} [list context_grid $context_macro bank_grid $bank_macro] {
 }
 pdngen
 
-# Feed points every bump pitch both ways, VSS half a pitch from VDD, each where its net's
-# M9 and M8 straps cross; none in the keep-out, where the straps stop
+# Bump feed points at strap crossings
 proc on_strap {boxes x y} {
   foreach box $boxes {
     lassign $box x1 y1 x2 y2

@@ -1,5 +1,4 @@
-# Pins by side: records north and reference south on the west edge, coded output on the
-# east edge below the keep-out, ring, clocks, resets and test on the south edge
+# Pins
 
 proc port_list {patterns} {
   set names {}
@@ -11,7 +10,7 @@ proc port_list {patterns} {
   return [lsort -dictionary -unique $names]
 }
 
-# Spread pins evenly along one edge between two coordinates, on whole track steps
+# Even spread on whole track steps
 proc spread_pins {names layer edge from to} {
   set count [llength $names]
   if {$count == 0} {
@@ -37,13 +36,13 @@ proc spread_pins {names layer edge from to} {
   }
 }
 
+# West and east edges
 set west_middle [expr {$core_y1 + $core_height / 2}]
 spread_pins [port_list rec_*] $pin_layer_horizontal west $core_y2 $west_middle
 spread_pins [port_list ref_*] $pin_layer_horizontal west $west_middle $core_y1
 spread_pins [port_list cod_*] $pin_layer_horizontal east $core_y1 [expr {$core_y2 - $keepout_size}]
 
-# South pins go where no macro stands, nearest the middle first; each chain's
-# scan_in and scan_out stand side by side and clk sits at the centre
+# South edge order, each chain's scan pins side by side
 set south_names {}
 for {set k 0} {$k < $scan_chain_count / 2} {incr k} {
   lappend south_names "scan_in\[$k\]" "scan_out\[$k\]"
@@ -57,6 +56,7 @@ if {[lsort -dictionary $south_names] ne $south_expected} {
   error "south pin list differs from the ports: $south_expected"
 }
 
+# Free slots clear of the south macros, nearest the middle first
 set pin_step $south_pin_pitch
 set free_x {}
 set x [expr {$core_x1 + $pin_step}]
@@ -85,6 +85,7 @@ foreach name $south_names x [lsort -real $south_x] {
   place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
 }
 
+# Every port placed
 set unplaced {}
 foreach bterm [$block getBTerms] {
   set bpins [$bterm getBPins]

@@ -1,4 +1,4 @@
-# Stage 2: global placement, scan chains, repair, detailed placement and reports
+# Stage 2: placement
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -20,29 +20,28 @@ global_placement -timing_driven -density $place_density
 lassign [stitch_scan_chains $block $scan_chain_count $build_dir/scan_order.txt] scan_flops lockup_latches
 puts "Scan: $scan_flops flops in $scan_chain_count chains, $lockup_latches lockup latches"
 
-# scan_en tree by location, built before repair, which would grow it as long chains of
-# buffers (26 levels and 13% of all wire)
+# The scan_en tree is built by location before repair, which would grow it as long chains of
+# buffers (26 levels and 13% of all wire).
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 lassign [build_fanout_tree $block $scan_enable_net $scan_enable_buffer $scan_enable_inverter \
   $scan_enable_leaf_fanout $scan_enable_branch_fanout scan_enable_tree] tree_levels tree_buffers
 puts "Scan enable: $tree_buffers buffers in $tree_levels levels"
 global_connect
 
-# The constraints give each scan port the clock of its chain, so they are read again once the chains exist
+# The constraints give each scan port the clock of its chain, so they are read again now.
 read_sdc $sdc_file
 
-# Every port that switches meets a buffer before any logic, as sign-off asks
+# Port buffers
 buffer_ports -inputs -outputs
 global_connect
 
-# Placement with the chains, then repair of slew, load and setup at the slow corner
+# Placement with the chains
 puts "Regions: [adopt_cells_in_regions $block] new cells join the region they stand in"
 global_placement -timing_driven -incremental -density $place_density
 
-# Repairs move cells along late paths without regard to regions, and legalization then
-# takes region members back into their regions, which can undo the buffering of long nets.
-# Slew and setup are therefore repaired again on the legal placement until setup is met
-# there, in two rounds at least.
+# Repairs ignore the regions, and legalization then pulls region members back, which can undo
+# the buffering of long nets. Repair therefore runs again on the legal placement until setup is
+# met there, in two rounds at least.
 for {set round 1} {$round <= $place_repair_rounds} {incr round} {
   estimate_parasitics -placement
   repair_slew $slew_margin_pct
@@ -59,6 +58,7 @@ for {set round 1} {$round <= $place_repair_rounds} {incr round} {
 check_placement -verbose
 global_connect
 
+# Database, DEF and netlist
 write_db $build_dir/2_place.odb
 write_def $build_dir/2_place.def
 write_verilog $build_dir/2_place.v

@@ -1,9 +1,10 @@
-# Reports after placement: timing at the slow corner, scan enable tree, regions, congestion, drop
+# Placement reports
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
 estimate_parasitics -placement
 
+# Timing
 puts "Timing at SS after placement (ideal clocks):"
 report_worst_slack -max
 report_tns
@@ -22,7 +23,7 @@ close $out
 
 source scripts/plan_paths.tcl
 
-# scan_en must reach its loads through a tree of buffers or inverter pairs, not one net
+# scan_en tree
 proc fanout_tree {net depth} {
   set buffers 0
   set levels $depth
@@ -46,10 +47,12 @@ proc fanout_tree {net depth} {
 lassign [fanout_tree [[$block findBTerm scan_en] getNet] 0] tree_buffers tree_levels tree_fanout
 puts "Scan enable tree: $tree_buffers buffers and inverters in $tree_levels levels, largest fanout $tree_fanout"
 
+# Regions
 source scripts/region_utilization.tcl
 
-# Congestion from a trial global route with the platform's usual capacity margin; the routes are not kept
+# Congestion from a trial route, which is not kept
 set_global_routing_layer_adjustment $signal_layers $routing_layer_adjustment
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/2_place_congestion.rpt
 
+# Drop
 source flow/ir_estimate.tcl

@@ -1,12 +1,6 @@
-# Placement regions: each lane beside its macro pair and in the band next to it, parser and
-# loader at the west end of the band, the hub between the banks, packer merges in each half and
-# its final stage along the east edge. The placer closes every region to cells that are not
-# its own, so the regions leave channels free for csr, ring, top-level glue and the buffers
-# that repair and the clock tree add: the pin-edge halos, the strips beside the banks, the
-# corner south-east of lane 3, narrow gaps between lane segments and whatever of the band
-# the lanes do not need.
+# Placement regions
 
-# Port registers: flops that take an input port, through one buffer at most, or drive an output port
+# Port registers
 proc port_flops {block port_patterns} {
   set flops {}
   foreach pattern $port_patterns {
@@ -42,7 +36,7 @@ proc port_flops {block port_patterns} {
 set port_register_cells [port_flops $block {rec_* ref_*}]
 set output_register_cells [port_flops $block {cod_*}]
 
-# Merge strips along the band's middle line, as high as the larger merge stage needs
+# Merge strips on the band's middle line
 set merge_area [expr {max($unit_area(merge_west), $unit_area(merge_east))}]
 set have_merge_cells [expr {$merge_area > 0}]
 set band_x1 [expr {$lanes_x1 + $parser_block_width}]
@@ -58,7 +52,7 @@ set segment_x [list \
   $bank_x2 [expr {$bank_x2 + $lane_segment}] \
   [expr {$bank_x2 + $lane_segment}] $band_x2]
 
-# Boxes of each region, in um
+# Region boxes in um
 set region_boxes [dict create]
 dict set region_boxes ports_west [list [list $core_x1 $core_y1 $lanes_x1 $core_y2]]
 dict set region_boxes parser [list [list $lanes_x1 $loader_top $band_x1 $band_y2]]
@@ -70,8 +64,8 @@ if {$have_merge_cells} {
   dict set region_boxes merge_west [list [list $band_x1 $south_top $bank_x1 $north_bottom]]
   dict set region_boxes merge_east [list [list $bank_x2 $south_top $band_x2 $north_bottom]]
 }
-# Lane segments reach from the macro rows toward the middle line only as far as the largest
-# lane needs at the region target; what is left of the band stays free for shared logic
+# Lane segments reach toward the middle line only as far as the largest lane needs, and the
+# rest of the band stays free for shared logic.
 set lane_area 0.0
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set lane_area [expr {max($lane_area, $unit_area(lane$lane))}]
@@ -99,6 +93,8 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   dict set region_boxes lane$lane $boxes
 }
 
+# The placer closes every region to other cells, so the space between regions is left for csr,
+# ring, top-level glue and the buffers that repair and the clock tree add.
 dict for {region_name boxes} $region_boxes {
   set region [odb::dbRegion_create $block $region_name]
   $region setRegionType INCLUSIVE
@@ -109,7 +105,7 @@ dict for {region_name boxes} $region_boxes {
   set region_group($region_name) [odb::dbGroup_create $region $region_name]
 }
 
-# Members: port registers first, then each unit by name
+# Members, port registers first
 set assigned [dict create]
 foreach inst $port_register_cells {
   $region_group(ports_west) addInst $inst

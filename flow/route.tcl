@@ -1,4 +1,4 @@
-# Stage 4: global route, repair on the routes, antenna check, detailed route
+# Stage 4: routing
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -19,11 +19,12 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 
+# Global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_layer_adjustment
 global_route -congestion_report_file $report_dir/4_route_congestion.rpt -verbose
 
-# Repair on the global routes, then route again what the repair changed
+# Repair on the global routes
 estimate_parasitics -global_routing
 repair_slew $route_slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
@@ -36,6 +37,7 @@ global_connect
 global_route -end_incremental -congestion_report_file $report_dir/4_route_congestion.rpt
 write_db $build_dir/4_global_route.odb
 
+# Setup floor on the global routes
 estimate_parasitics -global_routing
 puts "Timing on the global routes (setup at SS, hold at FF):"
 report_worst_slack -max
@@ -49,12 +51,13 @@ if {$setup_slack < $route_setup_floor_ps} {
     $setup_slack $route_setup_floor_ps]
 }
 
-# The kit's LEF has no antenna rules and no diode, so this only confirms that nothing is found
+# The kit's LEF has no antenna rules and no diode, so this only confirms that nothing is found.
 set antenna_nets [check_antennas -report_file $report_dir/4_route_antennas.rpt]
 if {$antenna_nets > 0} {
   error "$antenna_nets nets break antenna rules, and the kit has no diode to repair them"
 }
 
+# Detailed route
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $report_dir/4_route_drc.rpt -droute_end_iter $route_iterations \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1

@@ -1,5 +1,6 @@
-# Rows: none in the keep-out, cut around the macros, then taps in every row piece
+# Rows and taps
 
+# Rows short of the keep-out, cut around the macros
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $keepout_y1 || [$box yMin] >= $keepout_y2 || [$box xMax] <= $keepout_x1} {
@@ -15,8 +16,8 @@ foreach row [$block getRows] {
 }
 cut_rows -halo_width_x $macro_row_halo_x -halo_width_y $macro_row_halo_y -row_min_width $row_min_width
 
-# The stock tap command leaves rows under 14 um beside a macro without taps, so every
-# piece gets one at each end and at most the tap pitch apart
+# The stock tap command leaves rows under 14 um beside a macro without taps, so taps are placed
+# here, at both ends of every row piece and at most the tap pitch apart.
 set tap_master [$db findMaster $tap_cell]
 set tap_width [$tap_master getWidth]
 set site_step [$site getWidth]

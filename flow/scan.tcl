@@ -1,6 +1,6 @@
-# Scan: flop swap after the floorplan, chain stitching after the first global placement
+# Scan flops and chains
 
-# DFFHQNxN becomes SDFHxN and DFFLQNxN becomes SDFLxN, in the same Vt; other flops have no twin
+# Scan twin of a flop (DFFHQNxN to SDFHxN, DFFLQNxN to SDFLxN)
 proc scan_twin_name {master_name} {
   if {[regsub {^DFFHQN(x[0-9]+)_} $master_name {SDFH\1_} twin]} {
     return $twin
@@ -15,6 +15,7 @@ proc is_scan_flop {master} {
   return [regexp {^SDF[HL]x} [$master getName]]
 }
 
+# Flop swap after the floorplan
 proc swap_scan_flops {block scan_enable_net} {
   set db [ord::get_db]
   set swapped 0
@@ -30,7 +31,7 @@ proc swap_scan_flops {block scan_enable_net} {
       continue
     }
 
-    # Rebuild the flop as its twin, keeping name and nets
+    # Twin with the same name and nets
     set name [$inst getName]
     set nets {}
     foreach pin {D CLK QN} {
@@ -53,8 +54,8 @@ proc swap_scan_flops {block scan_enable_net} {
   return $swapped
 }
 
-# Clock gates that synthesis inferred come with their test enable tied low, and would stop
-# their registers while shifting: the enable goes to scan_en like the flops'
+# Inferred clock gates come with their test enable tied low and would stop their registers while
+# shifting, so the enable goes to scan_en as the flops' does.
 proc connect_gate_test_enables {block scan_enable_net} {
   set connected 0
   set tie_nets {}
@@ -76,7 +77,7 @@ proc connect_gate_test_enables {block scan_enable_net} {
     incr connected
   }
 
-  # Tie cells left with no load go
+  # Unloaded tie cells
   foreach net [lsort -unique $tie_nets] {
     if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
       odb::dbInst_destroy [[$net getFirstOutput] getInst]
@@ -86,7 +87,7 @@ proc connect_gate_test_enables {block scan_enable_net} {
   return $connected
 }
 
-# The clock port behind a clock pin, through gates, buffers and inverters
+# Clock port behind a clock pin
 proc clock_root {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
@@ -114,7 +115,7 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Driver of a net, looking back through buffers and inverters
+# Driver behind buffers and inverters
 proc source_instance {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
     if {$net eq "NULL"} {
@@ -133,8 +134,7 @@ proc source_instance {net} {
   return "NULL"
 }
 
-# First stages of synchronizers: by name (the reset synchronizers and the first register of
-# sync_bit), and any register whose D cone, a few gates deep, starts in the other clock
+# Synchronizer first stage, by name or by a D cone from another clock
 proc is_sync_first_stage {inst clock_of} {
   set name [plain_name $inst]
   if {[has_prefix $name $::reset_sync_prefixes]} {
@@ -175,7 +175,7 @@ proc is_sync_first_stage {inst clock_of} {
   return 0
 }
 
-# Hilbert index of a point on a 2^order grid, to order flops along a compact path
+# Hilbert index on a 2^order grid
 proc hilbert_index {order x y} {
   set index 0
   for {set s [expr {1 << ($order - 1)}]} {$s > 0} {set s [expr {$s >> 1}]} {
@@ -216,13 +216,14 @@ proc order_by_location {block insts} {
   return $ordered
 }
 
-# New scan cells start where their driver stands; placement moves them on
+# New scan cells start at their driver
 proc place_beside {inst neighbour} {
   set box [$neighbour getBBox]
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
 }
 
+# Output net of a pin, made if open
 proc output_net {block inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -233,9 +234,9 @@ proc output_net {block inst pin} {
   return $net
 }
 
-# Stitch every scan flop into balanced chains, scan_in[k] to scan_out[k].
-# The ring_clk flops go last in the global order, so no chain passes from
-# ring_clk back to clk unless the order is changed; such a step gets a lockup latch.
+# Chain stitching after the first placement
+# The ring_clk flops go last, so no chain passes from ring_clk back to clk. Should the order change,
+# such a step gets a lockup latch.
 proc stitch_scan_chains {block chain_count order_file} {
   set db [ord::get_db]
   set clock_of {}
@@ -258,7 +259,7 @@ proc stitch_scan_chains {block chain_count order_file} {
     error "no scan flop is clocked by clk"
   }
 
-  # clk flops first, then the other clocks, each along a Hilbert path
+  # clk flops first, each clock along a Hilbert path
   set ordered [order_by_location $block [dict get $groups clk]]
   foreach clock [lsort $clocks] {
     if {$clock ne "clk"} {
@@ -266,7 +267,7 @@ proc stitch_scan_chains {block chain_count order_file} {
     }
   }
 
-  # Cut into chains whose lengths differ by one at most
+  # Balanced chains
   set total [llength $ordered]
   set chains {}
   set start 0
@@ -276,7 +277,7 @@ proc stitch_scan_chains {block chain_count order_file} {
     incr start $length
   }
 
-  # No chain ends on a synchronizer's first stage: the last plain flop moves to the end
+  # No synchronizer first stage at a chain's end
   set fixed_chains {}
   foreach chain $chains {
     set last [expr {[llength $chain] - 1}]
@@ -296,7 +297,7 @@ proc stitch_scan_chains {block chain_count order_file} {
     lappend fixed_chains $chain
   }
 
-  # Chains are numbered west to east, as the scan pins stand on the south edge
+  # Chains numbered west to east, like their pins
   set keyed {}
   foreach chain $fixed_chains {
     set sum 0
@@ -340,7 +341,7 @@ proc stitch_scan_chains {block chain_count order_file} {
       incr position
     }
 
-    # The port was tied low until now: its tie cell goes, or the port leaves a shared net
+    # The port was tied low until now, so its tie cell goes or the port leaves the shared net.
     set port [$block findBTerm "scan_out\[$k\]"]
     set port_net [$port getNet]
     set driver [$port_net getFirstOutput]
@@ -360,8 +361,7 @@ proc stitch_scan_chains {block chain_count order_file} {
   return [list $total $latches]
 }
 
-# Halve a list of {x y payload} items at the median of its longer side until every
-# group holds at most size items
+# Median split of {x y payload} items into groups of at most size
 proc split_by_location {items size} {
   if {[llength $items] <= $size} {
     return [list $items]
@@ -376,8 +376,7 @@ proc split_by_location {items size} {
     [split_by_location [lrange $sorted $half end] $size]]
 }
 
-# Loads of a net behind the buffers and inverters on it, each with its polarity (1 where
-# an odd number of inverters stands in between); those cells and their nets are removed
+# Loads behind a net's repeaters, each with its inversion, the repeaters removed
 proc dissolve_repeaters {net {inverted 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -398,10 +397,7 @@ proc dissolve_repeaters {net {inverted 0}} {
   return $loads
 }
 
-# Buffer tree on a net of many loads: the loads are grouped by location, each group gets a
-# buffer at its centre, and the buffers are grouped again until one buffer is left at the
-# root. Buffers and inverters already on the net are removed first. Returns the number of
-# levels and of buffers.
+# Buffer tree by location, as {levels buffers}
 proc build_fanout_tree {block net master_name inverter_name leaf_fanout branch_fanout prefix} {
   set master [[ord::get_db] findMaster $master_name]
   set items {}
@@ -418,7 +414,7 @@ proc build_fanout_tree {block net master_name inverter_name leaf_fanout branch_f
     }
   }
 
-  # Loads that took the inverted signal share one inverter, which repair may buffer further
+  # One inverter for the inverted loads
   if {[llength $inverted_loads] > 0} {
     set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $inverter_name] "${prefix}_inverter"]
     place_beside $inverter [[lindex $inverted_loads 0] getInst]
@@ -461,8 +457,7 @@ proc build_fanout_tree {block net master_name inverter_name leaf_fanout branch_f
   return [list $level $buffers]
 }
 
-# Next element of a chain after a net, through buffers: {flop INST ITERM}, {latch INST ITERM}
-# or {port NAME ITERM}, where ITERM is the pin on the net that leads there
+# Next chain elements after a net, each {kind object iterm}
 proc chain_next_elements {net} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -489,10 +484,9 @@ proc chain_next_elements {net} {
   return $found
 }
 
-# Input pin of the repeater that starts the scan output's own path: walking back from the port
-# through buffers and inverters whose nets carry nothing else. A repeater on the last flop's
-# output that also drives logic is not part of that path, and moving it would move the logic
-# to another flop. Where the path has no repeater of its own, one is put in beside the last flop.
+# Input pin of the repeater that starts the scan output's own path. A repeater on the last flop's
+# output that also drives logic is not part of that path, because moving it would move the logic
+# to another flop.
 proc scan_exit_iterm {block k last_net} {
   set port_net [[$block findBTerm "scan_out\[$k\]"] getNet]
   set net $port_net
@@ -518,9 +512,8 @@ proc scan_exit_iterm {block k last_net} {
     return $own
   }
 
-  # The port's own path starts behind a repeater that logic shares: it is cut there and
-  # joined to the last flop's output, which the reorder below moves. The shared part's
-  # inverters are made up for, so that the chain keeps its polarity.
+  # The port's own path starts behind a repeater that logic shares. It is cut there and joined to
+  # the last flop's output, through an inverter where the shared part inverts.
   set inverted 0
   set net [$own getNet]
   while {$net ne $last_net} {
@@ -547,9 +540,9 @@ proc scan_exit_iterm {block k last_net} {
   return [$inverter findITerm A]
 }
 
-# Once the clock tree stands, each chain's flops are put in order of their leaf clock nets,
-# so that most shift steps stay on one leaf and need no hold buffer. A chain keeps its flops,
-# its ends and the order of its clocks; one with a lockup latch stays as it is.
+# Chain reorder after the clock tree
+# Flops follow their leaf clock nets, so most shift steps stay on one leaf and need no hold buffer.
+# A chain keeps its flops, ends and clock order, and one with a lockup latch stays as it is.
 proc reorder_scan_chains {block chain_count order_file} {
   set clock_of {}
   foreach inst [$block getInsts] {
@@ -589,7 +582,7 @@ proc reorder_scan_chains {block chain_count order_file} {
     set exit_iterm [scan_exit_iterm $block $k $net]
 
     if {!$has_latch} {
-      # Runs of one clock keep their place; within a run, leaf nets by place, flops by place
+      # Each clock's run in leaf order, then by place
       set ordered {}
       set run {}
       set run_clock ""
@@ -646,7 +639,7 @@ proc reorder_scan_chains {block chain_count order_file} {
   }
   close $out
 
-  # Buffers that drove only the old shift connections now drive nothing
+  # Buffers left without loads
   set removed 0
   set again 1
   while {$again} {

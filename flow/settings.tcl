@@ -1,4 +1,4 @@
-# Layout settings for evaporite, by stage
+# Layout settings by stage
 
 # Design and inputs
 set design_top evaporite
@@ -7,7 +7,7 @@ set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/flow.sdc"}]
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
-# Platform views, read where the flow installs them
+# Platform views
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform_dir $flow_home/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -19,8 +19,8 @@ set macro_lefs [list \
   $platform_dir/lef/fakeram_256x64.lef \
   $platform_dir/lef/fakeregfile_128x64.lef]
 
-# Slow corner for every step up to placement, and the fast one for hold from the clock
-# tree on; the macros have typical views only, read at both
+# Liberty by corner
+# The macros have typical views only, so both corners read the same macro files.
 proc corner_liberty {corner} {
   set files {}
   foreach vt {RVT LVT SLVT} {
@@ -37,7 +37,7 @@ set fast_liberty_files [corner_liberty FF]
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
-# Cells the repairs may not use (no scan twin, or too weak for the slow corner)
+# Repairs may not use these, which have no scan twin or are too weak at SS.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
 
 # Floorplan
@@ -53,20 +53,22 @@ set lane_count 8
 set channel_min_width 14.0
 set hub_channel_width 8.0
 
-# Rows stop this far from a macro on every side
+# Row halo around macros
 set macro_row_halo_x 1.08
 set macro_row_halo_y 0.54
 
-# Soft blockages in front of macro pins, kept for hold buffers
+# Pin-edge halos, kept free for hold buffers
 set context_pin_halo 2.16
 set bank_pin_halo 1.08
 
-# Taps: ASAP7 needs a tap within 30 um, so every row piece gets one at each end and every 40 um
+# ASAP7 needs a tap within 30 um of every cell, so each row piece gets one at both ends and
+# every 40 um.
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_pitch 40.0
 set row_min_width 0.54
 
-# Region budgets: shared units start at 62%, so that the lanes get the rest of the band
+# Region budgets
+# Shared-unit regions are sized at 62%, which leaves the rest of the band to the lanes.
 set region_target_utilization 0.62
 set lane_budget_max 0.65
 set region_gap 1.08
@@ -74,7 +76,7 @@ set segment_min_height 2.16
 set parser_block_min_width 8.1
 set packer_strip_min_width 4.32
 
-# Instance-name prefixes of each unit in the flat netlist
+# Unit name prefixes
 set unit_prefix(parser) u_parser.
 set unit_prefix(loader) u_loader.
 set unit_prefix(hub) u_hub.
@@ -84,7 +86,7 @@ set unit_prefix(ring) u_ring.
 set merge_west_prefixes {u_packer.u_merge_west. u_packer.g_merge[0].}
 set merge_east_prefixes {u_packer.u_merge_east. u_packer.g_merge[1].}
 set reset_sync_prefixes {u_core_reset. u_ring_reset.}
-# First register of each sync_bit instance
+# First stage of each sync_bit
 set sync_first_stage_patterns {*.stage_first$*}
 
 # Pins
@@ -105,7 +107,8 @@ set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set macro_strap {width 0.216 pitch 1.08 offset 0.54}
 
-# The platform gives M8 and M9 no resistance (kohm per um, from the extraction rules)
+# The platform gives M8 and M9 no resistance, so these values (kohm per um) are taken from the
+# extraction rules.
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
@@ -130,52 +133,52 @@ set setup_margin_ps 0
 set place_repair_rounds 4
 set routing_layer_adjustment 0.25
 
-# Clock trees, built at the slow corner with clock wires estimated on M5. Small leaf clusters
-# keep the slew at registers near 60 ps and the skew lower than the default of 64 sinks.
+# Clock trees
 set clock_wire_layer M5
+# Small leaf clusters keep the slew at registers near 60 ps, and the skew lower than with the
+# default clusters of 64 sinks.
 set clock_leaf_fanout 16
 set clock_leaf_diameter 20
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
-# Macros lead their unit's registers by this much at SS (about half of it at FF), which the
-# path from the context read through the coder gains
+# Macros lead their unit's registers by this much at SS (about half at FF), and the path from
+# the context read through the coder gains it.
 set macro_clock_lead 50.0
 set macro_clock_reach 60.0
 set macro_clock_buffer_delay 60.0
 set macro_clock_trials 6
 set macro_clock_max_slew 85
 
-# Repair after the tree. Hold is repaired with 10 ps over the SDC's 5 ps of uncertainty, as
-# the next stepping's 10 ps need plus a margin.
+# Repair after the tree
+# Hold is repaired 10 ps past the SDC's 5 ps of uncertainty, which covers B0's 10 ps with room
+# to spare.
 set hold_margin_ps 10
 
-# Routing: signals on M2 to M7 as at placement, the global router keeping a quarter of each
-# layer for the detailed router, which must start from no overflow and setup nearly met
+# Routing
 set route_setup_floor_ps -20
-# Detailed routing and extraction raise some slews by up to a fifth over the global routes,
-# so the repair there, hold buffers included, keeps nets near 88 ps
+# Detailed routing and extraction raise some slews by up to a fifth over the global routes, so
+# the repair there keeps nets near 88 ps, hold buffers included.
 set route_slew_margin_pct 45
 set route_iterations 64
-# Fill comes in each threshold flavour, since a gap takes the flavour of the cells beside it
+# Fill comes in every flavour, because a gap takes the flavour of the cells beside it.
 set filler_cells {}
 foreach vt {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-# Stream: the platform's technology file and layer map, the cells' own layouts; the macros
-# have none
+# Stream
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set cell_gds_files {}
 foreach vt {R L SL} {
   lappend cell_gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
+# The macros have no layout and stay empty in the GDS.
 set gds_allow_empty {fake.*}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Power estimate at placement
 # Sign-off's power check found 4.7 mW in each context macro and 2.4 mW in each bank on the
-# workload (the macros' Liberty power at that activity), against the 2 and 3 mW stated, so
-# the estimate takes those figures.
+# workload, against the 2 and 3 mW stated, so the estimate takes those figures.
 set context_macro_power 0.0047
 set bank_macro_power 0.0024
 set net_activity 0.1

@@ -1,31 +1,47 @@
 Layout runs
 ===========
 
-Each run that decided something has a record beside this file. Setup is read at SS and hold at FF,
-both with the flow's constraints (``constraints/flow.sdc``, scan enable free). Placement runs time
-ideal clocks and repair setup only, so they have no hold figure. Overflow is that of the global
-route (at placement a trial route that is not kept), in tracks at a 25% layer adjustment. Area is
-the design area that the layout tool reports, cells and macros together. Every run was made on
-2026-12-19 or 2026-12-20. Runs 1 to 11 ran on commit ``7fd6982`` and runs 12 to 14 on ``68f856c`` or
-on ``6c184b4``, which changed only the bench and the cases, each with uncommitted changes in the
-working tree: the flow changes that its record describes, and in runs 1 to 11 the parser RTL that
-synthesis read. Run 15 ran on ``4abc748``, where the flow of run 14 was committed, with no change in
-the flow. Run 16 ran on ``0bcc5de``, with no uncommitted change, and run 17 on ``31d59eb`` with the
-grid settings of its record, which were then committed. Setup and hold of the final runs are on
-extracted wires, those of routes stopped before that on the global routes (GR). These are the layout
-tool's own figures, with both corners in one session. Sign-off reads run 17 at +55.5 ps of setup and
-+6.7 ps of hold, and ``make final-timing`` now reads it as sign-off does (*Final timing as sign-off
-reads it*). Runs 18 and 19 are ECOs on run 17's database, on ``b4a0b84`` and ``25a24c6``, and their
-figures are the ECO's own timing at 10 ps of hold uncertainty.
+Each run that decided something has a record beside this file. Every run was made on 2026-12-19
+or 2026-12-20, and its figures were read as follows:
 
-Runs 20 to 22 time or sign off databases that earlier runs made, and their figures are sign-off's
-reading: worst setup at SS and hold at FF over both modes, and DRC from the kit's deck. Run 20 is
-``make final-timing`` on run 17's database at ``d19e519``. Run 21 is ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout of ``501ec1d``, with both sign-offs started side by
-side; the kernel killed A0's for memory after its crossings check, and B0's passed and gave the
-recorded figures. Run 22 is the release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of ``a8c356d``, with the sign-offs one after the other. It rebuilt run 17 and run 19's B0
-byte for byte and passed both, with every own check and the views' read-back.
+* Runs 1 to 17 give the layout tool's own figures, with both corners in one session.
+* Runs 18 and 19 are ECOs on run 17's database, and give the ECO's own timing at 10 ps of hold
+  uncertainty.
+* Runs 20 to 22 time or sign off databases that earlier runs made, and give sign-off's reading,
+  the worst over both modes, with DRC from the kit's deck.
+
+Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
+enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
+Final runs are timed on extracted wires, and routes stopped before that on the global routes (GR).
+Overflow is that of the global route (at placement a trial route that is not kept), in tracks at a
+25% layer adjustment. Area is the design area that the layout tool reports, cells and macros
+together. Sign-off reads run 17 at +55.5 ps of setup and +6.7 ps of hold, and ``make final-timing``
+now reads it the same way (*Final timing as sign-off reads it*).
+
+The runs were made on these commits. Runs 1 to 14 also had uncommitted changes in the working
+tree, namely the flow changes that their record describes and, in runs 1 to 11, the parser RTL that
+synthesis read.
+
+=========  ==========================  ==========================================================
+Runs       Commit                      Notes
+=========  ==========================  ==========================================================
+1 to 11    ``7fd6982``
+12 to 14   ``68f856c`` or ``6c184b4``  ``6c184b4`` changed only the bench and the cases
+15         ``4abc748``                 the flow of run 14 as committed, with no change
+16         ``0bcc5de``                 no uncommitted change
+17         ``31d59eb``                 the grid settings of its record, committed after the run
+18         ``b4a0b84``                 ECO on run 17's database
+19         ``25a24c6``                 ECO on run 17's database
+20         ``d19e519``                 ``make final-timing`` on run 17's database
+21         ``501ec1d``                 ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+                                       checkout, both sign-offs side by side
+22         ``a8c356d``                 ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+                                       checkout, the sign-offs one after the other
+=========  ==========================  ==========================================================
+
+In run 21 the kernel killed A0's sign-off for memory after its crossings check, and B0's passed and
+gave the recorded figures. Run 22 is the release run. It rebuilt run 17 and run 19's B0 byte for
+byte and passed both, with every own check and the views' read-back.
 
 The hand-off views of run 17 and of the B0 ECO have their own record (*Hand-off views of A0 and B0*).
 

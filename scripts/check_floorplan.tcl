@@ -1,9 +1,10 @@
-# Floorplan and scan rules on a layout database or DEF (LAYOUT_DB); exits 1 on any miss
+# Floorplan and scan rules
 
 source flow/settings.tcl
 source flow/helpers.tcl
 source flow/scan.tcl
 
+# Database or DEF
 set layout_path $::env(LAYOUT_DB)
 if {[file extension $layout_path] eq ".def"} {
   read_lef $tech_lef
@@ -17,6 +18,7 @@ if {[file extension $layout_path] eq ".def"} {
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
+# Verdict lines
 set misses 0
 proc miss {text} {
   incr ::misses
@@ -26,6 +28,7 @@ proc pass {text} {
   puts "ok   $text"
 }
 
+# Core and keep-out
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_x1 [to_um [$core xMin]]
@@ -97,7 +100,7 @@ if {!$signal_bad} {
   pass "signals stay on M1 to M7 ($signal_layers, clocks $clock_layers)"
 }
 
-# Keep-out: blocked for cells and on every routing layer, and empty
+# Keep-out, blocked and empty
 set placement_blocked 0
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [covers_keepout [$blockage getBBox]]} {
@@ -231,7 +234,7 @@ if {[llength $context_insts] != 2 * $lane_count || [llength $bank_insts] != 2} {
   miss "[llength $context_insts] context macros and [llength $bank_insts] banks, not [expr {2 * $lane_count}] and 2"
   incr macro_misses
 } else {
-  # Four lane slots share the core width left between the west strip and the keep-out
+  # Lane pitch as the outline gives it
   set site_width [to_um [[[lindex [$block getRows] 0] getSite] getWidth]]
   set lane_pitch [snap_down [expr {($core_x2 - $core_x1 - $west_strip_width - $keepout_size) / 4.0}] $site_width]
   set pitches {}
@@ -283,7 +286,7 @@ if {[llength $context_insts] != 2 * $lane_count || [llength $bank_insts] != 2} {
     }
   }
 
-  # Banks: in the middle band, side by side, facing each other across the hub channel
+  # Banks
   lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $bank_insts] west east
   set west_box [$west getBBox]
   set east_box [$east getBBox]
@@ -316,7 +319,7 @@ if {$macro_misses == 0} {
     $lane_pitch [tcl::mathfunc::min {*}$pitches] [tcl::mathfunc::max {*}$pitches]]
 }
 
-# Starting utilization, on the floorplan database, where the cells are the scan netlist
+# Starting utilization, on the floorplan only
 set placed_cells 0
 set cell_area 0.0
 set macro_area 0.0
@@ -343,7 +346,7 @@ if {$placed_cells == 0} {
   puts [format "note utilization after placement is %.1f%%; the starting figure is checked on the floorplan" $utilization]
 }
 
-# Taps: a tap within 30 um of every placed cell in its row, and in every row piece
+# Taps
 set tap_misses 0
 set row_taps [dict create]
 foreach inst [$block getInsts] {
@@ -396,7 +399,7 @@ if {$tap_misses == 0 && $far_cells == 0} {
   pass "every row piece has a tap, and every placed cell one within 30 um"
 }
 
-# Scan chains: scan_in[k] to scan_out[k] through SI pins, balanced, no synchronizer at the end
+# Scan chains
 proc chain_next {net} {
   set found {}
   set nets [list $net]
@@ -521,7 +524,7 @@ if {!$stitched} {
   }
 }
 
-# Clock gates: none may have its test enable tied off, or its registers stop while shifting
+# Clock gate test enables
 set tied_gates {}
 set gate_count 0
 foreach inst [$block getInsts] {

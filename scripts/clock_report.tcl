@@ -1,9 +1,10 @@
-# Insertion delay, skew and macro lead at both corners, in a layout session or alone on LAYOUT_DB
+# Clock report at both corners
 
 if {![info exists ::fast_liberty_files]} {
   source flow/settings.tcl
   source flow/helpers.tcl
 }
+# Alone on LAYOUT_DB
 if {[ord::get_db_block] eq "NULL"} {
   define_corners slow fast
   foreach lib $liberty_files {
@@ -20,7 +21,7 @@ if {[ord::get_db_block] eq "NULL"} {
   estimate_parasitics -placement
 }
 
-# Rising-edge arrival at a pin, midway between early and late, at one corner
+# Rising arrival, midway between early and late
 proc clock_arrival {pin clock corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -35,6 +36,7 @@ proc summary {values} {
   return [list [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
+# Insertion and skew of each clock
 set clock_report_misses 0
 set clock_mean [dict create]
 set register_clock [dict create]
@@ -47,7 +49,7 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     }
   }
 
-  # A clock whose registers hang on the port net has no tree
+  # Registers on the port net
   set port_net [get_nets -of_objects [get_ports $clock]]
   set untreed [llength [lsearch -all [lmap pin $register_pins {get_full_name [get_nets -of_objects $pin]}] [get_full_name $port_net]]]
   if {$untreed > 0} {
@@ -80,7 +82,7 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   }
 }
 
-# Registers on port paths, against their clock's mean arrival
+# Port registers against their clock's mean
 set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
   {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode)$}]
 set port_registers [concat \
@@ -107,7 +109,7 @@ foreach corner {slow fast} {
   report_clock_skew -scenes $corner -digits 1
 }
 
-# Each macro against the registers of its own unit (lane or hub)
+# Macro lead over its own unit
 set macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -1,4 +1,4 @@
-# Worst setup path of each connection that the plan budgets, in the current layout session
+# Worst setup path of each budgeted connection
 
 proc report_worst_path {label args} {
   set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]

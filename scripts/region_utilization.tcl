@@ -1,6 +1,4 @@
-# Utilization of each placement region: its members' cell area, and all cells placed in its
-# boxes, over the boxes' area less macros and blockages (soft ones too, which are kept for hold buffers).
-# Runs inside a layout session, or alone on the database named by LAYOUT_DB.
+# Region utilization, in a layout session or alone on LAYOUT_DB
 
 if {![info exists ::lane_budget_max]} {
   source flow/settings.tcl
@@ -21,6 +19,8 @@ proc report_region_utilization {} {
   set dbu [$block getDbUnitsPerMicron]
   set area_unit [expr {double($dbu) * $dbu}]
 
+  # Free area leaves out macros and all blockages, soft ones too, since those are kept for hold
+  # buffers.
   set obstacles {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -33,6 +33,7 @@ proc report_region_utilization {} {
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 
+  # Placed cells
   set cells {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -43,6 +44,7 @@ proc report_region_utilization {} {
     }
   }
 
+  # Members and placed cells per region
   puts [format "%-12s %6s %9s %9s %9s %8s %8s" region members member_um2 free_um2 placed_um2 budget placed]
   set total_members 0
   set crowded {}

@@ -1,4 +1,4 @@
-# B0 readiness fault: the clock buffer whose net spans the most wire becomes a BUFx2
+# B0 readiness fault: a BUFx2 on the widest clock net
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 
 set weak_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
-# A net's half perimeter, in database units; a weak driver on a short net can stay under the limit
+# Half perimeter in database units. The widest net is taken, because a weak driver on a short net
+# can stay under the limit.
 proc net_span {net} {
   set xs {}
   set ys {}
@@ -25,6 +26,7 @@ proc net_span {net} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+# Widest buffered clock net
 set buffer ""
 set widest 0
 foreach net [$block getNets] {

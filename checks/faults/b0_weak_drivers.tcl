@@ -1,4 +1,4 @@
-# B0 readiness fault: strong buffers and inverters on nets of six or more loads become the weakest
+# B0 readiness fault: weakest drivers on nets of six or more loads
 
 source flow/settings.tcl
 source flow/helpers.tcl

@@ -1,6 +1,6 @@
-# Scan chain walk for the scan faults
+# Chain walk for the scan faults
 
-# The flop at the position of a chain
+# Flop at a chain position
 proc chain_flop {block chain position} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops 0

@@ -1,4 +1,4 @@
-# Clock target fault: the registers of one leaf hang on the clk port net
+# Clock target fault: one leaf's registers on the clk port net
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 
 set port_net [[$block findBTerm clk] getNet]
 
-# The first leaf that a buffer drives and that holds only register clock pins
+# First buffered leaf of registers only
 set leaf ""
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || $net eq $port_net} {

@@ -12,7 +12,7 @@ if {$macro eq "NULL"} {
 }
 set old_orient [$macro getOrient]
 
-# The box keeps its place, so that only the orientation differs
+# The box keeps its place, so that only the orientation differs.
 set box [$macro getBBox]
 set x [$box xMin]
 set y [$box yMin]

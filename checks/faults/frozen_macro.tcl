@@ -1,4 +1,4 @@
-# B0 frozen-item fault: a copy of A0 with bank 1 one site further east
+# B0 frozen-item fault: bank 1 one site east on a copy of A0
 
 source flow/settings.tcl
 source flow/helpers.tcl

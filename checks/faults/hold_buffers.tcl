@@ -1,4 +1,4 @@
-# Hold-buffer fault: two BUFx24 hold buffers in front of every hold buffer
+# Hold-buffer fault: two BUFx24 ahead of every hold buffer
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -20,7 +20,7 @@ if {[llength $hold_buffers] == 0} {
   error "no hold buffers in $::env(FAULT_SOURCE)"
 }
 
-# Each new buffer takes the hold buffer's input net and drives its input pin through a net of its own
+# Buffers between each hold buffer and its input net
 set added 0
 foreach hold $hold_buffers {
   for {set k 0} {$k < $extra_per_buffer} {incr k} {

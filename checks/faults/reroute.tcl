@@ -1,4 +1,4 @@
-# Incremental routing of the nets that a fault changes on a routed database
+# Rerouting of the nets that a fault changes
 
 proc start_reroute {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -6,7 +6,7 @@ proc start_reroute {} {
 }
 
 # Extraction refuses a net whose metal no longer reaches its pins, so the changed nets lose their
-# wires and are routed again rather than left open
+# wires and are routed again.
 proc finish_reroute {nets} {
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {

@@ -1,4 +1,4 @@
-# Four-state fault: a copy of the RTL whose skid buffers' main_valid has no reset
+# Four-state fault: skid buffers' main_valid without reset
 
 set out_dir [lindex $argv 0]
 set target skid_buffer.sv
@@ -11,6 +11,7 @@ foreach path [glob rtl/*.sv] {
   file copy $path $out_dir
 }
 
+# Reset of main_valid removed
 set file [open rtl/$target]
 set text [read $file]
 close $file

@@ -1,4 +1,4 @@
-# Scan shift fault: chains 5 and 6 swap their scan paths ahead of position 100, so both keep their length
+# Scan shift fault: chains 5 and 6 cross at position 100
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 
 set position 100
 
+# Both flops stand at the same position, so both chains keep their length.
 set first [chain_flop $block 5 $position]
 set second [chain_flop $block 6 $position]
 set first_input [$first findITerm SI]

@@ -1,4 +1,4 @@
-# Scan shift fault: one flop of chain 5 skips the flop before it
+# Scan shift fault: a flop of chain 5 skips the one before it
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set chain 5
 set position 100
 
-# The flop takes the scan input of the flop before it
+# Link around the earlier flop
 set flop [chain_flop $block $chain $position]
 set earlier_net [[[chain_flop $block $chain [expr {$position - 1}]] findITerm SI] getNet]
 set scan_input [$flop findITerm SI]

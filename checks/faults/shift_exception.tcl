@@ -1,4 +1,4 @@
-# Shift exception fault: a copy of the constraints whose hold exception takes every D pin of the control registers
+# Shift exception fault: hold exception widened to all control registers
 
 set out_dir [lindex $argv 0]
 set target shift.sdc
@@ -12,6 +12,7 @@ foreach path [glob constraints/*.sdc] {
   file copy $path $out_dir
 }
 
+# Widened pattern
 set file [open constraints/$target]
 set text [read $file]
 close $file

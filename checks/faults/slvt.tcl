@@ -1,4 +1,4 @@
-# SLVT share fault: logic cells take their SLVT twins until 30% of them are SLVT
+# SLVT share fault: 30% of the logic cells SLVT
 
 source flow/settings.tcl
 source flow/helpers.tcl
@@ -8,6 +8,7 @@ set db [ord::get_db]
 
 set target_share 0.30
 
+# Logic cells
 set logic_cells {}
 set slvt_cells 0
 foreach inst [$block getInsts] {
@@ -21,6 +22,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SLVT twins up to the target
 set wanted [expr {int(ceil($target_share * [llength $logic_cells]))}]
 set swapped 0
 foreach inst $logic_cells {
