@@ -25,3 +25,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and their ports are stitched by the layout flow after global placement"
+
+# the workload's activity at the grade's clock, for power and the static drop
+[power]
+workload = "test=workload +period_ns=1.1111"
