@@ -51,6 +51,11 @@ set height_step 2.16
 set core_width [snap_nearest $core_width $site_width]
 set core_height [snap_nearest $core_height $height_step]
 
+# A grade keeps A0's outline, frozen with the RTL
+if {[info exists frozen_core_size]} {
+  lassign $frozen_core_size core_width core_height
+}
+
 # Floor set by the macro rows
 set width_floor [expr {$west_strip_width + 4 * (2 * $context_width + $channel_min_width + 2 * $site_width) + $keepout_size}]
 set height_floor [expr {2 * $context_height + $bank_height + 4 * $row_height}]

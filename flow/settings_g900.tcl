@@ -1,5 +1,8 @@
 # 900 MHz grade: B0's electrical targets from the start
 
+# A0's core outline, frozen with the RTL; the grade's netlist is larger, so the starting utilization is higher
+set frozen_core_size {234.468 146.880}
+
 # Slew is read and repaired with test_mode free, as sign-off reads it, since the grade has no ECO to catch a
 # net that case analysis hides. The targets are A0's in ps, 100 ps up to the tree and 88 ps on the global routes,
 # which leaves the fifth that detailed routing and extraction add within the 110 ps limit.
