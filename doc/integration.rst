@@ -361,6 +361,53 @@ which sign-off and ``make b0-checks`` confirm against A0.
 For the chip, B0 differs from A0 in the cells on its data nets, its constraints
 and its views. The pins, the clock insertion and the static drop are the same.
 
+900 MHz grade
+-------------
+
+The grade ``evaporite-900`` is the same RTL, outline, pins, macros and grid,
+laid out again for ``clk`` at 900 MHz (1.1111 ns). It has B0's hold
+uncertainty (10 ps) and transition limit (110 ps) in both modes, and no ECO
+stepping. ``make grade-TARGET`` makes any target for it in ``build/g900``:
+``make grade-gds`` the layout, ``make grade-views`` its views in
+``build/g900/views/g900`` under the same names as A0's, and ``make
+grade-views-check`` their check. ``make signoff`` builds and signs it off with
+A0 and B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - 900 MHz grade
+   * - ``clk`` period
+     - 1.176 ns
+     - 1.1111 ns
+   * - Hold uncertainty, maximum transition
+     - 5 ps, 160 ps
+     - 10 ps, 110 ps
+   * - Port budgets
+     - 600 ps (``rec_``, ``ref_``), 500 ps (``cod_``), 4,000 ps (ring)
+     - the same in ps, since they stand for wires across the die
+   * - ``clk`` insertion and skew at SS, with the ``BUFx4`` driver (``make targets``)
+     - 305.2 ps, 42.8 ps
+     - 299.6 ps, 55.4 ps
+   * - the same at FF
+     - 165.1 ps, 24.2 ps
+     - 166.2 ps, 34.5 ps
+   * - Static drop on the workload (sign-off)
+     - 2.45% VDD, 2.74% VSS
+     - 2.60% VDD, 2.92% VSS
+   * - Power on the workload at SS (sign-off)
+     - 128.58 mW
+     - 135.96 mW
+
+The grade's own netlist comes from synthesis at its period and differs from
+A0's, so its views, and not A0's, must be used with it. The pins, their
+order and layers, the keep-out and the supply points are A0's. The insertion
+bound is a third of the grade's period (370 ps) and the skew bound 5% of it
+(55.6 ps). The drop is closer to the 3% limit than A0's, so the chip's share
+of the drop at this block is smaller by the same amount.
+
 Open items
 ----------
 

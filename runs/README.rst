@@ -9,6 +9,9 @@ or 2026-12-20, and its figures were read as follows:
   uncertainty.
 * Runs 20 to 22 time or sign off databases that earlier runs made, and give sign-off's reading,
   the worst over both modes, with DRC from the kit's deck.
+* Runs 23 and 24 are layouts of the 900 MHz grade (*900 MHz speed grade*), and give the final timing
+  as sign-off reads it (``make grade-final-timing``), at 10 ps of hold uncertainty.
+* Run 25 rebuilt A0 and B0 to compare them with release 1.0.
 
 Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
 enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
@@ -37,11 +40,17 @@ Runs       Commit                      Notes
                                        checkout, both sign-offs side by side
 22         ``a8c356d``                 ``make signoff SIGNOFF_FLAGS=--release`` on a clean
                                        checkout, the sign-offs one after the other
+23         ``c8fc1fa``                 the grade's first layout, then its sign-off with ``--record``
+24         ``03f5fde``                 the grade on A0's outline, then its sign-off with ``--record``
+25         ``f8b409c``                 ``make gds b0-gds`` from an empty build folder, 8 threads
 =========  ==========================  ==========================================================
 
 In run 21 the kernel killed A0's sign-off for memory after its crossings check, and B0's passed and
 gave the recorded figures. Run 22 is the release run. It rebuilt run 17 and run 19's B0 byte for
-byte and passed both, with every own check and the views' read-back.
+byte and passed both, with every own check and the views' read-back. Run 25 rebuilt A0 and B0 after
+the scripts' comments, file heads and make rules were tidied and the grade was added. Both DEFs equal
+release 1.0's byte for byte. The GDS files differ only in the 284 date records that KLayout then wrote,
+and the stream is now written without dates.
 
 The hand-off views of run 17 and of the B0 ECO have their own record (*Hand-off views of A0 and B0*).
 
@@ -72,4 +81,7 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 21 B0  08           sign-off   +54.8       0         +9.2        --         0         --         B0 of run 19: SIGNOFF PASS, figures recorded
 22 A0  08, 09, 10   sign-off   +55.5       0         +6.7        --         0         --         release 1.0, make signoff from a clean checkout: SIGNOFF PASS
 22 B0  08, 09, 10   sign-off   +54.8       0         +9.2        --         0         --         release 1.0, same run: SIGNOFF PASS
+23     11           final      +29.16      0         +7.49       358        0         23,519     900 MHz grade on the frozen RTL; sign-off failed the outline goal
+24     11           final      +43.60      0         +7.05       418        0         23,499     900 MHz grade on A0's outline: SIGNOFF PASS, figures recorded
+25     --           final      --          --        --          --         --        --         A0 and B0 rebuilt: DEFs equal release 1.0's byte for byte
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================

@@ -16,6 +16,23 @@ evaporite,setup_slack_ns,0.055452
 evaporite,synth_cells,76600
 evaporite,timed_endpoints,115130
 evaporite,wire_length_um,795487
+evaporite-900,bench_bins_per_cycle,7.588
+evaporite-900,bench_cycles,26269
+evaporite-900,bench_first_bin_cycles,6
+evaporite-900,bench_flush_cycles,43
+evaporite-900,cell_area_um2,17444.4
+evaporite-900,core_area_um2,34438.7
+evaporite-900,die_area_um2,36104.7
+evaporite-900,excepted_endpoints,4269
+evaporite-900,exceptions,13
+evaporite-900,hold_slack_ns,0.007048
+evaporite-900,max_delays_ns,6.1111
+evaporite-900,period_ns,1.1111
+evaporite-900,power_mw,135.962
+evaporite-900,setup_slack_ns,0.043602
+evaporite-900,synth_cells,78525
+evaporite-900,timed_endpoints,115130
+evaporite-900,wire_length_um,741573
 evaporite-b0,bench_bins_per_cycle,7.588
 evaporite-b0,bench_cycles,26269
 evaporite-b0,bench_first_bin_cycles,6
