@@ -22,6 +22,7 @@ else
 $(error LEVEL is a0 or g900)
 endif
 LEVEL_SETTINGS := $(LEVEL) $(CLK_PERIOD_PS) $(HOLD_UNCERTAINTY_PS) $(MAX_TRANSITION_PS)
+LEVEL_NAME := $(LEVEL)
 
 .PHONY: grade-%
 grade-%:
@@ -90,8 +91,8 @@ signoff-level:
 	exit $$status
 
 signoff: level-build
-	$(MAKE) --no-print-directory LEVEL=g900 level-build
 	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=g900 level-build || status=1; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory LEVEL=g900 signoff-level || status=1; \
 	exit $$status

@@ -1,6 +1,7 @@
-"""Checks one stepping's views against its own database and the open tools' read-back."""
+"""Checks one stepping's views against final timing's reading of the block and the open tools' read-back."""
 
 import argparse
+import filecmp
 import pathlib
 import sys
 
@@ -160,10 +161,24 @@ def check_readbacks(check_dir, failures):
     return table
 
 
+def check_parasitics(views_dir, final_spef, failures):
+    if not final_spef.is_file():
+        failures.append(f"parasitics: {final_spef} is missing")
+        return
+    for corner in CORNERS:
+        spef = views_dir / f"evaporite_{corner}.spef"
+        if not spef.is_file():
+            failures.append(f"parasitics: {spef} is missing")
+        elif not filecmp.cmp(spef, final_spef, shallow=False):
+            failures.append(f"parasitics: {spef.name} differs from {final_spef}")
+    print(f"parasitics: compared with {final_spef}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views_dir", type=pathlib.Path)
     parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--final-spef", type=pathlib.Path, required=True)
     args = parser.parse_args()
     check_dir = args.views_dir / "check"
     failures = []
@@ -181,6 +196,8 @@ def main():
         check_abstract(args.views_dir, check_dir, block_ports, boxes, failures)
     else:
         failures.append("abstract: no die or keep-out from the block")
+
+    check_parasitics(args.views_dir, args.final_spef, failures)
 
     print(f"{'read-back':10} {'unannotated':>11} {'setup':>9} {'hold':>9}")
     for row in check_readbacks(check_dir, failures):

@@ -5,15 +5,9 @@ source flow/helpers.tcl
 source flow/views_paths.tcl
 
 set side $::env(VIEW_SIDE)
-set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
-set constraints_dir $::env(VIEW_CONSTRAINTS)
 set figures_file $::env(VIEW_FIGURES)
-switch $corner {
-  slow {set corner_libs $liberty_files; set corner_tag ss}
-  fast {set corner_libs $fast_liberty_files; set corner_tag ff}
-  default {error "unknown corner $corner"}
-}
+lassign [corner_views $::env(VIEW_CORNER)] corner_libs corner_tag
 
 set compare_ports {
   rec_tdata[0] rec_tdata[127] rec_tlast rec_tvalid rec_tready
@@ -23,16 +17,11 @@ set compare_ports {
 }
 
 # Each side in the model's own conditions: one corner, no input drivers, ideal clocks at the ports
-set ::clock_tree_built 1
-set ::block_views 1
 if {$side eq "block"} {
-  foreach lib $corner_libs {
-    read_liberty $lib
-  }
-  read_db $::env(VIEW_DB)
-  read_sdc $constraints_dir/func.sdc
-  read_spef $view_dir/${design_top}_$corner.spef
+  source flow/views_block.tcl
 } elseif {$side eq "model"} {
+  set ::clock_tree_built 1
+  set ::block_views 1
   read_liberty $view_dir/${design_top}_$corner_tag.lib
 
   # A top that holds only the block, with the block's ports
@@ -76,7 +65,7 @@ if {$side eq "block"} {
   link_design ${design_top}_top
 
   # The model carries the derates of the constraints already
-  read_sdc $constraints_dir/func.sdc
+  read_sdc $::env(VIEW_CONSTRAINTS)/func.sdc
   unset_timing_derate
 } else {
   error "unknown side $side"

@@ -1,4 +1,13 @@
-# Worst path from or to one port, for the view scripts
+# Corners and port paths, for the view scripts
+
+# Liberty files and file tag of a corner
+proc corner_views {corner} {
+  switch $corner {
+    slow {return [list $::liberty_files ss]}
+    fast {return [list $::fast_liberty_files ff]}
+  }
+  error "unknown corner $corner"
+}
 
 # Slack, data arrival and path group of the worst path, times in the libraries' unit (ps), or nothing when there
 # is no path. The report is built as one command string, because sta runs a captured command outside the caller's

@@ -57,13 +57,14 @@ if {$::env(VIEW_READ) eq "abstract"} {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
-      set pin [get_ports -quiet $name]
-    }
-    if {[llength $pin] != 1} {
+    if {[llength $pin] == 1} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      # A port's net carries the port's name in the netlist
+      set net [get_nets -quiet $name]
+    } else {
       error "unannotated driver $name is not a pin or port"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] == 0} {
       continue
     }

@@ -1,0 +1,28 @@
+# Block timing at one corner, as final timing reads it
+
+set corner $::env(VIEW_CORNER)
+lassign [corner_views $corner] corner_libs corner_tag
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+
+set copies 0
+foreach lib $corner_libs {
+  set copy $::env(TIMING_LIBERTY_DIR)/[file tail $lib]
+  if {[file exists $copy]} {
+    set lib $copy
+    incr copies
+  }
+  read_liberty $lib
+}
+if {$copies != 3} {
+  error "$copies of the 3 sequential libraries at $corner_tag found in $::env(TIMING_LIBERTY_DIR)"
+}
+
+read_def $::env(VIEW_DEF)
+read_spef $::env(VIEW_SPEF)
+set ::clock_tree_built 1
+set ::block_views 1
+read_sdc $::env(VIEW_CONSTRAINTS)/func.sdc
