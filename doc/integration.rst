@@ -12,15 +12,18 @@ in release 1.0.
 Views
 -----
 
-``make views`` writes the views of both steppings from their final databases,
-``build/layout/5_final.odb`` for A0 and ``build/b0/6_b0.odb`` for B0. It builds
-those databases first only when they are missing or out of date (``make final``
-and ``make b0``). The views go to ``build/views/a0`` and ``build/views/b0``
-under the same names, and ``make signoff`` builds them too. The GDS of each
-stepping comes from ``make gds`` and ``make b0-gds``. ``make views-check``
-reads every view back with the open tools and compares the Liberty models'
-port arcs with the block's own timing of the same paths. They agree within
-0.5 ps (*Hand-off views of A0 and B0*).
+``make views`` writes the views of both steppings. The abstract, the netlist
+and the constraints come from the final databases, ``build/layout/5_final.odb``
+for A0 and ``build/b0/6_b0.odb`` for B0. The parasitics and the timing models
+come from each stepping's final timing (``make final-timing``, ``make
+b0-timing``), which reads the routed DEF as sign-off does. Make builds the
+databases and the final timing first only when they are missing or out of
+date. The views go to ``build/views/a0`` and ``build/views/b0`` under the same
+names, and ``make signoff`` builds them too. The GDS of each stepping comes
+from ``make gds`` and ``make b0-gds``. ``make views-check`` reads every view
+back with the open tools, checks that the parasitics are final timing's, and
+compares the Liberty models' port arcs with final timing's reading of the same
+paths. They agree within 0.01 ps (*Hand-off views of A0 and B0*).
 
 .. list-table::
    :header-rows: 1
@@ -36,24 +39,36 @@ port arcs with the block's own timing of the same paths. They agree within
      - pins, obstructions on M1 to M7 over the whole block except the keep-out and a spacing round each pin, and VDD and VSS as pins on the M8 and M9 straps
    * - Timing at SS and FF
      - ``evaporite_ss.lib``, ``evaporite_ff.lib``
-     - port timing of func mode, each corner written with only that corner's Liberty loaded
+     - port timing of func mode with the block's OCV derates, each corner written with only that corner's Liberty loaded: a setup and a hold value at each input, and late and early clock-to-output tables over the load at each output
    * - Netlist
      - ``evaporite.v``
      - final netlist with the scan chains
    * - Parasitics
      - ``evaporite_slow.spef``, ``evaporite_fast.spef``
-     - one extraction, since the kit has one set of extraction rules
+     - final timing's extraction, the same as sign-off's. The two files are the same, since the kit has one set of extraction rules
    * - Constraints
      - ``evaporite_func.sdc``, ``evaporite_shift.sdc``
      - each mode as the block is signed off in it, B0's with B0's hold uncertainty and transition limit
 
 The Liberty models are written from constraints without the ``BUFx4`` driving
 cell that the block's constraints put on its inputs. Otherwise the driver's
-delay would be counted into each arc. There is no Liberty model of shift mode,
-and the shift constraints give the scan ports the tester's budget. The SRAM
-macros have typical views only, which the block reads at both corners with a
-10% derate. Arcs that pass through a macro, and the block's power, are
+delay would be counted into each arc. The setup and hold values are timed with
+a sharp edge at the input and at the clock pin, so a slow edge from the chip
+is not in them. The clock-to-output tables run over the load that the chip
+puts on the pin, from 1.44 to 92.16 fF, and at the 10 fF of the block's
+constraints they give the block's own timing. There is no Liberty model of
+shift mode, and the shift constraints give the scan ports the tester's budget.
+The SRAM macros have typical views only, which the block reads at both corners
+with a 10% derate. Arcs that pass through a macro, and the block's power, are
 therefore estimates.
+
+The ASAP7 kit has no antenna rules. Its technology LEF and its cell and macro
+LEFs hold no antenna statement, and its libraries have no diode cell. The
+block was therefore neither checked nor repaired for antennas, and the
+abstract gives no gate or diffusion area at its pins. A chip built to antenna
+rules must check the block's own nets on its GDS, and must check each chip net
+that reaches a block pin with the gates behind that pin, which the netlist
+gives (the cells that each input pin drives).
 
 Pins
 ----
@@ -414,13 +429,15 @@ Open items
 - Nothing is open in sign-off for either stepping.
 - Timing through the SRAM macros and the block's power rest on typical-only
   macro views and are estimates (see "Views").
-- The SPEF views and the Liberty models come from the layout tool's own
-  extraction and timing, which read hold up to 5.8 ps better than sign-off
-  near the limit on run 17. The parasitics that sign-off reads are
-  ``build/layout/timing/final.spef`` and ``build/b0/timing/final.spef``
-  (``make final-timing``, ``make b0-timing``), and a chip that times the block
-  flat should use those.
 - The views are not part of the sign-off command's run. ``make views-check``
-  compares 21 ports of the four interfaces with the block's timing, at zero
-  input slew and a 10 fF load, and no view has been tried in a chip-level run.
-  The abstract has no antenna data.
+  compares 21 ports of the four interfaces with final timing's reading, at
+  zero input slew and a 10 fF load, and no view has been tried in a
+  chip-level run. Away from 10 fF the clock-to-output tables follow the
+  output driver's own table, and the models' clock-tree latencies carry no
+  derate. These were not compared with the block.
+- The func constraints view names the reference register that the layout
+  tool picked for the input budgets, where sign-off picks one at each corner.
+  Timed flat with that view, A0's hold at FF reads +11.16 ps against
+  sign-off's +6.7 ps (*Hand-off views of A0 and B0*).
+- No antenna check has been run on the block or at its pins, since the kit
+  has no antenna rules (see "Views").
