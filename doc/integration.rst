@@ -6,8 +6,9 @@ in the genomic storage controller. It is a flat ASAP7 block with about 96,000
 cells in its final netlist and 18 SRAM macros, a core clock of 850 MHz and a
 register ring at 100 MHz. It comes in two steppings with the same function,
 pins and clock tree. A0 is layout run 17. B0 is an ECO on A0's routed
-database that meets a tighter hold and transition target. Both are signed off
-in release 1.0.
+database that meets a tighter hold and transition target. A 900 MHz grade of
+the same RTL, outline and pins is laid out on its own (see "900 MHz grade").
+All three are signed off in release 1.1.
 
 Views
 -----
@@ -426,7 +427,7 @@ of the drop at this block is smaller by the same amount.
 Open items
 ----------
 
-- Nothing is open in sign-off for either stepping.
+- Nothing is open in sign-off for A0, B0 or the grade.
 - Timing through the SRAM macros and the block's power rest on typical-only
   macro views and are estimates (see "Views").
 - The views are not part of the sign-off command's run. ``make views-check``
