@@ -551,6 +551,14 @@ The B0 readiness rows come from a later run of the check, with the ECO trial
 described below, on the same database of run 17, where both of its faults
 were caught again in about a minute each.
 
+The 900 MHz grade runs the same checks on its own database (``make
+grade-targets``), without B0 readiness, and ``make grade-check-faults`` plants
+the nine faults that need no B0 stepping in a copy of the grade's routed
+database. All nine were caught on the grade's layout run 23, in 1 min 45 s
+of 4 threads. The clock-targets fault then fails
+against the grade's own bounds, which the check takes from the period in the
+grade's constraints (55.6 ps of skew, 370 ps of insertion).
+
 Some rules cannot be made to fail, or were not tried:
 
 - The B0 readiness runs by mode and its ECO trial pass whenever they have
