@@ -133,6 +133,15 @@ signal pins and the supplies, and KLayout finds nothing but the outline in the k
 The kit has no antenna rules. Its technology LEF and its cell and macro LEFs hold no ``ANTENNA``
 statement, and its libraries have no diode cell, so the abstract has no antenna figures to carry.
 
+The 900 MHz grade
+-----------------
+
+The grade's views come from the same scripts (``make grade-views grade-views-check``, views in
+``build/g900/views/g900``). On its layout run 24, at commit ``2c5465d``, the check compared 168 arcs
+with a largest difference of 0.01 ps and passed. Read back flat in sta, the views gave setup +43.60 ps
+at SS and hold +7.05 ps at FF, final timing's figures. Views and check took 22.5 minutes at 8 threads,
+on a machine shared with other runs.
+
 Run times
 ---------
 
