@@ -159,5 +159,13 @@ not been explained. The grid was judged by sign-off's reading, which passes by 0
 denser over the context macros as the plan asks when the estimate leaves less margin than its error. That
 margin is the smallest of the grade's figures besides the skew.
 
+Release 1.1
+-----------
+
+The release run (run 26, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``2c5465d``)
+rebuilt run 24's DEF byte for byte and gave SIGNOFF PASS for the grade with the release bars, with the
+same figures as run 24 and its record check passed. The grade's own checks and its views' check passed
+in the same run.
+
 What was not run: a denser grid over the context macros, and a grade placement with the fetch logic held
 beside its record buffer, since timing closed without it.

@@ -12,6 +12,8 @@ or 2026-12-20, and its figures were read as follows:
 * Runs 23 and 24 are layouts of the 900 MHz grade (*900 MHz speed grade*), and give the final timing
   as sign-off reads it (``make grade-final-timing``), at 10 ps of hold uncertainty.
 * Run 25 rebuilt A0 and B0 to compare them with release 1.0.
+* Run 26 is the release run of release 1.1, and gives sign-off's reading of all three layouts
+  (row G is the 900 MHz grade).
 
 Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
 enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
@@ -43,6 +45,8 @@ Runs       Commit                      Notes
 23         ``c8fc1fa``                 the grade's first layout, then its sign-off with ``--record``
 24         ``03f5fde``                 the grade on A0's outline, then its sign-off with ``--record``
 25         ``f8b409c``                 ``make gds b0-gds`` from an empty build folder, 8 threads
+26         ``2c5465d``                 ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+                                       checkout, A0, B0 and the grade one after the other
 =========  ==========================  ==========================================================
 
 In run 21 the kernel killed A0's sign-off for memory after its crossings check, and B0's passed and
@@ -50,7 +54,11 @@ gave the recorded figures. Run 22 is the release run. It rebuilt run 17 and run 
 byte and passed both, with every own check and the views' read-back. Run 25 rebuilt A0 and B0 after
 the scripts' comments, file heads and make rules were tidied and the grade was added. Both DEFs equal
 release 1.0's byte for byte. The GDS files differ only in the 284 date records that KLayout then wrote,
-and the stream is now written without dates.
+and the stream is now written without dates. Run 26, the release run of release 1.1, rebuilt A0's and
+B0's DEF byte for byte again, gave the same GDS files as run 25, and rebuilt run 24's DEF for the grade.
+While its sign-offs ran, ``make views-check`` and ``make grade-views-check`` were started beside it in
+the same build folder, at the same commit, so that its own checks found the views' checks made. The
+sign-off command and every other own check ran inside the release run.
 
 The hand-off views of run 17 and of the B0 ECO have their own record (*Hand-off views of A0 and B0*).
 
@@ -84,4 +92,7 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 23     11           final      +29.16      0         +7.49       358        0         23,519     900 MHz grade on the frozen RTL; sign-off failed the outline goal
 24     11           final      +43.60      0         +7.05       418        0         23,499     900 MHz grade on A0's outline: SIGNOFF PASS, figures recorded
 25     --           final      --          --        --          --         --        --         A0 and B0 rebuilt: DEFs equal release 1.0's byte for byte
+26 A0  08, 09, 10   sign-off   +55.5       0         +6.7        --         0         --         release 1.1: SIGNOFF PASS, A0 as in release 1.0
+26 B0  08, 09, 10   sign-off   +54.8       0         +9.2        --         0         --         release 1.1, same run: SIGNOFF PASS
+26 G   10, 11       sign-off   +43.6       0         +7.0        --         0         --         release 1.1, same run: SIGNOFF PASS, run 24 rebuilt
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================
