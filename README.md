@@ -65,7 +65,11 @@ drop estimate read 3.12%, 0.2 points above sign-off, so the plan's rule for a
 denser grid over the context macros was not applied. The ECO's 7 ps hold
 margin rests on one comparison of the layout tool's timing with sign-off's,
 on run 17 (*Final timing as sign-off reads it*), and the grade's hold repair
-uses the same margin. The known weaknesses of the own checks are listed in
+uses the same margin. The func constraints view still names the layout
+tool's reference register for the input budgets, so A0 timed flat with it
+reads hold 4.4 ps better than final timing, and the models' checks have no
+slew dependence (*Hand-off views of A0 and B0*). The known weaknesses of the
+own checks are listed in
 the verification document, section "Own target checks". Chip integration
 starts from the integration notes (*Evaporite-ARE integration notes*).
 
