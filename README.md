@@ -90,8 +90,9 @@ coverage, mutants and the lock through the sign-off command, synthesizes, places
 the placed design to the floorplan and scan targets, proves the placed
 netlist equal to the RTL, and runs the early sign-off on the placed design.
 It then places the 900 MHz grade, holds it to the same targets and runs its
-early sign-off. CI passed on a clean clone of `2c5465d` with an empty HOME
-and the lock check run, in 1,034 s, on a machine shared with the release run.
+early sign-off. CI passed on clean clones of `2c5465d` (1,034 s, on a machine
+shared with the release run) and of `67f4fb8` (1,076 s), each with an empty
+HOME and the lock check run.
 
 | Target | What it does |
 |---|---|
