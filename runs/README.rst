@@ -13,7 +13,10 @@ or 2026-12-20, and its figures were read as follows:
   as sign-off reads it (``make grade-final-timing``), at 10 ps of hold uncertainty.
 * Run 25 rebuilt A0 and B0 to compare them with release 1.0.
 * Run 26 is the release run of release 1.1, and gives sign-off's reading of all three layouts
-  (row G is the 900 MHz grade).
+  (row G is the 900 MHz grade). Row 23 IR is sign-off's power and drop checks alone on run 23's
+  database, with the workload at the grade's clock.
+* Runs 27 to 29 check other runs' databases: run 18's B0 rebuilt for the B0 readiness check, and the
+  hand-off views of release 1.0's A0 and B0 and of the grade's run 24 (*Hand-off views of A0 and B0*).
 
 Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
 enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
@@ -43,10 +46,17 @@ Runs       Commit                      Notes
 22         ``a8c356d``                 ``make signoff SIGNOFF_FLAGS=--release`` on a clean
                                        checkout, the sign-offs one after the other
 23         ``c8fc1fa``                 the grade's first layout, then its sign-off with ``--record``
+                                       and the power and drop checks on it with the workload
+                                       change committed as ``af48359``
 24         ``03f5fde``                 the grade on A0's outline, then its sign-off with ``--record``
 25         ``f8b409c``                 ``make gds b0-gds`` from an empty build folder, 8 threads
 26         ``2c5465d``                 ``make signoff SIGNOFF_FLAGS=--release`` on a clean
                                        checkout, A0, B0 and the grade one after the other
+27         ``b4a0b84``                 run 18's ECO rebuilt on run 17's database; the B0
+                                       readiness check of ``963103e`` run on it
+28         ``2c5465d``                 ``make views views-check`` on release 1.0's databases,
+                                       with the views scripts then uncommitted
+29         ``2c5465d``                 ``make grade-views grade-views-check`` on run 24
 =========  ==========================  ==========================================================
 
 In run 21 the kernel killed A0's sign-off for memory after its crossings check, and B0's passed and
@@ -89,10 +99,14 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 21 B0  08           sign-off   +54.8       0         +9.2        --         0         --         B0 of run 19: SIGNOFF PASS, figures recorded
 22 A0  08, 09, 10   sign-off   +55.5       0         +6.7        --         0         --         release 1.0, make signoff from a clean checkout: SIGNOFF PASS
 22 B0  08, 09, 10   sign-off   +54.8       0         +9.2        --         0         --         release 1.0, same run: SIGNOFF PASS
-23     11           final      +29.16      0         +7.49       358        0         23,519     900 MHz grade on the frozen RTL; sign-off failed the outline goal
+23     11           final      +29.16      0         +7.49       358        0         23,519     900 MHz grade on the frozen RTL; sign-off failed the outline goal and power
+23 IR  11           sign-off   --          --        --          --         --        --         power and drop on run 23 at 900 MHz: 2.63% VDD, 2.91% VSS
 24     11           final      +43.60      0         +7.05       418        0         23,499     900 MHz grade on A0's outline: SIGNOFF PASS, figures recorded
 25     --           final      --          --        --          --         --        --         A0 and B0 rebuilt: DEFs equal release 1.0's byte for byte
 26 A0  08, 09, 10   sign-off   +55.5       0         +6.7        --         0         --         release 1.1: SIGNOFF PASS, A0 as in release 1.0
 26 B0  08, 09, 10   sign-off   +54.8       0         +9.2        --         0         --         release 1.1, same run: SIGNOFF PASS
 26 G   10, 11       sign-off   +43.6       0         +7.0        --         0         --         release 1.1, same run: SIGNOFF PASS, run 24 rebuilt
+27     08           b0 ECO     --          --        --          --         0         --         run 18 rebuilt byte for byte; B0 readiness fails at load_slew42575/A
+28     10           views      --          --        --          --         --        --         A0 and B0 views from final timing: 168 arcs within 0.01 ps
+29     10           views      --          --        --          --         --        --         grade views of run 24: 168 arcs within 0.01 ps
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================

@@ -60,15 +60,17 @@ and B0*, *900 MHz speed grade*).
 Open items: none in `signoff/pending`. Timing through the SRAM macros and
 the block's power rest on typical-only macro views and are estimates. The
 grade's narrowest margins are its clock skew (0.2 ps inside the bound) and
-its drop on VSS (0.08 points inside 3%), and on its layout the placement's
-drop estimate read 3.12%, 0.2 points above sign-off, so the plan's rule for a
+its drop on VSS (0.08 points inside 3%), both in run 26. On its layout (run
+24 at `03f5fde`, which run 26 rebuilt byte for byte) the placement's drop
+estimate read 3.12%, 0.2 points above sign-off, so the plan's rule for a
 denser grid over the context macros was not applied. The ECO's 7 ps hold
 margin rests on one comparison of the layout tool's timing with sign-off's,
 on run 17 (*Final timing as sign-off reads it*), and the grade's hold repair
 uses the same margin. The func constraints view still names the layout
 tool's reference register for the input budgets, so A0 timed flat with it
-reads hold 4.4 ps better than final timing, and the models' checks have no
-slew dependence (*Hand-off views of A0 and B0*). The known weaknesses of the
+reads hold 4.4 ps better than final timing (run 28 at `2c5465d`'s views
+scripts on release 1.0's databases), and the models' checks have no slew
+dependence (*Hand-off views of A0 and B0*). The known weaknesses of the
 own checks are listed in
 the verification document, section "Own target checks". Chip integration
 starts from the integration notes (*Evaporite-ARE integration notes*).
