@@ -8,7 +8,8 @@ FAULT_DIR := $(BUILD)/faults
 # The grade has no B0 stepping, so the faults that need one are A0's alone
 B0_FAULTS := b0_clock_slew b0_weak_drivers frozen_macro
 FAULTS := slvt hold_buffers clock_tree b0_clock_slew b0_weak_drivers scan_link scan_cross four_state \
-    floorplan_macro floorplan_outline floorplan_pin frozen_macro shift_exception view_model view_budget
+    floorplan_macro floorplan_outline floorplan_pin frozen_macro shift_exception view_model view_budget \
+    view_hold
 ifneq ($(LEVEL),a0)
 FAULTS := $(filter-out $(B0_FAULTS),$(FAULTS))
 endif
@@ -129,6 +130,10 @@ fault-view_model: FAULT_EXPECTED = ^FAIL ss: rec_tdata\[0\] setup rise at 30ps/3
 fault-view_budget: FAULT_MAKE = $(call VIEW_FAULT_MAKE,budget)
 fault-view_budget: FAULT_CHECK = views-check-$(LEVEL_NAME) VIEWS_DIR=$(FAULT_VIEWS)
 fault-view_budget: FAULT_EXPECTED = ^FAIL flat func at ss: port rec_tdata\[0\] max slack
+
+fault-view_hold: FAULT_MAKE = $(call VIEW_FAULT_MAKE,hold)
+fault-view_hold: FAULT_CHECK = views-check-$(LEVEL_NAME) VIEWS_DIR=$(FAULT_VIEWS)
+fault-view_hold: FAULT_EXPECTED = ^FAIL ss: rec_tdata\[0\] min slack .* on the model, .* flat
 
 # B0 frozen items, a moved copy of A0 as B0
 fault-frozen_macro: FAULT_MAKE = FAULT_SOURCE=$(A0_FINAL_DB) FAULT_DB=$(FAULT_HERE)/6_b0.odb $(FAULT_LAYOUT_RUN) \

@@ -4,6 +4,9 @@ LEVEL_NAME ?= a0
 VIEWS_DIR := $(BUILD)/views
 VIEWS_TOLERANCE_PS := 2
 VIEWS_FLAT_TOLERANCE_PS := 0.5
+# A model may read a port's slack in a top at most this much better and this much worse than the flat block
+VIEWS_TOP_OPTIMISM_PS := 7
+VIEWS_TOP_PESSIMISM_PS := 5
 STA ?= sta
 PYTHON ?= python3
 # Sessions side by side in make views and make views-check, each at THREADS
@@ -72,7 +75,8 @@ $(foreach stepping,$(VIEW_STEPPINGS),\
 
 # Views reached only through the checks' pattern rules would count as intermediate and be deleted
 VIEW_TARGETS := $(foreach file,$(VIEW_FILES),$(foreach stepping,$(VIEW_STEPPINGS),$(VIEWS_DIR)/$(stepping)/$(file)))
-.SECONDARY: $(VIEW_TARGETS) $(foreach stepping,$(VIEW_STEPPINGS),$(VIEWS_DIR)/$(stepping)/work/outputs.spef)
+.SECONDARY: $(VIEW_TARGETS) $(foreach stepping,$(VIEW_STEPPINGS),$(VIEWS_DIR)/$(stepping)/work/outputs.spef \
+  $(addprefix $(VIEWS_DIR)/$(stepping)/check/top/,evaporite_top.v evaporite_top_slow.spef evaporite_top_fast.spef))
 
 # Each session reads the whole block for a minute or more, so the sessions run side by side, the models' first
 views:
@@ -182,20 +186,58 @@ $$(VIEWS_DIR)/%/check/flat_$(1)_$(2).tsv: $$(VIEWS_DIR)/%/evaporite.v $$(VIEWS_D
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(eval $(call flat_readback,$(mode),$(corner)))))
 
+# The views in a small top: registers on the block's ports, timed with the model and flat with the block's netlist
+# and parasitics under the same top constraints, one corner a session
+VIEW_TOP_CLOCK_TRANSITION_PS := 30
+VIEW_TOP_SCRIPTS := flow/settings.tcl flow/views_paths.tcl flow/views_top.tcl
+VIEW_TOP_ENV = VIEW_DIR=$(VIEWS_DIR)/$* VIEW_TOP_NETLIST=$(VIEWS_DIR)/$*/check/top/evaporite_top.v \
+  TIMING_LIBERTY_DIR=$(TIMING_LIBERTY_DIR) VIEW_TOP_CLOCK_TRANSITION_PS=$(VIEW_TOP_CLOCK_TRANSITION_PS)
+
+$(VIEWS_DIR)/%/check/top/evaporite_top.v: $(VIEWS_DIR)/%/evaporite.v $(VIEWS_DIR)/%/evaporite_ss.lib flow/views_top.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/views_top.py netlist $(VIEWS_DIR)/$*/evaporite.v $(VIEWS_DIR)/$*/evaporite_ss.lib $@ \
+	  || { rm -f $@; exit 1; }
+
+define top_view
+$$(VIEWS_DIR)/%/check/top/evaporite_top_$(1).spef: $$(VIEWS_DIR)/%/evaporite_$(1).spef \
+    $$(VIEWS_DIR)/%/check/top/evaporite_top.v flow/views_top.py
+	$$(PYTHON) flow/views_top.py spef $$(VIEWS_DIR)/$$*/evaporite_$(1).spef $$(VIEWS_DIR)/$$*/check/top/evaporite_top.v $$@ \
+	  || { rm -f $$@; exit 1; }
+
+$$(VIEWS_DIR)/%/check/top_model_$(1).tsv: $$(VIEWS_DIR)/%/check/top/evaporite_top.v $$(VIEWS_DIR)/%/evaporite_$(2).lib \
+    $$(TIMING_LIBERTY_DIR)/libraries.txt $$(VIEW_TOP_SCRIPTS)
+	$$(VIEW_TOP_ENV) VIEW_SIDE=model VIEW_CORNER=$(1) VIEW_FIGURES=$$@ \
+	  $$(STA) -no_init -exit flow/views_top.tcl > $$(@D)/top_model_$(1).log 2>&1 \
+	  || { tail -5 $$(@D)/top_model_$(1).log; rm -f $$@; exit 1; }
+
+$$(VIEWS_DIR)/%/check/top_flat_$(1).tsv: $$(VIEWS_DIR)/%/check/top/evaporite_top.v \
+    $$(VIEWS_DIR)/%/check/top/evaporite_top_$(1).spef $$(VIEWS_DIR)/%/evaporite.v $$(VIEWS_DIR)/%/evaporite_$(1).spef \
+    $$(TIMING_LIBERTY_DIR)/libraries.txt $$(VIEW_TOP_SCRIPTS)
+	$$(VIEW_TOP_ENV) VIEW_SIDE=flat VIEW_CORNER=$(1) VIEW_TOP_SPEF=$$(VIEWS_DIR)/$$*/check/top/evaporite_top_$(1).spef \
+	  VIEW_FIGURES=$$@ $$(STA) -no_init -exit flow/views_top.tcl > $$(@D)/top_flat_$(1).log 2>&1 \
+	  || { tail -5 $$(@D)/top_flat_$(1).log; rm -f $$@; exit 1; }
+endef
+$(eval $(call top_view,slow,ss))
+$(eval $(call top_view,fast,ff))
+
 # The comparison itself, which fails on an arc off the block's timing by more than the tolerance, a flat slack off
 # final timing's by more than its own, parasitics other than final timing's, an unread view or an abstract that
 # leaves the keep-out blocked or the die open
 VIEW_CHECK_FILES := model_slow.tsv model_fast.tsv block_slow.tsv block_fast.tsv \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,final_$(mode)_$(corner).tsv flat_$(mode)_$(corner).tsv)) \
-  abstract.tsv
+  abstract.tsv top_model_slow.tsv top_model_fast.tsv top_flat_slow.tsv top_flat_fast.tsv
 VIEW_CHECK_TARGETS := $(foreach file,$(VIEW_CHECK_FILES),$(foreach stepping,$(VIEW_STEPPINGS),\
   $(VIEWS_DIR)/$(stepping)/check/$(file)))
 
 $(addprefix views-check-,$(VIEW_STEPPINGS)): views-check-%: $(addprefix $(VIEWS_DIR)/%/check/,$(VIEW_CHECK_FILES)) \
     flow/views_compare.py
+	status=0; \
 	$(PYTHON) flow/views_compare.py $(VIEWS_DIR)/$* --tolerance-ps $(VIEWS_TOLERANCE_PS) \
 	  --flat-tolerance-ps $(VIEWS_FLAT_TOLERANCE_PS) --final-spef $(view_timing_$*)/final.spef \
-	  --final-timing $(view_timing_$*)/timing.txt
+	  --final-timing $(view_timing_$*)/timing.txt || status=1; \
+	$(PYTHON) flow/views_top.py compare $(VIEWS_DIR)/$*/check --optimism-ps $(VIEWS_TOP_OPTIMISM_PS) \
+	  --pessimism-ps $(VIEWS_TOP_PESSIMISM_PS) || status=1; \
+	exit $$status
 
 # Every stepping is compared even when another one's sessions failed
 views-check:

@@ -9,18 +9,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 
-set copies 0
-foreach lib $corner_libs {
-  set copy $::env(TIMING_LIBERTY_DIR)/[file tail $lib]
-  if {[file exists $copy]} {
-    set lib $copy
-    incr copies
-  }
-  read_liberty $lib
-}
-if {$copies != 3} {
-  error "$copies of the 3 sequential libraries at $corner_tag found in $::env(TIMING_LIBERTY_DIR)"
-}
+read_corner_libraries $corner_libs $corner_tag
 
 read_def $::env(VIEW_DEF)
 read_spef $::env(VIEW_SPEF)

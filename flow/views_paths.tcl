@@ -9,6 +9,23 @@ proc corner_views {corner} {
   error "unknown corner $corner"
 }
 
+# Reads a corner's libraries as final timing reads them: the sequential libraries from TIMING_LIBERTY_DIR, whose
+# clock gates pass the clock in shift mode, in place of the kit's
+proc read_corner_libraries {corner_libs corner_tag} {
+  set copies 0
+  foreach lib $corner_libs {
+    set copy $::env(TIMING_LIBERTY_DIR)/[file tail $lib]
+    if {[file exists $copy]} {
+      set lib $copy
+      incr copies
+    }
+    read_liberty $lib
+  }
+  if {$copies != 3} {
+    error "$copies of the 3 sequential libraries at $corner_tag found in $::env(TIMING_LIBERTY_DIR)"
+  }
+}
+
 # Slack, data arrival and path group of the worst path, times in the libraries' unit (ps), or nothing when there
 # is no path. The report is built as one command string, because sta runs a captured command outside the caller's
 # variables.

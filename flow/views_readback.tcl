@@ -39,18 +39,7 @@ if {$::env(VIEW_READ) eq "abstract"} {
   set mode $::env(VIEW_MODE)
   lassign [corner_views $corner] corner_libs corner_tag
   # The sequential libraries whose clock gates pass the clock in shift mode, as final timing reads them
-  set copies 0
-  foreach lib $corner_libs {
-    set copy $::env(TIMING_LIBERTY_DIR)/[file tail $lib]
-    if {[file exists $copy]} {
-      set lib $copy
-      incr copies
-    }
-    read_liberty $lib
-  }
-  if {$copies != 3} {
-    error "$copies of the 3 sequential libraries at $corner_tag found in $::env(TIMING_LIBERTY_DIR)"
-  }
+  read_corner_libraries $corner_libs $corner_tag
   read_verilog $view_dir/$design_top.v
   link_design $design_top
   read_spef $view_dir/${design_top}_$corner.spef

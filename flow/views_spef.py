@@ -1,14 +1,16 @@
-"""Writes the parasitics of the nets that drive output ports, taken from a SPEF file, as a SPEF file of their own."""
+"""Writes the parasitics of the nets that drive output ports, taken from a SPEF file, as a SPEF file of their own.
+
+read_spef() is shared with flow/views_top.py."""
 
 import re
 import sys
 
 
-def main():
-    source, target = sys.argv[1:3]
+def read_spef(source):
+    """The header lines, the name map and each net's lines (from *D_NET to *END) of a SPEF file."""
     header, name_map, nets = [], {}, []
     section = "header"
-    net_lines, drives_output = [], False
+    net_lines = []
     with open(source) as spef:
         for line in spef:
             if line.startswith("*NAME_MAP"):
@@ -19,7 +21,7 @@ def main():
                 continue
             if line.startswith("*D_NET"):
                 section = "net"
-                net_lines, drives_output = [], False
+                net_lines = []
             if section == "header":
                 header.append(line)
             elif section == "names":
@@ -28,12 +30,19 @@ def main():
                     name_map[fields[0]] = fields[1]
             elif section == "net":
                 net_lines.append(line)
-                if re.match(r"\*P \S+ O\b", line):
-                    drives_output = True
-                elif line.startswith("*END"):
-                    if drives_output:
-                        nets.extend(net_lines)
+                if line.startswith("*END"):
+                    nets.append(net_lines)
                     section = "between"
+    return header, name_map, nets
+
+
+def main():
+    source, target = sys.argv[1:3]
+    header, name_map, all_nets = read_spef(source)
+    nets = []
+    for net_lines in all_nets:
+        if any(re.match(r"\*P \S+ O\b", line) for line in net_lines):
+            nets.extend(net_lines)
     if not nets:
         sys.exit(f"{source}: no net drives an output port")
 

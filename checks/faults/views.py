@@ -1,4 +1,5 @@
-"""Views faults: a copy of a stepping's views with one model figure or one constraints budget moved by 10 ps."""
+"""Views faults: a copy of a stepping's views with one model figure, one input's hold tables or one constraints budget
+moved by 10 ps."""
 
 import os
 import pathlib
@@ -68,12 +69,36 @@ def move_budget(views):
     print(f"FAULT {path}: max input delay of {PORT} moved from {old:.4f} to {old + MOVE_PS:.4f} ps")
 
 
+def move_hold(views):
+    """Every hold figure of one input moved 10 ps lower, so that the model reads the port's hold 10 ps better."""
+    path = views / "evaporite_ss.lib"
+    lines = path.read_text().split("\n")
+    pin_at = lines.index(f'    pin("{PORT}") {{')
+    moved = 0
+    number = pin_at + 1
+    while number < len(lines) and not re.match(r"^    (pin|bus)\(", lines[number]):
+        if "timing_type : hold_rising;" in lines[number]:
+            for offset in range(1, 12):
+                line = lines[number + offset]
+                if line.strip().startswith("values("):
+                    rows = [[float(value) - MOVE_PS for value in row.split(",")]
+                            for row in re.findall(r'"([^"]+)"', line)]
+                    values = ", ".join('"' + ", ".join(f"{value:.3f}" for value in row) + '"' for row in rows)
+                    lines[number + offset] = re.sub(r"values\(.*\);", f"values({values});", line)
+                    moved += 1
+        number += 1
+    if moved != 2:
+        sys.exit(f"{path}: {moved} hold tables at {PORT}, not a rise and a fall")
+    path.write_text("\n".join(lines))
+    print(f"FAULT {path}: hold of {PORT} moved {MOVE_PS:.0f} ps lower in both tables")
+
+
 def main():
     kind, source, target = sys.argv[1], pathlib.Path(sys.argv[2]), pathlib.Path(sys.argv[3])
     if not (source / "check").is_dir():
         sys.exit(f"{source} holds no checked views")
     copy_views(source, target)
-    {"model": move_model, "budget": move_budget}[kind](target)
+    {"model": move_model, "budget": move_budget, "hold": move_hold}[kind](target)
 
 
 if __name__ == "__main__":
