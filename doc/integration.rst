@@ -129,6 +129,19 @@ whose constraints derate cell delays must leave the block's cell out, for
 example with ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on
 ``evaporite``.
 
+In a top, a model reads hold at the block's inputs better than the flat block
+does, because the chip's driver sees the pin's whole net capacitance in the
+model and only its effective capacitance on the real net. With a register on
+every port and ideal clocks (*Hand-off views of A0 and B0*, section "Views in
+a top", run 51 on release 1.2's views), the model read hold up to 2.99 ps
+better on A0 and B0, 6.85 ps on the 900 MHz grade and 6.52 ps on the compact
+at SS, and up to 3.90 ps better at FF, where hold is signed off; setup agreed
+within 2.7 ps, the model the pessimistic side. Leave 7 ps of hold margin on
+paths into the block's inputs when timing with the models, or time the block
+flat with its netlist and parasitics. A driver stronger than the one of that
+trial hides more of a long net, so the margin is least certain on the long
+input nets (``scan_in[0]`` on the grade and ``ring_in_valid`` on the compact).
+
 The edge at the clock pin matters more than the data edges. A slower edge
 delays the whole tree: in the views rebuilt on release 1.1's databases, A0's
 late insertion at SS grows from 299.7 ps with a 10 ps edge to 323.7 ps with a

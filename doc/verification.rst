@@ -571,7 +571,11 @@ plants the ten faults that need no B0 stepping in copies of the compact's
 databases (layout run 39), and all ten were caught in run 42, in about 1 min
 of 4 threads. The two faults of the hand-off views, a Liberty figure and an SDC
 budget each moved by 10 ps, were caught on the compact's views as well (run
-43). The floorplan check also compares sign-off's feed points
+43). The views check also times the models in a small top against the flat
+block (*Hand-off views of A0 and B0*, section "Views in a top"); its fault
+moves one input's hold tables 10 ps lower, and the check failed on it on the
+compact's views with ``FAIL ss: rec_tdata[0] min slack -59.32 ps on the
+model, -71.66 ps flat`` (run 52). The floorplan check also compares sign-off's feed points
 (``signoff/*bumps.toml``) with the floorplan's list. Given A0's feed points
 for the compact, it stopped with "signoff/evaporite.bumps.toml differs from
 the floorplan's feed points".

@@ -286,6 +286,61 @@ faults, on A0 and on the grade. A0's lines::
    FAIL ss: rec_tdata[0] setup rise at 30ps/30ps model -81.64 ps, block -91.64 ps
    FAIL flat func at ss: port rec_tdata[0] max slack 314.052 ps, final timing 324.052 ps
 
+Views in a top (run 51)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks above time each model alone, with ideal edges at its pins. Run 51 times the views as a chip
+would, on release 1.2's views (run 50) with the scripts of commit ``7af143d``. ``flow/views_top.py`` writes a
+small top with one register (``DFFHQNx1``) on each port that the model times: a launching register on each
+input and a capturing register on each output, on the port's clock, 387 in all. The clocks reach the block's
+clock pins and the top's registers from ports of their own, with one ideal 30 ps edge, so the top's own tree
+does not enter. ``flow/views_top.tcl`` times that top in sta, one corner a session, once with the model and
+once flat with the block's netlist and parasitics, under the same constraints: the block's uncertainties and
+OCV derates, ``scan_en`` and ``test_mode`` held at 0, the two clocks asynchronous, and the model's cell left
+out of the derates as the integration notes say. Each port's worst setup and hold slack is compared.
+
+The first trial read the outputs 11 ps apart and the inputs up to 57 ps apart. The cause was the flat side:
+read under the instance's path, the block's SPEF annotates only the nets inside the block, and a net that
+crosses a block pin is the top's net, so the clock pins' nets and every port net went without wire. The
+top's parasitics (``evaporite_top_slow.spef``) now carry each port net of the block as the top's net, with the
+top's register pin in place of the block's port and coupling capacitance grounded, as the timer takes it by
+default. The flat side then counts 417 drivers without parasitics, the top's 410 ports and registers and 7
+inputs that load nothing.
+
+Model less flat, worst port slack (ps, positive where the model reads better):
+
+==========  =================  ==================  =================  ==================
+Stepping    setup at SS        hold at SS          setup at FF        hold at FF
+==========  =================  ==================  =================  ==================
+A0          -0.86 to +0.19     -0.04 to +2.99      -0.93 to +0.31     -0.01 to +1.38
+B0          -0.86 to +0.19     -0.04 to +2.99      -0.93 to +0.27     -0.01 to +1.38
+Grade       -2.18 to +0.17     -0.07 to +6.85      -2.69 to +0.31     -0.01 to +3.90
+Compact     -0.82 to +0.21     -0.07 to +6.52      -0.66 to +0.33     -0.01 to +3.18
+==========  =================  ==================  =================  ==================
+
+Setup agrees within 2.7 ps, and the model is the pessimistic side. Hold at the inputs reads better on the
+model, by a median of 1.6 ps at SS and 0.6 ps at FF. The model gives a pin the whole capacitance of the
+block's net under it, and the top's register drives that lumped load, while on the flat net the wire's
+resistance hides part of it: ``ring_in_valid`` of the compact has 5.06 fF on the model and 4.30 fF
+effective on the flat net, so the launching register is 5.2 ps slower and its edge at the pin 3.8 ps softer
+on the model. The largest figures are the long input nets, ``scan_in[0]`` on the grade and ``ring_in_valid``
+on the compact. Early loads of the pins alone, a capacitance range that the timer takes for early paths, was
+tried on the compact's models and overshot: the model then read hold up to 59 ps worse than flat at SS
+(``rec_tdata[3]``, whose net has 4.75 fF of which 0.51 fF are pins), because the register is weak and sees
+nearly the whole net. The models therefore keep the whole capacitance, as a model writer gives it, and the
+chip leaves a margin for it.
+
+``make views-check`` now runs this comparison for every stepping and fails where the model reads a port's
+slack more than 7 ps better than flat (the margin that the integration notes give a chip for hold into the
+block) or more than 5 ps worse. The 7 ps were set from the compact's first trial (6.52 ps); the grade then
+read 6.85 ps, inside it by 0.15 ps. The flat sessions take about 5 minutes and 1.5 GB each, the model
+sessions 10 seconds. A fault (``view_hold``) moves both hold tables of ``rec_tdata[0]`` in
+``evaporite_ss.lib`` 10 ps lower, and the check fails with ``FAIL ss: rec_tdata[0] min slack -59.32 ps on the
+model, -71.66 ps flat`` (run 52), beside the arc check's own failures. In run 52 the whole views check of
+the compact passed at ``7af143d``, in 28 minutes with 2 sessions side by side, and the views that it wrote
+again with that commit's scripts equal run 50's byte for byte, but for the date line of the parasitics, which
+come from each run's own extraction.
+
 Run times
 ~~~~~~~~~
 
@@ -299,9 +354,12 @@ fault took about 50 seconds.
 Still not checked
 ~~~~~~~~~~~~~~~~~
 
-* No view has been used at the chip. A chip-level reading of a model with a constraints view would differ
-  from the block by the driving cell's delay, which a timer computes into the model's pin capacitance rather
-  than into the block's clock net: 23.66 ps against 28.45 ps (late, SS) for the ``BUFx4`` on ``clk``.
+* No view has been used in a real chip. The top of run 51 has registers at the pins and ideal clocks; a
+  chip's own tree, its wires to the pins and its drivers were not modelled. A driver stronger than the
+  top's ``DFFHQNx1`` sees less of a long net's capacitance, so the model's hold optimism can exceed what run
+  51 found on such a net. A chip-level reading of a model with a constraints view would also differ from the
+  block by the driving cell's delay, which a timer computes into the model's pin capacitance rather than
+  into the block's clock net: 23.66 ps against 28.45 ps (late, SS) for the ``BUFx4`` on ``clk``.
 * The clock-to-output tables' entries away from the 110 ps clock edge and away from 10 fF are sums of two
   timed lines, not timed themselves. The clock-tree paths were not compared with the block.
 * The clock-tree paths are taken at the register that sign-off's port-budget procedure picks without a driving cell

@@ -27,6 +27,10 @@ and 2026-12-21, and its figures were read as follows:
 * Runs 46 to 49 read release 1.1's databases (run 26) again: the drop estimate and trial in OpenROAD,
   the layout tool's hold against final timing, the grade's clock-tree trials, and the B0 readiness check
   with the stepping as an argument and the layout picture.
+* Run 50 is the release run of release 1.2, and gives sign-off's reading of all four layouts.
+* Runs 51 and 52 time the hand-off views in a small top against the flat block: run 51 on run 50's
+  views of all four steppings, run 52 the views check with that comparison, and its fault, on the
+  compact's run 39 (*Hand-off views of A0 and B0*, section "Views in a top").
 
 Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
 enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
@@ -98,6 +102,11 @@ Runs       Commit                      Notes
 49         ``1813056``                 ``make b0-readiness b0-checks picture`` on a copy of run 26's
                                        A0 and B0, the scripts then uncommitted and committed as
                                        ``6131789``
+51         ``7af143d``                 the views-in-a-top sessions and comparison of ``make
+                                       views-check``, run by hand on run 50's views of A0, B0, the
+                                       grade and the compact, 4 sessions side by side
+52         ``7af143d``                 ``make compact-views-check compact-fault-view_hold`` on
+                                       the compact's run 39, 4 threads, 2 sessions side by side
 =========  ==========================  ==========================================================
 
 In run 21 the kernel killed A0's sign-off for memory after its crossings check, and B0's passed and
@@ -170,4 +179,6 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 47     09           hold       --          --        --          --         --        --         layout tool up to 10.16 ps optimistic on global routes: margin of the aged levels 11 ps
 48     11           cts        +55.91      0         +6.83       --         --        --         grade trunk step: skew 51.1 ps against 54.8 ps; not applied to the released grade
 49     --           checks     --          --        --          --         --        --         B0 readiness by CHECK_STEPPING passes on A0 and B0, fails with the wrong stepping; layout picture
+51     10           views      --          --        --          --         --        --         models in a top against the flat block: hold up to 2.99 (A0, B0), 6.85 (grade), 6.52 ps (compact) better
+52     10           views      --          --        --          --         --        --         compact views check with the top comparison: pass; the view_hold fault caught
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================
