@@ -8,7 +8,8 @@ register ring at 100 MHz. It comes in two steppings with the same function,
 pins and clock tree. A0 is layout run 17. B0 is an ECO on A0's routed
 database that meets a tighter hold and transition target. A 900 MHz grade of
 the same RTL, outline and pins is laid out on its own (see "900 MHz grade").
-All three are signed off in release 1.1.
+A compact derivative of the same RTL runs at 850 MHz on 90% of A0's die
+area (see "Compact derivative"). All four are signed off in release 1.2.
 
 Views
 -----
@@ -592,13 +593,15 @@ and not A0's, must be used with it. Its figures are those of layout run 39
 Open items
 ----------
 
-- Nothing is open in sign-off for A0, B0, the grade or the compact. A0, B0
-  and the grade were signed off together in release 1.1; the compact was
-  signed off on its own (layout run 39) and is not yet part of a release.
+- Nothing is open in sign-off for A0, B0, the grade or the compact. All four
+  were signed off together in release 1.2 (run 50).
 - Timing through the SRAM macros and the block's power rest on typical-only
   macro views and are estimates (see "Views").
 - The views are not part of the sign-off command's run, and no view has been
-  tried in a chip-level run. ``make views-check`` compares the models with
+  tried in a real chip. They were timed in a small top with a register at
+  each pin and ideal clocks (run 51), where the models read hold into the
+  block's inputs up to 6.85 ps better than the flat block (see "Timing
+  models"). ``make views-check`` compares the models with
   the block at 21 ports of the four interfaces, at two transitions and three
   loads. The clock-to-output tables add a load dependence and a clock-edge
   dependence that were each timed on one line of the table, and the models'

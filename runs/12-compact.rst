@@ -267,7 +267,7 @@ Sign-off
 
 ``signoff run signoff/evaporite_compact.toml --record`` gave SIGNOFF PASS on run 38 (at ``8e26be7``, 28
 checks) and on run 39 (at ``4dcccfc``, 28 checks, 35 minutes at 8 threads), whose figures are recorded in
-``runs/signoff.csv``. The release run rebuilds run 39.
+``runs/signoff.csv``. The release run of release 1.2 (run 50) rebuilt run 39.
 
 .. list-table:: A0 against the compact
    :header-rows: 1
@@ -308,3 +308,27 @@ checks) and on run 39 (at ``4dcccfc``, 28 checks, 35 minutes at 8 threads), whos
    * - ``clk`` skew and insertion at SS
      - 42.8 ps, 305.2 ps
      - 49.2 ps, 292.0 ps
+
+Release 1.2
+-----------
+
+The release run (run 50, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``67d5764`` with
+8 threads) built the four levels side by side, each with its views and own checks, and then signed them
+off one after the other, in 3 h 29 min. It rebuilt the DEFs of A0 (``87d088b5...``), B0 (``941b4d0b...``)
+and the grade (``5f31d7d0...``) as in release 1.1 and the compact's as in run 39 (``b808de82...``), byte
+for byte. Sign-off's summary lines::
+
+   SIGNOFF PASS evaporite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS evaporite-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS evaporite-900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS evaporite-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The compact's record check passed 19 of 19 items against run 39's recorded figures; its sign-off took
+31 minutes, the ``ir`` check last at 1,858 s. Its own checks inside the run::
+
+   PASS slvt_share: 3444 of 104383 standard cells are SLVT (3.30%, limit 28%); macros, taps, fill and decap left out
+   PASS hold_buffers: 3673 hold buffers take 308.6 of 17646.6 um2 of standard cells (1.75%, limit under 10%)
+   PASS clock_targets: 2 clocks reported at both corners, 0 faults in the clock report, 0 figures over their limits
+   PASS scan_shift: 16 chains shift 1696 pattern bits after exactly their length
+   PASS four_state: no control output unknown after reset, 20 of 20 packets out
+   views check build/compact/views/compact: PASS, 0 failures

@@ -27,7 +27,8 @@ and 2026-12-21, and its figures were read as follows:
 * Runs 46 to 49 read release 1.1's databases (run 26) again: the drop estimate and trial in OpenROAD,
   the layout tool's hold against final timing, the grade's clock-tree trials, and the B0 readiness check
   with the stepping as an argument and the layout picture.
-* Run 50 is the release run of release 1.2, and gives sign-off's reading of all four layouts.
+* Run 50 is the release run of release 1.2, and gives sign-off's reading of all four layouts (row C is
+  the compact derivative).
 * Runs 51 and 52 time the hand-off views in a small top against the flat block: run 51 on run 50's
   views of all four steppings, run 52 the views check with that comparison, and its fault, on the
   compact's run 39 (*Hand-off views of A0 and B0*, section "Views in a top").
@@ -102,6 +103,9 @@ Runs       Commit                      Notes
 49         ``1813056``                 ``make b0-readiness b0-checks picture`` on a copy of run 26's
                                        A0 and B0, the scripts then uncommitted and committed as
                                        ``6131789``
+50         ``67d5764``                 ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+                                       checkout, the four levels built side by side, then A0, B0,
+                                       the grade and the compact signed off one after the other
 51         ``7af143d``                 the views-in-a-top sessions and comparison of ``make
                                        views-check``, run by hand on run 50's views of A0, B0, the
                                        grade and the compact, 4 sessions side by side
@@ -179,6 +183,10 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 47     09           hold       --          --        --          --         --        --         layout tool up to 10.16 ps optimistic on global routes: margin of the aged levels 11 ps
 48     11           cts        +55.91      0         +6.83       --         --        --         grade trunk step: skew 51.1 ps against 54.8 ps; not applied to the released grade
 49     --           checks     --          --        --          --         --        --         B0 readiness by CHECK_STEPPING passes on A0 and B0, fails with the wrong stepping; layout picture
+50 A0  08, 09, 10   sign-off   +55.5       0         +6.7        --         0         --         release 1.2: SIGNOFF PASS, A0 as in release 1.1
+50 B0  08, 09, 10   sign-off   +54.8       0         +9.2        --         0         --         release 1.2, same run: SIGNOFF PASS
+50 G   10, 11       sign-off   +43.6       0         +7.0        --         0         --         release 1.2, same run: SIGNOFF PASS
+50 C   10, 12       sign-off   +27.5       0         +9.6        --         0         --         release 1.2, same run: SIGNOFF PASS, run 39 rebuilt
 51     10           views      --          --        --          --         --        --         models in a top against the flat block: hold up to 2.99 (A0, B0), 6.85 (grade), 6.52 ps (compact) better
 52     10           views      --          --        --          --         --        --         compact views check with the top comparison: pass; the view_hold fault caught
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================

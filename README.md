@@ -17,26 +17,26 @@ high-end card.
 
 ## Status
 
-**Release 1.1 (A0, B0 and the 900 MHz grade) is the signed-off release.
-The compact derivative is signed off on its own; release 1.2 has not been
-made.** Release 1.1 is `make signoff SIGNOFF_FLAGS=--release` (run 26 in the
-table of runs, *Layout runs*) on a clean checkout of commit `2c5465d` with an
-empty build folder and 8 threads: SIGNOFF PASS for `evaporite` (A0),
-`evaporite-b0` (B0, the ECO on A0) and `evaporite-900` (the 900 MHz grade),
-with the release bars applied and every own check passing. The RTL is frozen
-(see the specification, section "RTL freeze").
+**Release 1.2 (A0, B0, the 900 MHz grade and the compact derivative) is the
+signed-off release.** It is `make signoff SIGNOFF_FLAGS=--release` (run 50
+in the table of runs, *Layout runs*) on a clean checkout of commit `67d5764`
+with an empty build folder and 8 threads, 3 h 29 min: SIGNOFF PASS for
+`evaporite` (A0, 29 checks), `evaporite-b0` (B0, the ECO on A0, 30),
+`evaporite-900` (the 900 MHz grade, 29) and `evaporite-compact` (the compact
+derivative, 29), with the release bars applied, every record check passing
+and every own check and views check passing on all four levels. The run
+rebuilt A0's, B0's and the grade's DEFs byte for byte as in release 1.1, and
+the compact's as in its layout run 39, whose figures were recorded with
+`--record`. The RTL is frozen (see the specification, section "RTL freeze").
 
-Since then the block has a fourth level, `evaporite-compact`: A0's RTL at
-850 MHz on 90% of A0's die (32,487 um2), with B0's electrical targets.
-Its layout run 39 at commit `4dcccfc` gave SIGNOFF PASS with `--record`
-(28 checks), and its own checks, faults and views pass on it (runs 42 to 44
-in the table of runs). The hand-off views of every level now carry their
-constraints on the clock ports and models over input transition and load
-(run 41, views scripts of `d09da73`). With the scripts of `4dcccfc`, A0's,
-B0's and the grade's DEFs rebuild byte for byte as released (run 40).
-Release 1.2 is one clean-checkout `make signoff SIGNOFF_FLAGS=--release`
-of all four levels, estimated at about three and a half hours, which has
-not been run.
+The compact derivative, `evaporite-compact`, is A0's RTL at 850 MHz on 90%
+of A0's die (32,487 um2) with B0's electrical targets. The hand-off views of
+every level carry their constraints on the clock ports and models over input
+transition and load. Since the release, `make views-check` also times the
+models in a small top against the flat block (runs 51 and 52, at
+`7af143d`): setup agrees within 2.7 ps, and the models read hold into the
+block's inputs up to 7 ps better than the flat block, which the integration
+notes give a chip as a margin.
 
 | Target | Specification | A0 (850 MHz) | B0 | 900 MHz grade | Compact | Measured by |
 |---|---|---|---|---|---|---|
@@ -61,31 +61,30 @@ not been run.
 | B0 proof | B0 equal to A0 | -- | equal, register by register with scan | -- | -- | `make b0-equivalence`, sign-off equiv |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | flat timing with the views' SDC within 0.001 ps of final timing; 1,072 model arcs within 0.53 ps | the same, within 0.53 ps | the same, within 1.18 ps | the same, within 0.91 ps | `make views`, `make views-check` |
 
-The A0, B0 and grade columns come from the release run of release 1.1 (run
-26 at commit `2c5465d`), except the hand-off views, which come from run 41
-(the views rebuilt on run 26's databases with the scripts of `d09da73`). The
-compact column comes from its layout run 39 at `4dcccfc`: sign-off's reports
-with `--record` for the sign-off figures, `make compact-targets` on run 39
-(run 44, at `7c41fb1`) for SLVT, hold buffers, clock tree and scan, and
-`make compact-views-check` on run 39 (run 43, views scripts of `d09da73`)
-for the views. The runs behind them are recorded in `runs/` (*B0 ECO and its
-closure record*, *Final timing as sign-off reads it*, *Hand-off views of A0
-and B0*, *900 MHz speed grade*, *Compact derivative*).
+Every column comes from the release run (run 50 at commit `67d5764`):
+sign-off's reports for the sign-off figures, the own checks inside the run
+for SLVT, hold buffers, clock tree, scan and B0's frozen items, and the views
+check inside the run for the views. The figures equal release 1.1's for A0,
+B0 and the grade and run 39's for the compact, whose databases the run
+rebuilt byte for byte. The runs behind them are recorded in `runs/` (*B0 ECO
+and its closure record*, *Final timing as sign-off reads it*, *Hand-off views
+of A0 and B0*, *900 MHz speed grade*, *Compact derivative*).
 
-Open items: none in `signoff/pending`. Release 1.2, one run that signs off
-all four levels from a clean checkout, has not been made. Timing through the
-SRAM macros and the block's power rest on typical-only macro views and are
-estimates. The compact's narrowest margins are its VSS drop (2.88%, 0.12
-points inside 3%) and its setup (+27.5 ps, after the 11 ps hold margin),
-both in run 39 at `4dcccfc`; its lanes start at 71.6% of their free area,
-over the plan's 70% (runs 37 to 39). The grade's narrowest margins are its
-clock skew (0.2 ps inside the bound) and its drop on VSS (0.08 points inside
-3%), both in run 26 at `2c5465d`; a clock-tree change that would give it
-51.1 ps was tried (run 48, trial scripts on `1813056`) but not applied to
-the released grade. The views have not been
-tried in a chip-level run. The known weaknesses of the own checks are listed
-in the verification document, section "Own target checks". Chip integration
-starts from the integration notes (*Evaporite-ARE integration notes*).
+Open items: none in `signoff/pending`. Timing through the SRAM macros and
+the block's power rest on typical-only macro views and are estimates. The
+compact's narrowest margins are its VSS drop (2.88%, 0.12 points inside 3%)
+and its setup (+27.5 ps, after the 11 ps hold margin); its lanes start at
+71.6% of their free area, over the plan's 70% (runs 37 to 39). The grade's
+narrowest margins are its clock skew (0.2 ps inside the bound) and its drop
+on VSS (0.08 points inside 3%); a clock-tree change that would give it 51.1
+ps was tried (run 48, trial scripts on `1813056`) but not applied to the
+released grade. These figures are run 50's. The views have been timed in a
+small top with registers at the pins and ideal clocks (run 51), not in a
+real chip; the models read hold up to 6.85 ps better than the flat block
+there, inside the 7 ps margin that the check allows and the integration
+notes give. The known weaknesses of the own checks are listed in the
+verification document, section "Own target checks". Chip integration starts
+from the integration notes (*Evaporite-ARE integration notes*).
 
 ## Using the repository
 
@@ -117,7 +116,7 @@ minutes is small.
 | `make synth`, `place`, `cts`, `route`, `final`, `gds` | the layout stages of A0, each redone only when its inputs' content changes |
 | `make final-timing` | A0's final timing as sign-off reads it, func and shift at SS and FF |
 | `make b0`, `b0-gds`, `b0-timing` | the B0 ECO on A0's final database, its GDS and its final timing |
-| `make views`, `views-check` | the hand-off views of A0 and B0, and their check: flat timing with the views' constraints and the models' arcs against the block's own timing |
+| `make views`, `views-check` | the hand-off views of A0 and B0, and their check: flat timing with the views' constraints, the models' arcs against the block's own timing, and the models in a small top against the flat block |
 | `make drop-estimate`, `drop-trial` | the static drop on the placed design, and of the macros alone on the floorplan, solved as sign-off solves it |
 | `make hold-compare`, `clock-sinks` | the layout tool's hold against final timing's, endpoint by endpoint, and every register's clock arrival and path |
 | `make targets`, `b0-checks` | the own target checks on A0, and on B0 with its frozen items against A0 |
@@ -134,7 +133,8 @@ minutes is small.
 `SIGNOFF_FLAGS=--release` applies the release bars. The sign-offs run one
 after the other and alone, because a sign-off beside other large runs ran out
 of memory on a 47 GB machine. Release 1.0 (A0 and B0) was signed off by run
-22 at commit `a8c356d`, release 1.1 by run 26 at `2c5465d`. Keep `build/`
+22 at commit `a8c356d`, release 1.1 by run 26 at `2c5465d`, release 1.2 by
+run 50 at `67d5764`. Keep `build/`
 outside the checkout if you like (a link works).
 
 | Folder | Contents |
