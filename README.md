@@ -106,10 +106,10 @@ It then places the 900 MHz grade, holds it to the same targets and runs its
 early sign-off. CI places A0 and the grade only. The compact's synthesis and
 placement took 1.5 to 3 minutes in runs 32 to 39 and its floorplan check
 and early sign-off 4.2 (run 45 at `e5a584c`, beside a CI run), which would
-take a run of about 17 minutes over CI's 20. CI passed on a clean clone of `ec8a14c` (1,024 s, alone on the machine,
-with an empty HOME and the lock check run). Beside other runs it took
-1,051 s on `e5a584c` and 1,225 s on `faff87a`, so CI's margin to its 20
-minutes is small.
+take a run of about 17 minutes over CI's 20. CI passed on a clean clone of `9e58809` (984 s, with an empty HOME and only
+PATH set, the lock check run; the later commits change documents only).
+Earlier it took 1,024 s on `ec8a14c` alone on the machine and 1,225 s on
+`faff87a` beside other runs, so CI's margin to its 20 minutes is small.
 
 | Target | What it does |
 |---|---|
