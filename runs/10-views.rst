@@ -299,7 +299,7 @@ once flat with the block's netlist and parasitics, under the same constraints: t
 OCV derates, ``scan_en`` and ``test_mode`` held at 0, the two clocks asynchronous, and the model's cell left
 out of the derates as the integration notes say. Each port's worst setup and hold slack is compared.
 
-The first trial read the outputs 11 ps apart and the inputs up to 57 ps apart. The cause was the flat side:
+The first trial (run 53) read the outputs 11 ps apart and the inputs up to 57 ps apart. The cause was the flat side:
 read under the instance's path, the block's SPEF annotates only the nets inside the block, and a net that
 crosses a block pin is the top's net, so the clock pins' nets and every port net went without wire. The
 top's parasitics (``evaporite_top_slow.spef``) now carry each port net of the block as the top's net, with the
@@ -325,7 +325,7 @@ resistance hides part of it: ``ring_in_valid`` of the compact has 5.06 fF on the
 effective on the flat net, so the launching register is 5.2 ps slower and its edge at the pin 3.8 ps softer
 on the model. The largest figures are the long input nets, ``scan_in[0]`` on the grade and ``ring_in_valid``
 on the compact. Early loads of the pins alone, a capacitance range that the timer takes for early paths, was
-tried on the compact's models and overshot: the model then read hold up to 59 ps worse than flat at SS
+tried on the compact's models (run 54) and overshot: the model then read hold up to 59 ps worse than flat at SS
 (``rec_tdata[3]``, whose net has 4.75 fF of which 0.51 fF are pins), because the register is weak and sees
 nearly the whole net. The models therefore keep the whole capacitance, as a model writer gives it, and the
 chip leaves a margin for it.

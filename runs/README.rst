@@ -29,9 +29,11 @@ and 2026-12-21, and its figures were read as follows:
   with the stepping as an argument and the layout picture.
 * Run 50 is the release run of release 1.2, and gives sign-off's reading of all four layouts (row C is
   the compact derivative).
-* Runs 51 and 52 time the hand-off views in a small top against the flat block: run 51 on run 50's
+* Runs 51 to 54 time the hand-off views in a small top against the flat block: run 51 on run 50's
   views of all four steppings, run 52 the views check with that comparison, and its fault, on the
-  compact's run 39 (*Hand-off views of A0 and B0*, section "Views in a top").
+  compact's run 39 (*Hand-off views of A0 and B0*, section "Views in a top"). Runs 53 and 54, the
+  first trial and the early-load trial on the compact's views, were made before run 51 while run 50
+  was building; they are numbered after it because the table was already written up to 52.
 
 Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
 enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
@@ -111,6 +113,13 @@ Runs       Commit                      Notes
                                        grade and the compact, 4 sessions side by side
 52         ``7af143d``                 ``make compact-views-check compact-fault-view_hold`` on
                                        the compact's run 39, 4 threads, 2 sessions side by side
+53         ``67d5764``                 the top's first trial on the compact's run-39 views, with
+                                       ``flow/views_top.*`` then uncommitted (committed, with the
+                                       port nets' parasitics added, as ``7af143d``)
+54         ``67d5764``                 models of the compact's run 39 written with an early
+                                       capacitance range of the pins alone, a change of
+                                       ``flow/views_model.tcl`` that was tried uncommitted and
+                                       dropped; the top timed with them
 =========  ==========================  ==========================================================
 
 In run 21 the kernel killed A0's sign-off for memory after its crossings check, and B0's passed and
@@ -189,4 +198,6 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 50 C   10, 12       sign-off   +27.5       0         +9.6        --         0         --         release 1.2, same run: SIGNOFF PASS, run 39 rebuilt
 51     10           views      --          --        --          --         --        --         models in a top against the flat block: hold up to 2.99 (A0, B0), 6.85 (grade), 6.52 ps (compact) better
 52     10           views      --          --        --          --         --        --         compact views check with the top comparison: pass; the view_hold fault caught
+53     10           views      --          --        --          --         --        --         first top trial: port nets unannotated flat, outputs 11 ps and inputs up to 57 ps apart
+54     10           views      --          --        --          --         --        --         early load of the pins alone: hold up to 59 ps pessimistic at SS; not kept
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================

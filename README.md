@@ -30,13 +30,14 @@ the compact's as in its layout run 39, whose figures were recorded with
 `--record`. The RTL is frozen (see the specification, section "RTL freeze").
 
 The compact derivative, `evaporite-compact`, is A0's RTL at 850 MHz on 90%
-of A0's die (32,487 um2) with B0's electrical targets. The hand-off views of
+of A0's die (32,487 um2 in run 50) with B0's electrical targets. The hand-off views of
 every level carry their constraints on the clock ports and models over input
 transition and load. Since the release, `make views-check` also times the
-models in a small top against the flat block (runs 51 and 52, at
-`7af143d`): setup agrees within 2.7 ps, and the models read hold into the
-block's inputs up to 7 ps better than the flat block, which the integration
-notes give a chip as a margin.
+models in a small top against the flat block (run 51 on run 50's views and
+run 52 on the compact's run 39, both at `7af143d`): setup agrees within
+2.7 ps, and the models read hold into the block's inputs up to 6.85 ps better
+than the flat block, inside the 7 ps that the integration notes give a chip
+as a margin.
 
 | Target | Specification | A0 (850 MHz) | B0 | 900 MHz grade | Compact | Measured by |
 |---|---|---|---|---|---|---|
@@ -62,9 +63,10 @@ notes give a chip as a margin.
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | flat timing with the views' SDC within 0.001 ps of final timing; 1,072 model arcs within 0.53 ps | the same, within 0.53 ps | the same, within 1.18 ps | the same, within 0.91 ps | `make views`, `make views-check` |
 
 Every column comes from the release run (run 50 at commit `67d5764`):
-sign-off's reports for the sign-off figures, the own checks inside the run
-for SLVT, hold buffers, clock tree, scan and B0's frozen items, and the views
-check inside the run for the views. The figures equal release 1.1's for A0,
+sign-off's reports for the sign-off, bench, coverage, mutant and size
+figures, the floorplan stage's log for the starting utilization, the own
+checks inside the run for SLVT, hold buffers, clock tree, scan and B0's
+frozen items, and the views check inside the run for the views. The figures equal release 1.1's for A0,
 B0 and the grade and run 39's for the compact, whose databases the run
 rebuilt byte for byte. The runs behind them are recorded in `runs/` (*B0 ECO
 and its closure record*, *Final timing as sign-off reads it*, *Hand-off views
@@ -73,13 +75,14 @@ of A0 and B0*, *900 MHz speed grade*, *Compact derivative*).
 Open items: none in `signoff/pending`. Timing through the SRAM macros and
 the block's power rest on typical-only macro views and are estimates. The
 compact's narrowest margins are its VSS drop (2.88%, 0.12 points inside 3%)
-and its setup (+27.5 ps, after the 11 ps hold margin); its lanes start at
-71.6% of their free area, over the plan's 70% (runs 37 to 39). The grade's
-narrowest margins are its clock skew (0.2 ps inside the bound) and its drop
-on VSS (0.08 points inside 3%); a clock-tree change that would give it 51.1
-ps was tried (run 48, trial scripts on `1813056`) but not applied to the
-released grade. These figures are run 50's. The views have been timed in a
-small top with registers at the pins and ideal clocks (run 51), not in a
+and its setup (+27.5 ps, after the 11 ps hold margin), both in run 50 at
+`67d5764`; its lanes start at 71.6% of their free area, over the plan's 70%
+(runs 37 to 39, at `1813056`, `8e26be7` and `4dcccfc`, the floorplan that
+run 50 rebuilt). The grade's narrowest margins are its clock skew (0.2 ps
+inside the bound) and its drop on VSS (0.08 points inside 3%), both in run
+50 at `67d5764`; a clock-tree change that would give it 51.1 ps was tried
+(run 48, trial scripts on `1813056`) but not applied to the released grade. The views have been timed in a
+small top with registers at the pins and ideal clocks (run 51 at `7af143d`), not in a
 real chip; the models read hold up to 6.85 ps better than the flat block
 there, inside the 7 ps margin that the check allows and the integration
 notes give. The known weaknesses of the own checks are listed in the
