@@ -48,6 +48,7 @@ include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
+include eco/b1.mk
 include flow/views.mk
 include checks/faults.mk
 

@@ -235,7 +235,7 @@ Registers
      - ID
      - read
      - 0x45560001
-     - block identifier
+     - block identifier (0x45560002 on B1)
    * - 0x01
      - CONTROL
      - read, write
@@ -275,7 +275,7 @@ Registers
      - FIRST_BIN
      - read
      - 0
-     - cycles from the acceptance of the latest header beat to its record's first bin
+     - cycles from the acceptance of the latest header beat to its record's first bin (on B1, the largest such count since the statistics were cleared; see below)
    * - 0x09
      - FLUSH_MAX
      - read
@@ -291,6 +291,16 @@ Writes to other registers and other addresses are answered OK and have no
 effect; reads of other addresses return 0 with OK. Counters wrap. FLUSH_MAX
 measures one record of a lane at a time: a record that ends while an earlier
 record of its lane is still being measured is not measured.
+
+On B1, FIRST_BIN also follows one record at a time. A header accepted while no
+measurement is open starts one, and headers accepted before that record's
+first bin are not measured. When the measured record's first bin is coded,
+its count (1 in the cycle after the header's acceptance) replaces FIRST_BIN
+only if it is larger. Writing CONTROL bit 8 clears FIRST_BIN but lets an open
+measurement go on, and a clear in the cycle in which a measurement finishes
+wins, so that count is lost. A core reset clears FIRST_BIN and ends an open
+measurement. A0 and B0 keep the rule in the table: every accepted header
+restarts the measurement and the latest finished count is held.
 
 Resets
 ------

@@ -808,6 +808,66 @@ keeps the 7 ps that it was released with. Synthesis reads the compact's own
 constraints, so its netlist (76,811 cells) differs slightly from A0's
 (76,600).
 
+B1 stepping
+-----------
+
+B1 is B0 with two register changes, made as an ECO on B0's routed database so
+that B0's closure is kept. Level ``evaporite-b1`` has B0's targets (10 ps of
+hold uncertainty on every clock in both modes, a 110 ps transition limit) and
+A0's outline. Its RTL is the frozen RTL with the patch ``eco/b1_rtl.patch``,
+which make applies to a copy under ``build/b1``, and its bench is the bench
+with ``eco/b1_tb.patch``. A0 and B0 are unchanged.
+
+* FIRST_BIN holds the largest first-bin latency since the statistics were
+  last cleared, in place of the latest. A ring read takes a microsecond or
+  more, while under load each lane starts a read every 150 to 200 cycles, so
+  a single latest value hides the slow records that a latency monitor is
+  after. In A0 and B0 every accepted header restarts the measurement, so
+  under load only records dealt to an idle lane (6 cycles) are ever measured.
+  B1 follows one record at a time, as FLUSH_MAX does, with the rules in the
+  table below.
+* ID reads 0x45560002, so that firmware can tell B1 from A0 and B0
+  (0x45560001).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - B1's FIRST_BIN
+   * - header accepted, no measurement open
+     - a measurement of that record starts (the elapsed count restarts at 1 in the next cycle)
+   * - header accepted while a measurement is open (from its header to its first bin)
+     - not measured
+   * - the measured record's first bin
+     - the measurement ends, and its count replaces the held value only if larger (unsigned, 32 bits)
+   * - CONTROL bit 8 written as 1
+     - the held value clears to 0; an open measurement goes on
+   * - clear and a finished measurement in the same cycle
+     - the clear wins and the finished count is lost, as for any ring write meeting a core update
+   * - core reset
+     - the held value clears to 0 and an open measurement ends
+
+No register is added. First_bin's 32 flops, the elapsed counter and the two
+wait flops keep their names, and only their load conditions change: a 32-bit
+compare of the elapsed count against the held value, and the start condition.
+The compare sits between registers of the control unit in a 1,176 ps cycle.
+Synthesis gates first_bin's clock, so the compare lies behind that gate's
+enable. The ID bits are constants in the ring node's read multiplexer on
+``ring_clk``. The scan order, the clock tree and every clock gate stay as in
+B0.
+
+B1 also carries spare gates, so that a later change of logic can be made in
+the metal layers alone: groups of the design's common combinational cells,
+inputs tied and outputs open, about one group per 20 x 20 um of placeable
+core, with a group within about 20 um of every lane, the parser and the
+control unit. There are no spare flops, because a spare flop would be a sink
+off the frozen tree and outside full scan. A later change that needs a
+register therefore takes new base layers.
+
+The change itself adds, removes or resizes at most 300 cells, counted apart
+from the spares, and no kept cell moves. Hold is repaired on the changed nets
+only, 11 ps over the uncertainty as on the other aged levels.
+
 Unit interfaces
 ---------------
 
