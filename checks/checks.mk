@@ -52,19 +52,21 @@ clock-targets:
 # B0 readiness
 # The stepping is an argument, since nothing in a B0 database marks it as one. With CHECK_STEPPING=b0, as make b0-checks
 # gives it, the database must also meet B0's transition and hold limits as it stands, and its move limit comes from A0's
-# final database.
+# final database. B1 keeps B0's targets, so CHECK_STEPPING=b1 (make b1-targets) is judged as B0 is, with B0's database
+# in place of A0's for the move limit.
 CHECK_STEPPING ?= a0
-CHECK_A0_DB = $(if $(filter b0,$(CHECK_STEPPING)),$(LAYOUT_DIR)/5_final.odb,$(CHECK_DB))
+CHECK_A0_DB = $(if $(filter b0,$(CHECK_STEPPING)),$(LAYOUT_DIR)/5_final.odb,$(if $(filter b1,$(CHECK_STEPPING)),$(B0_DIR)/6_b0.odb,$(CHECK_DB)))
+CHECK_ESTIMATE_STEPPING = $(if $(filter b1,$(CHECK_STEPPING)),b0,$(CHECK_STEPPING))
 
 b0-readiness:
-	@case '$(CHECK_STEPPING)' in a0|b0) ;; *) echo "CHECK_STEPPING is '$(CHECK_STEPPING)', not a0 or b0"; exit 1 ;; esac
+	@case '$(CHECK_STEPPING)' in a0|b0|b1) ;; *) echo "CHECK_STEPPING is '$(CHECK_STEPPING)', not a0, b0 or b1"; exit 1 ;; esac
 	@rm -f $(addprefix $(CHECK_DIR)/b0_,func.txt shift.txt trial.txt a0_dump.txt)
 	$(call check_run,b0_func,CHECK_MODE=func $(CHECK_LAYOUT_RUN) checks/b0_readiness.tcl)
 	$(call check_run,b0_shift,CHECK_MODE=shift $(CHECK_LAYOUT_RUN) checks/b0_readiness.tcl)
 	$(call check_run,b0_trial,CHECK_MODE=flow $(CHECK_LAYOUT_RUN) checks/b0_readiness.tcl)
 	$(call check_run,b0_a0_cells,THREADS=$(CHECK_THREADS) CHECK_DIR=$(CHECK_DIR) CHECK_DB=$(CHECK_A0_DB) \
 	  FROZEN_DUMP=$(CHECK_DIR)/b0_a0_dump.txt $(call pnr_run,$(CHECK_THREADS)) checks/frozen_dump.tcl)
-	$(call check_run,b0_estimate,CHECK_DIR=$(CHECK_DIR) CHECK_STEPPING=$(CHECK_STEPPING) tclsh checks/b0_estimate.tcl)
+	$(call check_run,b0_estimate,CHECK_DIR=$(CHECK_DIR) CHECK_STEPPING=$(CHECK_ESTIMATE_STEPPING) tclsh checks/b0_estimate.tcl)
 
 # Shift mode's hold exception
 shift-exceptions:

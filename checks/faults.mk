@@ -16,16 +16,27 @@ endif
 FAULT_LAYOUT_RUN = THREADS=$(CHECK_THREADS) $(call pnr_run,$(CHECK_THREADS))
 A0_FINAL_DB := $(LAYOUT_DIR)/5_final.odb
 
-.PHONY: check-faults $(addprefix fault-,$(FAULTS))
+# B1's own faults, on copies of B1's database or netlist
+B1_FAULTS := b1_count b1_moved b1_clock_net b1_gate_tied b1_macro b1_chain_order b1_shift_swap b1_scan_cross \
+    b1_clock_slew
 
-# Every fault, even after a failure
+.PHONY: check-faults b1-check-faults $(addprefix fault-,$(FAULTS) $(B1_FAULTS))
+
+# Every fault, even after a failure: $(call run_faults,FAULTS,WHAT)
+define run_faults
+@failed=; for fault in $(1); do \
+  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(FAULTS_MAKEFILE) fault-$$fault \
+    || failed="$$failed $$fault"; \
+done; \
+if [ -n "$$failed" ]; then echo "$(2) not caught:$$failed"; exit 1; fi; \
+echo "all $(words $(1)) $(2) caught"
+endef
+
 check-faults:
-	@failed=; for fault in $(FAULTS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(FAULTS_MAKEFILE) fault-$$fault \
-	    || failed="$$failed $$fault"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "faults not caught:$$failed"; exit 1; fi; \
-	echo "all $(words $(FAULTS)) faults caught"
+	$(call run_faults,$(FAULTS),faults)
+
+b1-check-faults:
+	$(call run_faults,$(B1_FAULTS),B1 faults)
 
 # Each fault sets FAULT_MAKE (writes the bad input and prints a FAULT line), FAULT_CHECK (the check's
 # target with overrides) and FAULT_EXPECTED (the line the check must print). A fault is caught only
@@ -34,7 +45,7 @@ FAULT_HERE = $(FAULT_DIR)/$*
 FAULT_DB_RUN = FAULT_SOURCE=$(A0_FINAL_DB) FAULT_DB=$(FAULT_HERE)/$*.odb $(FAULT_LAYOUT_RUN) checks/faults/$*.tcl
 ON_FAULT_DB = CHECK_DB=$(FAULT_HERE)/$*.odb CHECK_DIR=$(FAULT_HERE)
 
-$(addprefix fault-,$(FAULTS)): fault-%:
+$(addprefix fault-,$(FAULTS) $(B1_FAULTS)): fault-%:
 	@rm -rf $(FAULT_HERE)
 	@mkdir -p $(FAULT_HERE)
 	@echo "fault $*"
@@ -140,5 +151,45 @@ fault-frozen_macro: FAULT_MAKE = FAULT_SOURCE=$(A0_FINAL_DB) FAULT_DB=$(FAULT_HE
     checks/faults/frozen_macro.tcl
 fault-frozen_macro: FAULT_CHECK = b0-frozen B0_DIR=$(FAULT_HERE) CHECK_DIR=$(FAULT_HERE)/checks -o $(FAULT_HERE)/6_b0.odb
 fault-frozen_macro: FAULT_EXPECTED = ^FAIL b0_frozen: [0-9]+ macros against [0-9]+, 1 changed or gone
+
+# B1's checks, each on a damaged copy of B1
+B1_FAULT_DB_RUN = FAULT_SOURCE=$(B1_DB) FAULT_DB=$(FAULT_HERE)/6_b1.odb $(FAULT_LAYOUT_RUN) checks/faults/$(1).tcl
+ON_B1_FAULT_DB = B1_DB=$(FAULT_HERE)/6_b1.odb B1_CHECK_DIR=$(FAULT_HERE)/checks
+
+fault-b1_count: FAULT_MAKE = $(call B1_FAULT_DB_RUN,b1_resize)
+fault-b1_count: FAULT_CHECK = b1-eco-count $(ON_B1_FAULT_DB)
+fault-b1_count: FAULT_EXPECTED = ^FAIL b1_eco_count: [0-9]+ cells added, removed or resized \(limit 300\)
+
+fault-b1_moved: FAULT_MAKE = $(call B1_FAULT_DB_RUN,b1_cell_moved)
+fault-b1_moved: FAULT_CHECK = b1-eco-count $(ON_B1_FAULT_DB)
+fault-b1_moved: FAULT_EXPECTED = ^FAIL b1_eco_count: 1 cells moved \(limit 0\)
+
+fault-b1_clock_net: FAULT_MAKE = $(call B1_FAULT_DB_RUN,b1_clock_net)
+fault-b1_clock_net: FAULT_CHECK = b1-clock-gates $(ON_B1_FAULT_DB)
+fault-b1_clock_net: FAULT_EXPECTED = ^FAIL b1_clock_gates: registers \(clock net, driver\): 1 changed.*; 31 of u_csr.first_bin
+
+fault-b1_gate_tied: FAULT_MAKE = $(call B1_FAULT_DB_RUN,b1_gate_tied)
+fault-b1_gate_tied: FAULT_CHECK = b1-clock-gates $(ON_B1_FAULT_DB)
+fault-b1_gate_tied: FAULT_EXPECTED = ^FAIL b1_clock_gates: .*1 clock gates with the test enable tied or off scan_en
+
+fault-b1_macro: FAULT_MAKE = $(call B1_FAULT_DB_RUN,frozen_macro)
+fault-b1_macro: FAULT_CHECK = b1-frozen $(ON_B1_FAULT_DB)
+fault-b1_macro: FAULT_EXPECTED = ^FAIL b1_frozen: macros \(master, place, orientation\): 1 changed
+
+fault-b1_chain_order: FAULT_MAKE = $(call B1_FAULT_DB_RUN,scan_cross)
+fault-b1_chain_order: FAULT_CHECK = b1-frozen $(ON_B1_FAULT_DB)
+fault-b1_chain_order: FAULT_EXPECTED = ^FAIL b1_frozen: scan chain positions \(kind, name\): [0-9]+ changed
+
+fault-b1_shift_swap: FAULT_MAKE = python3 checks/faults/b1_scan_swap.py $(B1_NETLIST) $(FAULT_HERE)/6_b1.v
+fault-b1_shift_swap: FAULT_CHECK = b1-shift-equivalence B1_NETLIST=$(FAULT_HERE)/6_b1.v B1_CHECK_DIR=$(FAULT_HERE)/checks
+fault-b1_shift_swap: FAULT_EXPECTED = ^FAIL b1_shift_equivalence:
+
+fault-b1_scan_cross: FAULT_MAKE = $(call B1_FAULT_DB_RUN,scan_cross)
+fault-b1_scan_cross: FAULT_CHECK = b1-scan-shift $(ON_B1_FAULT_DB)
+fault-b1_scan_cross: FAULT_EXPECTED = ^FAIL scan_shift: 2 of 16 chains do not shift
+
+fault-b1_clock_slew: FAULT_MAKE = $(call B1_FAULT_DB_RUN,b0_clock_slew)
+fault-b1_clock_slew: FAULT_CHECK = b1-targets $(ON_B1_FAULT_DB)
+fault-b1_clock_slew: FAULT_EXPECTED = ^FAIL b0_estimate: [0-9]+ clock nets over 110 ps
 
 endif
