@@ -417,6 +417,187 @@ that change timing do so only where the design documents leave it open.
      - ``context_store``, bit 6 of the written state
      - The coder never reads bit 6 of a state.
 
+B1 stepping
+-----------
+
+B1 changes two registers (*Evaporite-ARE specification*, section "B1
+stepping"). FIRST_BIN holds the largest first-bin latency since the
+statistics were cleared and follows one record at a time, and ID reads
+0x45560002. B1's bench is this bench with ``eco/b1_tb.patch``, which
+``make b1-tb`` applies to a copy in ``build/b1/tb``. It was written from the
+two design documents before the changed RTL was read. It keeps the twelve
+runs and their plusargs, and latency_offsets is exactly as above. The new
+cases join the runs that already send records one at a time, hold the core
+clock or reset the core. Every check of the A0 bench stays, except that B1
+expects 0x45560002 wherever the bench reads ID (ring, reset_core and
+reset_ring). A0 and B0 keep the bench in ``tb/`` with 0x45560001.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - B1 stimulus
+     - B1 checks
+   * - context
+     - Lane 0 is enabled alone (CONTROL 0x01) and takes records 0 to 4 with
+       ``cod_tready`` high, after the window has loaded. Records 0 and 1 go
+       back to back. Record 3 follows record 2 once record 2 has had its first
+       bin, and waits for lane 0. ``cod_tready`` is held low from record 2's
+       last beat until after record 3's latest end step. Record 4 follows
+       when the lane is idle again. Then CONTROL is set back to 0xFF and the
+       rest of the case runs with ``cod_tready`` low in 30% of the cycles.
+     - After records 0 and 1, FIRST_BIN reads 6, because record 1 was
+       accepted 3 cycles after record 0, while record 0 was measured (record 1
+       alone would read at least 81). After record 3, FIRST_BIN equals last
+       beat - header - bins - FLUSH_MAX of record 3, and its first bin falls 1
+       to 7 cycles after record 2's end step. After record 4, FIRST_BIN still
+       reads record 3's value. RECORDS reads 2 and 4 on the way
+   * - lanes
+     - Eight clear trials before the rest of the case, each on a record of
+       up to four operations on an idle lane. ``clk`` is stopped 0 to 7
+       edges after the record's header is accepted, a CONTROL write of
+       0x1A5 (clear and the case's mask) is answered while it stands, and
+       ``clk`` runs again. Records of more than four operations go alone
+       between the trials, because they wait for their second beat.
+       LOAD_ERRORS and WINDOWS are read before the first clear
+     - Every trial reads RECORDS 0 and FIRST_BIN 6 or 0. The trials read 6
+       up to some trial and 0 from it on, at least one of each, and the trial
+       that stops ``clk`` at the first bin (6 edges) reads 0. At the end,
+       RECORDS, NO_REFERENCE, FORMAT_ERRORS and LOAD_ERRORS count the records
+       after the last trial
+   * - reset_core
+     - Once a third of phase 0 has started, the records pause until every
+       record taken has started on ``cod_*``, so that no first bin is
+       awaited. ``rst_n`` then falls right after the header of one more
+       record, with a record beat and a reference beat on offer. After the
+       reset the reference is offered at once, and the records only once the
+       first read has been answered, phase 1's first record alone
+     - The logic is reset (by the synchronizer model) 5 cycles after that
+       header, before its first bin at 6. FIRST_BIN, read in the first ring
+       cycle after the reset with CONTROL and SCRATCH, answers OK 0 or
+       NOT_VALID 0. After phase 1's first record, FIRST_BIN reads 6 and the
+       pins agree with it and FLUSH_MAX
+   * - ring, reset_core, reset_ring
+     - as on A0
+     - ID reads 0x45560002
+
+In context, record 3's flush is stretched past every earlier flush, whose
+bounds the bench takes from the pins, so FLUSH_MAX is record 3's flush and
+the pins give record 3's latency exactly. The bound of 1 to 7 cycles after
+record 2's end step is the gap of at most 8 cycles between a lane's records
+(*Evaporite-ARE specification*, section "Timing of a record"). Record 3 is
+accepted after record 2's first bin, so it is measured. Its first bin comes 6
+cycles after record 2's end step, 7 after its last bin, as the specification
+gives for a lane that starts its next record at once. The run prints the value
+as the figure ``first_bin_contended``: 66 in sign-off's simulator and 65 in
+Poppy, where record 3 is accepted one cycle later against record 2.
+
+In lanes, the write reaches the core a fixed number of edges after ``clk``
+restarts, so each trial moves the clear one cycle later against the first
+bin, from a clear well inside the measurement to one after it. One trial
+therefore has the clear and the first bin in the same cycle, but the pins
+cannot tell which, since the handshake's depth inside the core is not
+specified. The bench can only check that the measurement outlasts a clear
+that comes before its first bin (RECORDS 0 shows that the clear followed the
+header) and is lost to one that comes after. A scratch run of B1's RTL with a
+probe on the control unit's clear and first-bin strobes, outside the bench,
+showed the clear 3, 2 and 1 cycles ahead of the first bin in trials 0 to 2
+(FIRST_BIN 6), in the same cycle in trial 3 (FIRST_BIN 0), and after it from
+trial 4 on. A design in which the finished count won in that cycle would move
+the change of outcome to trial 4 and pass.
+
+A record of more than four operations has its first bin 7 cycles after its
+header on A0, B0 and B1 (the parser waits for beat 1), where the
+specification's timing of a record gives 6 for every record without
+contention. The requirement of 7 cycles is met, and latency_offsets, whose
+records have one operation, reads 6. As on A0, the latency of records without
+bins is not checked, and so neither is the end of a measurement that such a
+record starts.
+
+Results of the bench runs, from Poppy (``poppy verilate --binary --timing``
+with the kit's SEQ cell models) at commit ``bb0c810`` with ``eco/b1_tb.patch`` applied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - B1's bench, B1's RTL
+     - B1's bench, B0's RTL
+   * - workload, latency_offsets, latency_flush, windows, alphabet, carry,
+       backpressure
+     - pass
+     - pass
+   * - context
+     - pass, FIGURE first_bin_contended 65
+     - fail: FIRST_BIN 3 after records 0 and 1 (B0 measures record 1 from its
+       header to record 0's first bin), and 6 after record 4
+   * - lanes
+     - pass, FIRST_BIN lost from trial 3 on
+     - pass (B0 also clears in that cycle)
+   * - reset_core
+     - pass, FIRST_BIN answered OK 0 after the reset, then 6
+     - fail: ID 0x45560001 during the reset
+   * - ring
+     - pass
+     - fail: ID 0x45560001, four times
+   * - reset_ring
+     - pass
+     - fail: ID 0x45560001, twice
+
+The cases that B0 passes were made to fail on scratch copies of B1's RTL. With
+the core reset taken out of the measurement's wait flops, reset_core read
+FIRST_BIN 0 after phase 1's first record. With the reset taken out of
+FIRST_BIN itself, the first read after the reset answered OK 263 and
+reset_core failed twice. With a clear that also ends an open measurement, no
+lanes trial kept its value and the run failed.
+
+Sign-off's function checks on B1 (``make b1-bench``, the lock, design, bench,
+coverage and mutant checks of ``signoff/evaporite_b1.toml`` on the design
+description that names the patched RTL and bench) passed at commit
+``bb0c810`` with ``eco/b1_tb.patch`` applied, in 13 min of 3 threads. All
+twelve runs passed. The figures of that run's report are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B1
+     - Bar
+   * - ``bench_first_bin_cycles`` (latency_offsets)
+     - 6
+     - at most 7
+   * - ``bench_bins_per_cycle`` (workload)
+     - 7.588
+     - at least 7.5
+   * - ``bench_flush_cycles`` (latency_flush)
+     - 43
+     -
+   * - ``bench_first_bin_contended`` (context)
+     - 66
+     -
+   * - lines covered
+     - 100% (1,040 of 1,040)
+     - 90%
+   * - branches covered
+     - 99.61% (512 of 514)
+     - 90%
+   * - mutants caught, all modules
+     - 27 of 30
+     - 26
+   * - mutants caught, control logic
+     - 20 of 20, and one more proved equivalent
+     - 14
+
+The two branches not reached are the ``test_mode`` arms of the reset
+synchronizer, which the bench holds at 0. The mutants that survive are those
+of A0's default draw, at the same places (11 in ``ref_hub``'s round-robin
+mask, 19 the context read enable of lane 5 stuck at 1, 28 ``drain_last`` of
+lane 7 stuck at 0), for the reasons in "Known mutant survivors". One mutant of
+the draw lands in B1's new logic (100, the wait for the measured record's
+first bin stuck at 0), and reset_core catches it. The draws of ``--seed 2``
+and ``--seed 3`` were not run on B1.
+
 Own target checks
 -----------------
 
