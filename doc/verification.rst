@@ -491,7 +491,7 @@ accepted after record 2's first bin, so it is measured. Its first bin comes 6
 cycles after record 2's end step, 7 after its last bin, as the specification
 gives for a lane that starts its next record at once. The run prints the value
 as the figure ``first_bin_contended``: 66 in sign-off's simulator and 65 in
-Poppy, where record 3 is accepted one cycle later against record 2.
+the project's simulator, where record 3 is accepted one cycle later against record 2.
 
 In lanes, the write reaches the core a fixed number of edges after ``clk``
 restarts, so each trial moves the clear one cycle later against the first
@@ -515,7 +515,7 @@ records have one operation, reads 6. As on A0, the latency of records without
 bins is not checked, and so neither is the end of a measurement that such a
 record starts.
 
-Results of the bench runs, from Poppy (``poppy verilate --binary --timing``
+Results of the bench runs, from the project's simulator (``tools/sim.mk``,
 with the kit's SEQ cell models) at commit ``bb0c810`` with ``eco/b1_tb.patch`` applied:
 
 .. list-table::
