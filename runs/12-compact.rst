@@ -253,14 +253,150 @@ Timing and the clock tree
 Run 38 repaired hold 7 ps over the uncertainty, as the grade does. Final timing as sign-off reads it read
 setup +41.52 ps at SS, hold +8.44 ps at FF with 10 ps of uncertainty and a worst data slew of 86.9 ps, in
 both modes. Run 39 takes 11 ps, the margin derived from all levels (*Final timing as sign-off reads it*,
-"Hold margin"). It reads hold +9.56 ps and setup +27.54 ps: the hold buffers went onto paths that are also
-the lanes' slowest, and the fetch valid and coder range groups lost 39 and 25 ps. The worst data slew is
+"Hold margin"). It reads hold +9.56 ps and setup +27.54 ps, and the fetch valid and coder range groups lost
+39 and 25 ps. The hold buffers did not cost that setup. The route stage's setup repair did (see "Setup lost
+in run 39" below). The worst data slew is
 81.7 ps. ``clk`` insertion is 292.0 ps at SS (268.4 to 317.6) and its skew 49.2 ps, against bounds of 392
 and 58.8 ps; at FF 158.2 and 31.9 ps.
 
 Run 37's sign-off failed the wells check: 25 n-wells between two pocket blockages reached no tap,
 because the pockets were made after the taps. Run 38 makes the pockets with the macros and cuts the rows
 at every hard placement blockage before the taps go in.
+
+Setup lost in run 39
+--------------------
+
+Run 39 read 14 ps less setup than run 38 on the same placement, with the hold margin as the only change. To
+see where it went we rebuilt run 38 in a scratch folder from a clean clone of ``8e26be7`` (``make
+compact-gds`` at 4 threads). Run 38 rebuilt gave run 38's DEF byte for byte (``f1a7672a...``) and the
+clock-tree DEF that run 38's log names, so its stage databases stand in for run 38's, which were not kept.
+Run 39 was read on release 1.2's build (run 50 at ``67d5764``, DEF ``b808de82...`` as in run 39). The route
+stage was then replayed from both clock-tree databases with trial copies of its repair that were not
+committed, at ``8e26be7`` and ``4dcccfc`` with one thread, and the trials were timed as ``make final-timing``
+times a layout. Replayed unchanged, the copies gave both runs' figures on the global routes with the same
+cells.
+
+The hold buffers did not take the setup. The larger margin moved part of the hold repair from the route stage
+to the clock-tree stage, and the total grew by 24 buffers. Most of them serve scan inputs, the record buffers'
+header and current registers and the parser's and loader's input registers. None lies on run 39's ten worst
+setup paths, and only one hangs on one of their nets, as a load of lane 4's ``head[1]``.
+
+.. list-table:: Hold buffers of run 38 rebuilt (7 ps over the uncertainty) and run 39 (11 ps)
+   :header-rows: 1
+
+   * - Hold buffers
+     - Run 38 rebuilt
+     - Run 39
+   * - after the clock tree
+     - 1,892
+     - 2,109
+   * - added on the global routes
+     - 1,757
+     - 1,564
+   * - in all, of which serve lane registers
+     - 3,649, 2,167
+     - 3,673, 2,044
+   * - serving scan inputs alone
+     - 1,292
+     - 1,446
+   * - in the fan-in of the 8 ``fetch_valid`` and 72 ``range`` registers
+     - 2, 0
+     - 1, 0
+
+The clocks did not change either. Both runs keep the tree of the clock-tree stage (``clk`` insertion 292.5 and
+292.0 ps at SS, skew 49.1 and 49.2 ps). On lane 0's path from ``u_binarizer.op_length[1]`` to ``fetch_valid``
+the launch clock arrives at 311.5 and 313.0 ps, the capture clocks lie 0.2 ps apart and the reconvergence
+credit is 10.3 ps in both, while the data path grew from 928 to 1,044 ps. On lane 5's path from
+``u_coder.hit_older`` to ``range[6]`` the data path grew from 934 to 1,050 ps, and the capture clock came
+2.8 ps later in run 39, in the path's favour. The macros' lead is not involved either. The worst ``range``
+paths start at the coder's own registers (``bin_type``, ``hit_older``) in both runs, and the coder loop from
+the context macros reads +65.2 and +47.2 ps. Lane 0's path in final timing (func at SS, delay and time in ps),
+run 38 rebuilt and then run 39::
+
+    0.28  311.46 ^ g_lane[0].u_lane.u_binarizer.op_length[1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+   59.72  371.17 v g_lane[0].u_lane.u_binarizer.op_length[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+         1239.82   data arrival time
+          144.34   slack (MET)
+
+    0.25  312.99 ^ g_lane[0].u_lane.u_binarizer.op_length[1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+   82.68  395.67 v g_lane[0].u_lane.u_binarizer.op_length[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+         1357.07   data arrival time
+           27.54   slack (MET)
+
+The cells were slowed by the route stage's setup repair, which runs before that stage's hold repair. Both runs
+entered it alike on the global routes (+18.35 and +15.56 ps, ``fetch_valid`` +31.2 and +30.3, ``range`` +24.4
+and +24.6). In run 38 the repair's sizing left two endpoints short, the worst of them a ``range`` register,
+and its last step (the last gasp) closed them. In all it resized 8,111 cells, 4,972 of them to another
+threshold voltage, and ended at +25.98 ps. In run 39 the sizing alone left every endpoint at +76 ps or more by
+the repair's own count. The last step sizes all cells together for slack and area, and it spent that surplus
+down to near its aim, about 1% of the period on the global routes. In all the repair resized 13,071 cells,
+8,946 of them to another threshold, and ended at +14.56 ps. On lane 0's path 14 of the 33 cells, the launch
+register among them, are RVT in run 39 where run 38 kept LVT or SLVT, and on lane 5's path 15 of 29. The hold
+repair after it cost no setup in either run (+25.98 to +25.92 and +14.56 to +14.58 ps on the global routes).
+
+The slack given away shows first on the lanes' slowest paths because they are the longest chains of cells,
+the reference buffer's adder chain and compare and the coder's range arithmetic. A threshold step on every cell
+slows them most, so they reach the aim first, and they were the slowest already at placement (+55.0
+and +51.8 ps). Run 38's repair left lane 5's ``out_entry`` paths worst, and run 39 reads those at +70.3 ps, so
+slack moved between groups as much as it was lost. The larger margin changed the setup only through the
+clock-tree stage's database, from which the sizing ended elsewhere. The trials below put the margin and the
+setup repair's aim where they keep the setup.
+
+.. list-table:: Runs 38 and 39 and the route-stage trials, in final timing (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Run 38 rebuilt
+     - Run 39
+     - Trial A
+     - Trial B
+     - Trial C
+   * - clock-tree database, its hold margin
+     - run 38 rebuilt, 7
+     - run 39, 11
+     - run 38 rebuilt, 7
+     - run 39, 11
+     - run 39, 11
+   * - route stage
+     - hold margin 7
+     - hold margin 11
+     - hold margin 11
+     - hold margin 11, ``-skip_last_gasp``
+     - hold margin 11, setup margin 30
+   * - setup on the global routes
+     - +25.92
+     - +14.58
+     - +25.92
+     - +85.19
+     - +47.45
+   * - final setup, hold
+     - +41.52, +8.44
+     - +27.54, +9.56
+     - +42.53, +9.78
+     - +109.44, +9.50
+     - +68.76, +10.01
+   * - ``fetch_valid``, ``range``
+     - +66.9, +56.8
+     - +27.5, +31.5
+     - +66.5, +57.1
+     - over +100
+     - +82.9, +68.8
+   * - hold buffers, SLVT share
+     - 3,649, 3.11%
+     - 3,673, 3.30%
+     - 3,847, 3.10%
+     - 3,674, 5.10%
+     - 3,681, 3.54%
+
+Either of two changes would have kept the setup with the 11 ps margin. The margin was derived for the layout
+tool's optimism on the global routes, which only the route stage's hold repair reads, and applied there alone
+(trial A) it keeps run 38's setup and reads 0.2 ps more hold than run 39, for 198 more hold buffers than
+run 38. A setup margin on the route stage's setup repair stops its last step short of the slack (trial C,
+30 ps). Leaving the last step out (trial B) keeps the most, but also keeps 1,884 SLVT cells that it would have
+swapped back. Moving the hold buffers, the capture clocks or the macros' lead would not have helped, because
+none of them changed. The released compact stays as it is, since run 39 passes. The trials were routed in
+detail with no router markers, but they were not signed off and their power was not read. No other placement
+was tried, so how often the sizing ends this far apart is not known.
 
 Sign-off
 --------
