@@ -13,7 +13,7 @@ $(filter-out $(B0_SDC),$(B0_SDC_FILES)): $(B0_SDC) ;
 B0_ENV = THREADS=$(THREADS) A0_DB=$(A0_DB) B0_DIR=$(B0_DIR) SDC=$(B0_SDC) LAYOUT_DIR=$(LAYOUT_DIR)
 
 $(eval $(call content_stamp,b0_constraints,$(SDC_FILES) eco/b0_constraints.patch,))
-$(eval $(call content_stamp,b0,$(A0_DB) $(B0_SDC_FILES) eco/b0.tcl $(COMMON_SCRIPTS),))
+$(eval $(call content_stamp,b0,$(A0_DB) $(B0_SDC_FILES) eco/b0.tcl eco/eco_procs.tcl $(COMMON_SCRIPTS),))
 $(eval $(call content_stamp,b0_gds,$(B0_DIR)/6_b0.def flow/gds.py,$(KLAYOUT)))
 
 .PHONY: b0-constraints b0 b0-gds b0-checks b0-equivalence b0-frozen
