@@ -49,6 +49,7 @@ include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
 include eco/b1.mk
+include $(wildcard eco/b1_patch.mk eco/b1_session.mk eco/b1_checks.mk)
 include flow/views.mk
 include checks/faults.mk
 
@@ -70,9 +71,18 @@ bench:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/layout/2_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-# continuous integration, with the grade's placement and early sign-off after A0's
-.PHONY: ci ci-grade
-ci: cases-check bench place check_floorplan rtl-equivalence early ci-grade
+# continuous integration
+# Two streams run side by side, since each leaves most cores idle for long stretches: the function checks of A0
+# and B1 through the sign-off command, and A0's placement, proof and early sign-off followed by the grade's.
+.PHONY: ci ci-function ci-layout ci-grade
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) --no-print-directory cases-check bench b1-bench
+
+ci-layout:
+	$(MAKE) --no-print-directory place check_floorplan rtl-equivalence early ci-grade
 
 ci-grade:
 	$(MAKE) --no-print-directory LEVEL=g900 place check_floorplan early
@@ -89,21 +99,23 @@ SIGNOFF_LOG_DIR := build/signoff
 
 .PHONY: signoff signoff-level signoff-checks level-build signoff-builds
 ifeq ($(LEVEL),a0)
-# A0's own checks, then B0's with its proof against A0, then the views
+# A0's own checks, then B0's with its proof against A0, B1's with its proof against B0 in shift, then the views
 signoff-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory b0-checks || status=1; \
 	$(MAKE) --no-print-directory b0-equivalence || status=1; \
+	$(MAKE) --no-print-directory b1-checks || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
-level-build: gds b0-gds b0-constraints views
+level-build: gds b0-gds b0-constraints b1-design b1-gds views
 
 signoff-level:
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/evaporite || status=1; \
 	$(SIGNOFF) run $(B0_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/evaporite_b0 || status=1; \
+	$(SIGNOFF) run $(B1_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/evaporite_b1 || status=1; \
 	exit $$status
 
 # each level's build and own checks, by level name
