@@ -49,7 +49,7 @@ include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
 include eco/b1.mk
-include $(wildcard eco/b1_patch.mk eco/b1_session.mk eco/b1_checks.mk)
+include eco/b1_patch.mk eco/b1_session.mk eco/b1_checks.mk
 include flow/views.mk
 include checks/faults.mk
 

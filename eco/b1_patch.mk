@@ -5,12 +5,14 @@ ifndef B1_SYNTH_RUN
 B1_PATCH_DIR := $(B1_DIR)/patch
 B1_PATCH_INPUTS := $(B0_DIR)/6_b0.v $(B1_DIR)/synth/evaporite.v eco/b1_patch.py $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 
+$(B0_DIR)/6_b0.v: $(B0_DIR)/6_b0.odb ;
+
 $(eval $(call content_stamp,b1_patch,$(B1_PATCH_INPUTS),))
 
 .PHONY: b1-patch
 b1-patch: $(B1_PATCH_DIR)/patch.tcl
 
-$(B1_PATCH_DIR)/patch.tcl: $(B1_DIR)/synth/evaporite.v $(STAMPS)/b1_patch.sha
+$(B1_PATCH_DIR)/patch.tcl: $(STAMPS)/b1_patch.sha
 	rm -rf $(B1_PATCH_DIR)
 	mkdir -p $(B1_PATCH_DIR)
 	python3 eco/b1_patch.py --old $(B0_DIR)/6_b0.v --new $(B1_DIR)/synth/evaporite.v \
