@@ -761,6 +761,53 @@ model, -71.66 ps flat`` (run 52). The floorplan check also compares sign-off's f
 for the compact, it stopped with "signoff/evaporite.bumps.toml differs from
 the floorplan's feed points".
 
+B1 has checks of its own against B0 (``make b1-checks``), because sign-off
+compares it with B0's DEF in functional mode alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Check
+     - Rule
+     - Fault and line printed
+   * - ``b1-eco-count``
+     - cells added, removed and resized without the spare gates at most 300, no kept cell moved
+     - ``b1_count`` (301 buffers and inverters a size up): ``FAIL b1_eco_count: 481 cells added, removed
+       or resized (limit 300)``; ``b1_moved`` (a first_bin flop one site east): ``FAIL b1_eco_count: 1 cells
+       moved (limit 0)``
+   * - ``b1-clock-gates``
+     - every register of B0, and no other, on B0's clock net and driver, first_bin's 32 among them; every
+       clock gate of B0 kept, with its test enable on ``scan_en``
+     - ``b1_clock_net`` (first_bin[0] moved to another leaf); ``b1_gate_tied`` (a gate's SE on a TIELO):
+       ``... 1 clock gates with the test enable tied or off scan_en``
+   * - ``b1-frozen``
+     - macros, the chain position and scan input driver of every flop, pins and clock-tree cells as in B0
+     - ``b1_macro`` (a macro one site east); ``b1_chain_order`` (chains 5 and 6 crossed)
+   * - ``b1-shift-equivalence``
+     - B1's netlist equal to B0's with ``scan_en`` and ``test_mode`` at 1, register by register
+     - ``b1_shift_swap`` (two first_bin flops swap their scan inputs in the netlist)
+   * - ``b1-scan-shift``
+     - the scan shift simulation on all 16 chains of B1
+     - ``b1_scan_cross``: ``FAIL scan_shift: 2 of 16 chains do not shift``
+   * - ``b1-targets``
+     - B0's targets on B1 (SLVT, hold buffers, clock targets, B0 readiness with B0's database as the move
+       reference, the shift exception, four-state on B1's RTL)
+     - ``b1_clock_slew`` (the widest clock buffer made a BUFx2): ``FAIL b0_estimate: 1 clock nets over
+       110 ps``
+
+On B1 of run 55 every check passed (run 56): 141 cells added (97 of the patch),
+39 removed, none resized or moved, 488 spare cells in 61 groups, 26,994
+registers and 983 clock gates as in B0, all 16 chains shifting, SLVT 4.45%
+and hold buffers 1.74% of cell area. ``make b1-check-faults`` caught all nine
+faults on copies of that database. With ``scan_en`` alone held, or nothing,
+the shift proof fails on B1's first_bin inputs, as it should, and with two
+first_bin flops' data inputs swapped in a copy of B0 it passes with
+``scan_en`` held and fails without. Under ``CHECK_STEPPING=b1`` the B0
+readiness lines still speak of A0's cells and B0's hold endpoints, though the
+figures are B0's database and B1's. The clock-tree trace passes only through
+buffers, inverters and clock gates, which is all that B0's trees hold.
+
 Some rules cannot be made to fail, or were not tried:
 
 - The B0 readiness runs by mode and its ECO trial pass whenever they have

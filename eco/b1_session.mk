@@ -33,6 +33,11 @@ $(B1_DIR)/6_b1.png: $(B1_DIR)/6_b1.def eco/b1_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ $(OPENROAD) -gui -no_splash -exit eco/b1_image.tcl \
 	  > $(B1_DIR)/6_b1_png.log 2>&1 || { tail -n 4 $(B1_DIR)/6_b1_png.log; rm -f $@; exit 1; }
 
+# The picture in B1's run record
+.PHONY: b1-picture
+b1-picture: $(B1_DIR)/6_b1.png
+	cp $< runs/b1_eco.png
+
 # B1 final timing under B0's constraints
 $(eval $(call content_stamp,b1_timing,$(B1_DIR)/6_b1.def $(B0_SDC_FILES) flow/final_timing.tcl flow/settings.tcl \
   $(TIMING_LIBERTY_DIR)/libraries.txt,$(OPENROAD)))
