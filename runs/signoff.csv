@@ -51,6 +51,25 @@ evaporite-b0,setup_slack_ns,0.054759
 evaporite-b0,synth_cells,95873
 evaporite-b0,timed_endpoints,115130
 evaporite-b0,wire_length_um,795987
+evaporite-b1,bench_bins_per_cycle,7.588
+evaporite-b1,bench_cycles,26269
+evaporite-b1,bench_first_bin_contended,66
+evaporite-b1,bench_first_bin_cycles,6
+evaporite-b1,bench_flush_cycles,43
+evaporite-b1,cell_area_um2,16874.7
+evaporite-b1,core_area_um2,34438.7
+evaporite-b1,die_area_um2,36104.7
+evaporite-b1,eco_cells_changed,668
+evaporite-b1,excepted_endpoints,4269
+evaporite-b1,exceptions,13
+evaporite-b1,hold_slack_ns,0.009179
+evaporite-b1,max_delays_ns,6.176
+evaporite-b1,period_ns,1.176
+evaporite-b1,power_mw,128.595
+evaporite-b1,setup_slack_ns,0.044608
+evaporite-b1,synth_cells,76494
+evaporite-b1,timed_endpoints,115130
+evaporite-b1,wire_length_um,799290
 evaporite-compact,bench_bins_per_cycle,7.588
 evaporite-compact,bench_cycles,26269
 evaporite-compact,bench_first_bin_cycles,6
