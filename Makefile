@@ -72,17 +72,18 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/layout/2_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # continuous integration
-# Two streams run side by side, since each leaves most cores idle for long stretches: the function checks of A0
-# and B1 through the sign-off command, and A0's placement, proof and early sign-off followed by the grade's.
+# Three streams run side by side, since each leaves most cores idle for long stretches: the function checks of A0
+# and B1 through the sign-off command, A0's placement, proof and early sign-off, and the grade's placement and early
+# sign-off. The targets inside a stream are independent once the placement is made.
 .PHONY: ci ci-function ci-layout ci-grade
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+	$(MAKE) --no-print-directory -j 3 ci-function ci-layout ci-grade
 
 ci-function:
 	$(MAKE) --no-print-directory cases-check bench b1-bench
 
 ci-layout:
-	$(MAKE) --no-print-directory place check_floorplan rtl-equivalence early ci-grade
+	$(MAKE) --no-print-directory place check_floorplan rtl-equivalence early
 
 ci-grade:
 	$(MAKE) --no-print-directory LEVEL=g900 place check_floorplan early
