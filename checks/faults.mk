@@ -9,7 +9,7 @@ FAULT_DIR := $(BUILD)/faults
 B0_FAULTS := b0_clock_slew b0_weak_drivers frozen_macro
 FAULTS := slvt hold_buffers clock_tree b0_clock_slew b0_weak_drivers scan_link scan_cross four_state \
     floorplan_macro floorplan_outline floorplan_pin frozen_macro shift_exception view_model view_budget \
-    view_hold
+    view_hold view_hold_small
 ifneq ($(LEVEL),a0)
 FAULTS := $(filter-out $(B0_FAULTS),$(FAULTS))
 endif
@@ -144,7 +144,12 @@ fault-view_budget: FAULT_EXPECTED = ^FAIL flat func at ss: port rec_tdata\[0\] m
 
 fault-view_hold: FAULT_MAKE = $(call VIEW_FAULT_MAKE,hold)
 fault-view_hold: FAULT_CHECK = views-check-$(LEVEL_NAME) VIEWS_DIR=$(FAULT_VIEWS)
-fault-view_hold: FAULT_EXPECTED = ^FAIL ss: rec_tdata\[0\] min slack .* on the model, .* flat
+fault-view_hold: FAULT_EXPECTED = ^FAIL ss [a-z_]+: rec_tdata\[0\] min slack .* on the model, .* flat
+
+# 2 ps, just over the optimism that the views in a top may show
+fault-view_hold_small: FAULT_MAKE = $(call VIEW_FAULT_MAKE,hold_small)
+fault-view_hold_small: FAULT_CHECK = views-check-$(LEVEL_NAME) VIEWS_DIR=$(FAULT_VIEWS)
+fault-view_hold_small: FAULT_EXPECTED = ^FAIL ss [a-z_]+: rec_tdata\[0\] min slack .* on the model, .* flat
 
 # B0 frozen items, a moved copy of A0 as B0
 fault-frozen_macro: FAULT_MAKE = FAULT_SOURCE=$(A0_FINAL_DB) FAULT_DB=$(FAULT_HERE)/6_b0.odb $(FAULT_LAYOUT_RUN) \

@@ -4,9 +4,11 @@ LEVEL_NAME ?= a0
 VIEWS_DIR := $(BUILD)/views
 VIEWS_TOLERANCE_PS := 2
 VIEWS_FLAT_TOLERANCE_PS := 0.5
-# A model may read a port's slack in a top at most this much better and this much worse than the flat block
-VIEWS_TOP_OPTIMISM_PS := 7
-VIEWS_TOP_PESSIMISM_PS := 5
+# A model may read a port's slack in a top at most this much better and this much worse than the flat block. Within
+# the block's transition limit the inputs read at most 0.93 ps worse than flat, where the lumped late capacitance
+# slows the top's register a little more than the flat net does.
+VIEWS_TOP_OPTIMISM_PS := 1
+VIEWS_TOP_PESSIMISM_PS := 2
 STA ?= sta
 PYTHON ?= python3
 # Sessions side by side in make views and make views-check, each at THREADS
@@ -18,12 +20,19 @@ VIEW_TRANSITIONS := 10 30 50 80 110
 VIEW_LOADS := 1 2.5 5 10 20 40 80
 VIEW_CHECK_TRANSITIONS := 30 90
 VIEW_CHECK_LOADS := 5 10 30
+# Cases of the small top that the models are timed in: the driver of the block's inputs, at the pins or on a wire
+VIEW_TOP_DRIVERS := register weak strong
+VIEW_TOP_CASES := register weak_wire strong_wire
+# The register at the pin and the BUFx4 on the wire give some input nets an edge beyond the block's transition limit
+# at SS. A chip's timer flags such a pin at the model's max_transition, so in these cases the check lists those ports
+# and leaves them out. Any other case fails on such a pin.
+VIEW_TOP_RANGE_CASES := register weak_wire
 
 ifeq ($(LEVEL_NAME),b0)
 $(error LEVEL_NAME=b0 would clash with the B0 stepping, whose views come with level a0)
 endif
 
-VIEW_STEPPINGS := $(LEVEL_NAME) $(if $(filter a0,$(LEVEL_NAME)),b0)
+VIEW_STEPPINGS := $(LEVEL_NAME) $(if $(filter a0,$(LEVEL_NAME)),b0 b1)
 
 # sources of each stepping's views
 view_db_$(LEVEL_NAME) := $(LAYOUT_DIR)/5_final.odb
@@ -34,6 +43,10 @@ view_db_b0 := $(B0_DIR)/6_b0.odb
 view_def_b0 := $(B0_DIR)/6_b0.def
 view_timing_b0 := $(B0_DIR)/timing
 view_constraints_b0 := $(B0_CONSTRAINTS)
+view_db_b1 := $(B1_DIR)/6_b1.odb
+view_def_b1 := $(B1_DIR)/6_b1.def
+view_timing_b1 := $(B1_DIR)/timing
+view_constraints_b1 := $(B0_CONSTRAINTS)
 
 VIEW_MODES := func shift
 view_tag_slow := ss
@@ -76,7 +89,8 @@ $(foreach stepping,$(VIEW_STEPPINGS),\
 # Views reached only through the checks' pattern rules would count as intermediate and be deleted
 VIEW_TARGETS := $(foreach file,$(VIEW_FILES),$(foreach stepping,$(VIEW_STEPPINGS),$(VIEWS_DIR)/$(stepping)/$(file)))
 .SECONDARY: $(VIEW_TARGETS) $(foreach stepping,$(VIEW_STEPPINGS),$(VIEWS_DIR)/$(stepping)/work/outputs.spef \
-  $(addprefix $(VIEWS_DIR)/$(stepping)/check/top/,evaporite_top.v evaporite_top_slow.spef evaporite_top_fast.spef))
+  $(addprefix $(VIEWS_DIR)/$(stepping)/check/top/,$(foreach driver,$(VIEW_TOP_DRIVERS),evaporite_top_$(driver).v) \
+    $(foreach case,$(VIEW_TOP_CASES),$(case)_slow.spef $(case)_fast.spef $(if $(findstring _wire,$(case)),$(case)_model.spef))))
 
 # Each session reads the whole block for a minute or more, so the sessions run side by side, the models' first
 views:
@@ -187,45 +201,72 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(eval $(call flat_readback,$(mode),$(corner)))))
 
 # The views in a small top: registers on the block's ports, timed with the model and flat with the block's netlist
-# and parasitics under the same top constraints, one corner a session
+# and parasitics under the same top constraints, one corner and one case a session. The inputs are driven by the
+# registers at the block's pins, or by a buffer after them on a wire of the top: the port driver of the sign-off limits
+# (BUFx4, weak) or a BUFx16f (strong). The case "strong", the BUFx16f at the pins, is left out of VIEW_TOP_CASES,
+# because no early capacitance serves it and the register at once. The wire is 100 um on M4 at the layer's resistance
+# and capacitance in the platform's RC settings, which the layout flow's estimates use: 2.03 kohm and 18.9 fF. It also
+# stands between each output and its capturing register.
 VIEW_TOP_CLOCK_TRANSITION_PS := 30
+VIEW_TOP_WIRE := --wire-um 100 --wire-layer M4 --rc-script $(PLATFORM_DIR)/setRC.tcl
 VIEW_TOP_SCRIPTS := flow/settings.tcl flow/views_paths.tcl flow/views_top.tcl
-VIEW_TOP_ENV = VIEW_DIR=$(VIEWS_DIR)/$* VIEW_TOP_NETLIST=$(VIEWS_DIR)/$*/check/top/evaporite_top.v \
-  TIMING_LIBERTY_DIR=$(TIMING_LIBERTY_DIR) VIEW_TOP_CLOCK_TRANSITION_PS=$(VIEW_TOP_CLOCK_TRANSITION_PS)
+# The top takes the stepping's period and hold uncertainty from its func constraints view, since level a0 does not
+# set them in the environment
+view_top_figure = $(or $(shell sed -n 's/^$(2) \([0-9.]*\) $(3)$$/\1/p' $(VIEWS_DIR)/$(1)/evaporite_func_ss.sdc),\
+  $(error $(VIEWS_DIR)/$(1)/evaporite_func_ss.sdc gives no $(2)))
+VIEW_TOP_ENV = VIEW_DIR=$(VIEWS_DIR)/$* TIMING_LIBERTY_DIR=$(TIMING_LIBERTY_DIR) \
+  VIEW_TOP_CLOCK_TRANSITION_PS=$(VIEW_TOP_CLOCK_TRANSITION_PS) \
+  CLK_PERIOD_PS=$(call view_top_figure,$*,create_clock -name clk -period,\[get_ports {clk}\]) \
+  HOLD_UNCERTAINTY_PS=$(call view_top_figure,$*,set_clock_uncertainty -hold,clk)
+view_top_driver = $(firstword $(subst _, ,$(1)))
+view_top_wire = $(if $(findstring _wire,$(1)),$(VIEW_TOP_WIRE))
 
-$(VIEWS_DIR)/%/check/top/evaporite_top.v: $(VIEWS_DIR)/%/evaporite.v $(VIEWS_DIR)/%/evaporite_ss.lib flow/views_top.py
-	@mkdir -p $(@D)
-	$(PYTHON) flow/views_top.py netlist $(VIEWS_DIR)/$*/evaporite.v $(VIEWS_DIR)/$*/evaporite_ss.lib $@ \
-	  || { rm -f $@; exit 1; }
-
-define top_view
-$$(VIEWS_DIR)/%/check/top/evaporite_top_$(1).spef: $$(VIEWS_DIR)/%/evaporite_$(1).spef \
-    $$(VIEWS_DIR)/%/check/top/evaporite_top.v flow/views_top.py
-	$$(PYTHON) flow/views_top.py spef $$(VIEWS_DIR)/$$*/evaporite_$(1).spef $$(VIEWS_DIR)/$$*/check/top/evaporite_top.v $$@ \
+define top_netlist
+$$(VIEWS_DIR)/%/check/top/evaporite_top_$(1).v: $$(VIEWS_DIR)/%/evaporite.v $$(VIEWS_DIR)/%/evaporite_ss.lib flow/views_top.py
+	@mkdir -p $$(@D)
+	$$(PYTHON) flow/views_top.py netlist $$(VIEWS_DIR)/$$*/evaporite.v $$(VIEWS_DIR)/$$*/evaporite_ss.lib $$@ --driver $(1) \
 	  || { rm -f $$@; exit 1; }
-
-$$(VIEWS_DIR)/%/check/top_model_$(1).tsv: $$(VIEWS_DIR)/%/check/top/evaporite_top.v $$(VIEWS_DIR)/%/evaporite_$(2).lib \
-    $$(TIMING_LIBERTY_DIR)/libraries.txt $$(VIEW_TOP_SCRIPTS)
-	$$(VIEW_TOP_ENV) VIEW_SIDE=model VIEW_CORNER=$(1) VIEW_FIGURES=$$@ \
-	  $$(STA) -no_init -exit flow/views_top.tcl > $$(@D)/top_model_$(1).log 2>&1 \
-	  || { tail -5 $$(@D)/top_model_$(1).log; rm -f $$@; exit 1; }
-
-$$(VIEWS_DIR)/%/check/top_flat_$(1).tsv: $$(VIEWS_DIR)/%/check/top/evaporite_top.v \
-    $$(VIEWS_DIR)/%/check/top/evaporite_top_$(1).spef $$(VIEWS_DIR)/%/evaporite.v $$(VIEWS_DIR)/%/evaporite_$(1).spef \
-    $$(TIMING_LIBERTY_DIR)/libraries.txt $$(VIEW_TOP_SCRIPTS)
-	$$(VIEW_TOP_ENV) VIEW_SIDE=flat VIEW_CORNER=$(1) VIEW_TOP_SPEF=$$(VIEWS_DIR)/$$*/check/top/evaporite_top_$(1).spef \
-	  VIEW_FIGURES=$$@ $$(STA) -no_init -exit flow/views_top.tcl > $$(@D)/top_flat_$(1).log 2>&1 \
-	  || { tail -5 $$(@D)/top_flat_$(1).log; rm -f $$@; exit 1; }
 endef
-$(eval $(call top_view,slow,ss))
-$(eval $(call top_view,fast,ff))
+$(foreach driver,$(VIEW_TOP_DRIVERS),$(eval $(call top_netlist,$(driver))))
+
+# The model's side reads the top's wires alone, and no parasitics without them
+define top_case
+$$(VIEWS_DIR)/%/check/top/$(1)_model.spef: $$(VIEWS_DIR)/%/check/top/evaporite_top_$$(call view_top_driver,$(1)).v \
+    flow/views_top.py
+	$$(PYTHON) flow/views_top.py spef $$< $$@ $$(call view_top_wire,$(1)) || { rm -f $$@; exit 1; }
+
+$$(VIEWS_DIR)/%/check/top/$(1)_$(2).spef: $$(VIEWS_DIR)/%/evaporite_$(2).spef \
+    $$(VIEWS_DIR)/%/check/top/evaporite_top_$$(call view_top_driver,$(1)).v flow/views_top.py
+	$$(PYTHON) flow/views_top.py spef $$(VIEWS_DIR)/$$*/check/top/evaporite_top_$$(call view_top_driver,$(1)).v $$@ \
+	  --block-spef $$(VIEWS_DIR)/$$*/evaporite_$(2).spef $$(call view_top_wire,$(1)) || { rm -f $$@; exit 1; }
+
+$$(VIEWS_DIR)/%/check/top_model_$(1)_$(2).tsv: $$(VIEWS_DIR)/%/check/top/evaporite_top_$$(call view_top_driver,$(1)).v \
+    $$(if $$(call view_top_wire,$(1)),$$(VIEWS_DIR)/%/check/top/$(1)_model.spef) $$(VIEWS_DIR)/%/evaporite_$(3).lib \
+    $$(VIEWS_DIR)/%/evaporite_func_ss.sdc $$(TIMING_LIBERTY_DIR)/libraries.txt $$(VIEW_TOP_SCRIPTS)
+	$$(VIEW_TOP_ENV) VIEW_SIDE=model VIEW_CORNER=$(2) VIEW_FIGURES=$$@ \
+	  VIEW_TOP_NETLIST=$$(VIEWS_DIR)/$$*/check/top/evaporite_top_$$(call view_top_driver,$(1)).v \
+	  VIEW_TOP_SPEF=$$(if $$(call view_top_wire,$(1)),$$(VIEWS_DIR)/$$*/check/top/$(1)_model.spef) \
+	  $$(STA) -no_init -exit flow/views_top.tcl > $$(@D)/top_model_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $$(@D)/top_model_$(1)_$(2).log; rm -f $$@; exit 1; }
+
+$$(VIEWS_DIR)/%/check/top_flat_$(1)_$(2).tsv: $$(VIEWS_DIR)/%/check/top/evaporite_top_$$(call view_top_driver,$(1)).v \
+    $$(VIEWS_DIR)/%/check/top/$(1)_$(2).spef $$(VIEWS_DIR)/%/evaporite.v $$(VIEWS_DIR)/%/evaporite_$(2).spef \
+    $$(VIEWS_DIR)/%/evaporite_func_ss.sdc $$(TIMING_LIBERTY_DIR)/libraries.txt $$(VIEW_TOP_SCRIPTS)
+	$$(VIEW_TOP_ENV) VIEW_SIDE=flat VIEW_CORNER=$(2) VIEW_FIGURES=$$@ \
+	  VIEW_TOP_NETLIST=$$(VIEWS_DIR)/$$*/check/top/evaporite_top_$$(call view_top_driver,$(1)).v \
+	  VIEW_TOP_SPEF=$$(VIEWS_DIR)/$$*/check/top/$(1)_$(2).spef \
+	  $$(STA) -no_init -exit flow/views_top.tcl > $$(@D)/top_flat_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $$(@D)/top_flat_$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach case,$(VIEW_TOP_CASES),$(eval $(call top_case,$(case),slow,ss))$(eval $(call top_case,$(case),fast,ff)))
 
 # The comparison itself, which fails on an arc off the block's timing by more than the tolerance, a flat slack off
 # final timing's by more than its own, parasitics other than final timing's, an unread view or an abstract that
 # leaves the keep-out blocked or the die open
 VIEW_CHECK_FILES := model_slow.tsv model_fast.tsv block_slow.tsv block_fast.tsv \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,final_$(mode)_$(corner).tsv flat_$(mode)_$(corner).tsv)) \
-  abstract.tsv top_model_slow.tsv top_model_fast.tsv top_flat_slow.tsv top_flat_fast.tsv
+  abstract.tsv $(foreach case,$(VIEW_TOP_CASES),$(foreach side,model flat,$(foreach corner,slow fast,\
+    top_$(side)_$(case)_$(corner).tsv)))
 VIEW_CHECK_TARGETS := $(foreach file,$(VIEW_CHECK_FILES),$(foreach stepping,$(VIEW_STEPPINGS),\
   $(VIEWS_DIR)/$(stepping)/check/$(file)))
 
@@ -235,7 +276,8 @@ $(addprefix views-check-,$(VIEW_STEPPINGS)): views-check-%: $(addprefix $(VIEWS_
 	$(PYTHON) flow/views_compare.py $(VIEWS_DIR)/$* --tolerance-ps $(VIEWS_TOLERANCE_PS) \
 	  --flat-tolerance-ps $(VIEWS_FLAT_TOLERANCE_PS) --final-spef $(view_timing_$*)/final.spef \
 	  --final-timing $(view_timing_$*)/timing.txt || status=1; \
-	$(PYTHON) flow/views_top.py compare $(VIEWS_DIR)/$*/check --optimism-ps $(VIEWS_TOP_OPTIMISM_PS) \
+	$(PYTHON) flow/views_top.py compare $(VIEWS_DIR)/$*/check --cases "$(VIEW_TOP_CASES)" \
+	  --range-cases "$(VIEW_TOP_RANGE_CASES)" --optimism-ps $(VIEWS_TOP_OPTIMISM_PS) \
 	  --pessimism-ps $(VIEWS_TOP_PESSIMISM_PS) || status=1; \
 	exit $$status
 

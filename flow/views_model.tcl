@@ -76,6 +76,40 @@ foreach clock [all_clocks] {
   }
 }
 
+# Early capacitance of each input
+# The kit's cells give their inputs a lower capacitance on early paths (their capacitance ranges), which a timer takes
+# for hold on the flat block. The writer gives a pin only the late capacitance of its net, so a chip's driver of the
+# pin was slower on the model than on the block and hold into the block read better. Each input with a net gets a
+# range from its net's early and late capacitance.
+set scene [sta::cmd_scene]
+set capacitance_ranges {}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  set net [sta::find_net $name]
+  if {$net eq "NULL" || $net eq ""} {
+    set net [sta::find_net [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL" || $net eq ""} {
+    continue
+  }
+  dict set capacitance_ranges $name [lmap min_max {min max} {
+    sta::capacitance_sta_ui [$net capacitance $scene $min_max]
+  }]
+}
+
+# Transition limit of the inputs
+# Every input gets the block's own limit as its max_transition, so that a chip's timer flags a pin edge beyond it. A
+# limit beyond the last transition becomes the tables' last point (A0's 160 ps), so that no table is read beyond its
+# points within the limit.
+set transition_limit [sta::max_slew_check_limit]
+if {!($transition_limit > 0.0 && $transition_limit < 1000.0)} {
+  error "unread transition limit $transition_limit ps of the block"
+}
+set load_transition [lindex $transitions end]
+if {$transition_limit > $load_transition} {
+  lappend transitions [format %g $transition_limit]
+}
+
 proc to_ps {seconds} {
   return [sta::time_sta_ui $seconds]
 }
@@ -245,10 +279,12 @@ set_input_transition 0 $check_ports
 # Clock-to-output at each load
 # The timer keeps the reduced parasitics of a net, with the load that it first saw, until the net's parasitics are
 # read again. So every other load than the constraints' is followed by a new reading of the output nets'
-# parasitics, which retimes the whole block. The loads are timed at the last clock transition, and a table's
-# other rows take the same load dependence from the arrivals that each clock transition gave at the constraints'
-# load.
-set reference_transition [lindex $transitions end]
+# parasitics, which retimes the whole block. The loads are timed at the last clock transition of the make's points,
+# and a table's other rows take the same load dependence from the arrivals that each clock transition gave at the
+# constraints' load.
+set reference_transition $load_transition
+# The edge loop leaves the clock pins at the tables' last point, which is not the reference on A0
+set_input_transition $reference_transition $clock_ports
 foreach load $loads {
   if {$load == $load_now} {
     continue
@@ -326,6 +362,7 @@ proc tree_group {indent pin group_type} {
 }
 
 set result {}
+set ranges_written 0
 set pin ""
 set group {}
 set depth 0
@@ -399,6 +436,25 @@ foreach line $lib_lines {
     if {[dict exists $output_groups $pin] && [regexp {^(\s*)capacitance : } $line -> indent]} {
       set line "${indent}capacitance : 0.0000;"
     }
+    if {$pin ne "" && ![dict exists $output_groups $pin] && [regexp {^(\s*)capacitance : ([0-9.]+);} $line -> indent late]} {
+      lappend result $line
+      if {![dict exists $capacitance_ranges $pin]} {
+        if {$late != 0.0} {
+          error "$pin has $late fF in the written model and no net in the block"
+        }
+      } else {
+        lassign [dict get $capacitance_ranges $pin] net_early net_late
+        if {abs($net_late - $late) > 0.001 || $net_early > $net_late} {
+          error "$pin has $late fF in the written model, its net $net_early to $net_late fF"
+        }
+        foreach edge {rise fall} {
+          lappend result [format "%s%s_capacitance_range(%.4f, %s);" $indent $edge $net_early $late]
+        }
+        incr ranges_written
+      }
+      lappend result [format "%smax_transition : %.1f;" $indent $transition_limit]
+      continue
+    }
     lappend result $line
     if {[regexp {^library \(} $line]} {
       lappend result "  /* Timed on the block with the constraints' OCV derates. Early clock-to-output times stand" \
@@ -435,4 +491,5 @@ foreach line $lib_lines {
 set out [open $lib_file w]
 puts -nonewline $out [join $result \n]
 close $out
-puts "Views at $corner_tag: model written to $lib_file"
+puts "Views at $corner_tag: model written to $lib_file, $ranges_written inputs with an early capacitance, inputs limited\
+  to $transition_limit ps"

@@ -1,6 +1,6 @@
-# The block's views in a small top, one corner a session: the model side reads the timing model, the flat side the
-# block's netlist with its parasitics. Both time func mode from the top's registers, with the same top constraints,
-# and write the worst setup and hold slack of each port register for flow/views_top.py.
+# The block's views in a small top, one corner and one case of the top a session: the model side reads the timing
+# model, the flat side the block's netlist with its parasitics. Both time func mode from the top's registers, with the
+# same top constraints, and write the worst setup and hold slack of each port register for flow/views_top.py.
 
 source flow/settings.tcl
 source flow/views_paths.tcl
@@ -39,6 +39,9 @@ if {$side eq "flat"} {
   # Only the top's own nets, from its ports and registers, go without parasitics
   set top_drivers [expr {[llength [get_ports -filter "direction == input"]] + [llength [get_cells -filter "ref_name == DFFHQNx1_ASAP7_75t_R"]]}]
   puts "Flat annotation: $unannotated unannotated and $partial partially unannotated drivers, $top_drivers top drivers"
+} elseif {$::env(VIEW_TOP_SPEF) ne ""} {
+  # The top's wires between its cells and the model's pins
+  read_spef $::env(VIEW_TOP_SPEF)
 }
 
 # The top's constraints: each clock on the block's clock pin and on the top's registers with one ideal edge, the
@@ -87,6 +90,17 @@ proc register_slack {option pin delay_type} {
   return $slack
 }
 
+# Largest late transition at the loads of a top net, which on the model side is the model's pin
+proc load_transition {net} {
+  set largest 0.0
+  foreach pin [sta::net_load_pins $net] {
+    foreach edge {rise fall} {
+      set largest [expr {max($largest, [get_property $pin slew_max_$edge])}]
+    }
+  }
+  return $largest
+}
+
 set out [open $figures_file w]
 puts $out "# The views in a top, $side at $corner_tag, by flow/views_top.tcl"
 set ports_file [file rootname $top_netlist].ports
@@ -107,6 +121,10 @@ foreach line [split [read $in] \n] {
   foreach delay_type {max min} {
     set checked [expr {$delay_type in [split $sides ,] ? "checked" : "unchecked"}]
     puts $out "port\t$port\t$delay_type\t[register_slack $option $pin $delay_type]\t$checked"
+  }
+  if {$direction eq "input"} {
+    set net [get_nets n_[regsub -all {[^A-Za-z0-9_]} $port _]]
+    puts $out "transition\t$port\t[format %.2f [load_transition $net]]"
   }
   incr count
 }

@@ -1,5 +1,5 @@
 """Views faults: a copy of a stepping's views with one model figure, one input's hold tables or one constraints budget
-moved by 10 ps."""
+moved by 10 ps, or one input's hold tables moved by 2 ps."""
 
 import os
 import pathlib
@@ -8,6 +8,8 @@ import shutil
 import sys
 
 MOVE_PS = 10.0
+# A move just over the optimism that the check of the views in a top allows
+SMALL_MOVE_PS = 2.0
 PORT = "rec_tdata[0]"
 # The model's setup table at the data and clock transition that the check compares in the table
 TRANSITION_PS = "30"
@@ -69,8 +71,8 @@ def move_budget(views):
     print(f"FAULT {path}: max input delay of {PORT} moved from {old:.4f} to {old + MOVE_PS:.4f} ps")
 
 
-def move_hold(views):
-    """Every hold figure of one input moved 10 ps lower, so that the model reads the port's hold 10 ps better."""
+def move_hold(views, move=MOVE_PS):
+    """Every hold figure of one input moved lower, so that the model reads the port's hold that much better."""
     path = views / "evaporite_ss.lib"
     lines = path.read_text().split("\n")
     pin_at = lines.index(f'    pin("{PORT}") {{')
@@ -81,7 +83,7 @@ def move_hold(views):
             for offset in range(1, 12):
                 line = lines[number + offset]
                 if line.strip().startswith("values("):
-                    rows = [[float(value) - MOVE_PS for value in row.split(",")]
+                    rows = [[float(value) - move for value in row.split(",")]
                             for row in re.findall(r'"([^"]+)"', line)]
                     values = ", ".join('"' + ", ".join(f"{value:.3f}" for value in row) + '"' for row in rows)
                     lines[number + offset] = re.sub(r"values\(.*\);", f"values({values});", line)
@@ -90,7 +92,7 @@ def move_hold(views):
     if moved != 2:
         sys.exit(f"{path}: {moved} hold tables at {PORT}, not a rise and a fall")
     path.write_text("\n".join(lines))
-    print(f"FAULT {path}: hold of {PORT} moved {MOVE_PS:.0f} ps lower in both tables")
+    print(f"FAULT {path}: hold of {PORT} moved {move:.0f} ps lower in both tables")
 
 
 def main():
@@ -98,7 +100,9 @@ def main():
     if not (source / "check").is_dir():
         sys.exit(f"{source} holds no checked views")
     copy_views(source, target)
-    {"model": move_model, "budget": move_budget, "hold": move_hold}[kind](target)
+    moves = {"model": move_model, "budget": move_budget, "hold": move_hold,
+             "hold_small": lambda views: move_hold(views, SMALL_MOVE_PS)}
+    moves[kind](target)
 
 
 if __name__ == "__main__":
