@@ -10,6 +10,8 @@ database that meets a tighter hold and transition target. A 900 MHz grade of
 the same RTL, outline and pins is laid out on its own (see "900 MHz grade").
 A compact derivative of the same RTL runs at 850 MHz on 90% of A0's die
 area (see "Compact derivative"). All four are signed off in release 1.2.
+B1 is a later stepping of B0 with a change to two registers, made as an ECO on
+B0's routed database (see "B1 stepping").
 
 Views
 -----
@@ -130,18 +132,67 @@ whose constraints derate cell delays must leave the block's cell out, for
 example with ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on
 ``evaporite``.
 
-In a top, a model reads hold at the block's inputs better than the flat block
-does, because the chip's driver sees the pin's whole net capacitance in the
-model and only its effective capacitance on the real net. With a register on
-every port and ideal clocks (*Hand-off views of A0 and B0*, section "Views in
-a top", run 51 on release 1.2's views), the model read hold up to 2.99 ps
-better on A0 and B0, 6.85 ps on the 900 MHz grade and 6.52 ps on the compact
-at SS, and up to 3.90 ps better at FF, where hold is signed off; setup agreed
-within 2.7 ps, the model the pessimistic side. Leave 7 ps of hold margin on
-paths into the block's inputs when timing with the models, or time the block
-flat with its netlist and parasitics. A driver stronger than the one of that
-trial hides more of a long net, so the margin is least certain on the long
-input nets (``scan_in[0]`` on the grade and ``ring_in_valid`` on the compact).
+Each input pin carries a capacitance range as well as its capacitance. The
+late value is the whole capacitance of the block's net under the pin, and the
+early value the same net with the early input capacitance of the cells on it,
+which a timer takes for hold on the flat block. A chip's timer that reads the
+range drives the pin on early paths as the flat block does. Without it, the
+model read hold into the block up to 6.85 ps better than the flat block (run
+51).
+
+Every input pin, the clock pins included, also has a ``max_transition`` equal
+to the block's transition limit: 110 ps on B0, B1, the 900 MHz grade and the
+compact, and 160 ps on A0, whose tables run to 160 ps for that reason. A chip
+must drive every input within that limit. Its timer flags a slower edge, and
+beyond the limit the tables are extrapolated and no longer follow the block.
+Note that the sign-off limits' port driver, a ``BUFx4``, does not meet 110 ps
+at SS at the end of 100 um of M4 on most data inputs (up to 145 ps on B0 and
+B1, 160 ps on the grade), and neither does a ``DFFHQNx1`` alone on a few long
+input nets (up to 149 ps on the grade). A ``BUFx16f`` on the same wire gives
+at most 103 ps.
+
+The models were timed against the flat block in a small top with ideal clocks
+(*Hand-off views of A0 and B0*, sections "Early capacitance of the inputs" to
+"Results in the top"). Each input was driven by a ``DFFHQNx1`` at the pin, and by a
+``BUFx4`` or a ``BUFx16f`` at the end of 100 um of M4, which also stood
+between each output and its capturing register. Within the limit, the model
+read a port's slack as follows against the flat block, on every level and at
+both corners (positive where the model reads better):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports and case
+     - Setup
+     - Hold
+   * - inputs, either buffer on 100 um of M4
+     - -0.11 to +0.33 ps
+     - -0.37 to +0.08 ps
+   * - inputs, ``DFFHQNx1`` at the pin
+     - -1.05 to +0.33 ps
+     - -0.42 to +0.90 ps
+   * - five long inputs of the grade, ``DFFHQNx1`` at the pin, FF
+     - -2.69 to -1.03 ps
+     - +1.33 to +2.37 ps
+   * - outputs into 100 um of M4
+     - -2.73 to +2.22 ps
+     - -2.31 to +2.31 ps
+   * - outputs into a register at the pin
+     - -0.10 to +0.07 ps
+     - -0.07 to +0.14 ps
+
+So the inputs meet the models' aim of at most 1 ps of optimism, but for a
+fast register right at the pin of a long, resistive input net, where the
+driver sees less than the net's capacitance. A ``BUFx16f`` right at a pin
+reads hold up to 1.10 ps better (the compact at SS). The outputs into a long
+wire do not meet it: the clock-to-output tables were timed with a lumped load
+at the pin, and a timer drives the wire from the model's pin with the table's
+slew, while the block's output cell drives its own port net and the wire in
+series. When timing with the models, keep every edge at the block's pins
+within the transition limit, and leave 2.5 ps of setup and hold margin on
+paths from the block's outputs through long wires, and 2.5 ps of hold margin
+on inputs whose driver stands right at the pin. Or time the block flat with
+its netlist and parasitics.
 
 The edge at the clock pin matters more than the data edges. A slower edge
 delays the whole tree: in the views rebuilt on release 1.1's databases, A0's
@@ -483,6 +534,51 @@ which sign-off and ``make b0-checks`` confirm against A0.
 For the chip, B0 differs from A0 in the cells on its data nets, its constraints
 and its views. The pins, the clock insertion and the static drop are the same.
 
+B1 stepping
+-----------
+
+B1 is B0 with two register changes, made as an ECO on B0's routed database
+(``make b1``, written to ``build/b1/6_b1.odb``). Its targets, pins, clock tree,
+macros, scan order and outline are B0's, and every cell that it keeps stands
+where it stands in B0. For the chip it differs from B0 in these ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0 and B0
+     - B1
+   * - ID (0x00)
+     - 0x45560001
+     - 0x45560002
+   * - FIRST_BIN (0x08)
+     - the latest record's first-bin latency; every accepted header restarts the measurement
+     - the largest first-bin latency since the statistics were cleared, one record followed at a time
+   * - Spare gates
+     - none
+     - 61 groups of INVx1, INVx2, NAND2x1, NOR2x1, AOI21x1, OAI22x1 and BUFx2 (RVT), inputs on a TIELOx1, outputs open
+   * - Views
+     - their own
+     - B1's own (``make views`` writes them beside B0's)
+
+Firmware tells B1 from the earlier steppings by its ID. Under load, B1's
+FIRST_BIN reads the slowest record that it measured, which for a record
+dealt to a busy lane is 100 cycles or more, where B0 reads the 6 cycles of
+the last record that found an idle lane. The rules for a clear and a core
+reset are in the interface (*Evaporite-ARE interface*, section "Registers").
+
+B1 signed off alone in run 55 (*B1 stepping* in the run records) with B0's
+targets: setup +44.6 ps at SS (B0 +54.8 ps, the new compare into FIRST_BIN
+being B1's worst path), hold +9.2 ps at FF, a worst data transition of
+100.9 ps, a static drop of 2.45% on VDD and 2.74% on VSS, 16,874.7 um2 of
+cells and 128.60 mW. Its pins, clock insertion and drop are B0's.
+
+The spare gates are named ``spare_gRR_CC_MASTER_0``, with one group within
+20 um of every cell of each lane, the parser and the control unit. A later
+change of logic can use them in the metal layers alone. A change that needs
+a register needs new base layers, since B1 has no spare flops. The spares
+add 40.0 um2 of cells and their leakage, and nothing else.
+
 900 MHz grade
 -------------
 
@@ -594,16 +690,17 @@ Open items
 ----------
 
 - Nothing is open in sign-off for A0, B0, the grade or the compact. All four
-  were signed off together in release 1.2 (run 50).
+  were signed off together in release 1.2 (run 50). B1 is signed off alone
+  (run 55) and has not yet been through a release run with the others.
 - Timing through the SRAM macros and the block's power rest on typical-only
   macro views and are estimates (see "Views").
 - The views are not part of the sign-off command's run, and no view has been
-  tried in a real chip. They were timed in a small top with a register at
-  each pin and ideal clocks (run 51), where the models read hold into the
-  block's inputs up to 6.85 ps better than the flat block (see "Timing
-  models"). ``make views-check`` compares the models with
-  the block at 21 ports of the four interfaces, at two transitions and three
-  loads. The clock-to-output tables add a load dependence and a clock-edge
+  tried in a real chip. The models were timed in a small top with ideal
+  clocks, where the outputs into a long wire read up to 2.31 ps better than
+  the flat block and the inputs within 0.90 ps, but for five long input nets
+  of the grade (see "Timing models"). ``make views-check`` compares the models
+  with the block at 21 ports of the four interfaces, at two transitions and
+  three loads. The clock-to-output tables add a load dependence and a clock-edge
   dependence that were each timed on one line of the table, and the models'
   clock-tree paths were not compared with the block.
 - No antenna check has been run on the block or at its pins, since the kit

@@ -341,6 +341,231 @@ the compact passed at ``7af143d``, in 28 minutes with 2 sessions side by side, a
 again with that commit's scripts equal run 50's byte for byte, but for the date line of the parasitics, which
 come from each run's own extraction.
 
+Early capacitance of the inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 58, the views trial of this change (scripts of commit ``eaa6288``), found the cause of run 51's hold optimism elsewhere than in the
+wire's shielding. The kit's cells give their inputs a capacitance range, and a timer takes the lower end on early
+paths: the ``INVx5`` at the end of the compact's ``ring_in_valid`` has 2.70 fF late and 1.93 fF early. The flat net
+therefore has 4.29 fF on hold paths and 5.06 fF on setup paths, while the model writer gives the pin the late 5.06 fF
+for both. Under the top's ``DFFHQNx1`` the timer reduces the flat net to a pi model of 0.57 fF, 0.26 kohm and 3.72 fF
+with an effective capacitance of 4.23 fF, so the wire hides only 0.06 fF of the 0.83 fF between model and flat.
+
+The pins-only trial of run 54 overshot for the same reason in reverse. At ``rec_tdata[3]`` (5.89 fF early, of which
+0.37 fF are the pin of its hold buffer) it gave the register 0.51 fF, and the model read hold at -90.91 ps against
+-31.90 ps flat. Of the 59 ps, 41.35 ps are the register's own delay (112.96 ps at 5.89 fF, 71.62 ps at 0.51 fF) and
+18.38 ps come from the hold table, whose data transition index fell from 82.9 to 27.9 ps (134.15 against 152.53 ps
+of hold).
+
+``flow/views_model.tcl`` now reads each input net's early and late capacitance in the model session and writes both
+as ``rise_capacitance_range`` and ``fall_capacitance_range`` beside the writer's ``capacitance``, which stays the late
+value. It stops if the writer's figure differs from the net's late capacitance by more than 0.001 fF. The tables are
+unchanged: the compact's new ``evaporite_ss.lib`` equals release 1.2's but for the 474 range lines, the 237
+``max_transition`` lines of the inputs (see below) and 16 table lines that differ by 0.001 ps in their last digit.
+
+Run 58, the views trial of this change (scripts of commit ``eaa6288``), then timed the models of every level in a small top that
+drives them as a chip may, measured the strong driver's residue and the outputs into a wire, and added B1. It ran in
+a scratch copy of the build over release 1.2's databases and final timing (run 50), and over B1's first database and
+final timing. The models were written again on every level. On A0, B0, the grade and the compact, the constraints
+views and the arc, flat and abstract results of the views check were kept from the release run's scripts, and only
+A0's were made again with this change's scripts. On B1 only the models, the func constraints view at SS (which the top
+reads for its period) and the top comparison were run, so ``make views-check`` itself was not run on B1.
+
+Drivers and transition limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip must drive the block's inputs within the block's transition limit, and the tables end there, so the top's
+drivers were chosen to stay inside it. Each input of the top is driven in three cases, each a session of its own at
+each corner:
+
+=================  ==========================================================================================
+Case               Driver of each input
+=================  ==========================================================================================
+``register``       the launching ``DFFHQNx1`` at the block's pin
+``weak_wire``      a ``BUFx4_ASAP7_75t_R`` after the register, the port driver of the sign-off limits, at the
+                   end of 100 um of M4
+``strong_wire``    a ``BUFx16f_ASAP7_75t_R`` after the register, at the end of 100 um of M4
+=================  ==========================================================================================
+
+The wire takes M4's 20.31 ohm and 0.1894 fF per um from the platform's RC settings, which the layout flow sources
+for its estimates, and is 2.03 kohm and 18.94 fF in ten pi sections. It also stands between each output and its
+capturing register in the two wire cases. The model's side reads the wires alone, and the flat side joins each wire
+to the block's port net at the block's pin. The ``DFFHQNx1`` on 100 um of wire of the earlier trial is gone: its edge
+reached the pin at 305 ps at SS, far beyond the limit.
+
+Every session now writes the slowest edge at the loads of each input net, which on the model's side is the model's
+pin. ``flow/views_model.tcl`` gives every input pin a ``max_transition`` equal to the transition limit that the
+stepping's constraints set (``sta::max_slew_check_limit`` in the model session), 110 ps on B0, B1, the grade and the
+compact and 160 ps on A0. A0's limit lies beyond the tables' last point, so its tables get a sixth point at 160 ps,
+and the loads are still timed with the 110 ps clock edge. The comparison fails where a pin's edge in the top is
+slower than its ``max_transition``, except in the ``register`` and ``weak_wire`` cases, where such a port is listed
+and left out, as a chip's timer flags it. The libraries read back in openroad, sta and Yosys without a warning, and
+the views check's model sessions read them. The sign-off command's checks read no hand-off view (no check of its list does, and the
+configurations name none), so none of them was run for this.
+
+The slowest edge at a model's pin over all levels, and the inputs beyond their limit:
+
+===============  =======  ===================================  =======  =================
+Case             SS (ps)  Inputs beyond, SS                    FF (ps)  Inputs beyond, FF
+===============  =======  ===================================  =======  =================
+``register``     148.7    grade 9, B0 1, B1 1                  63.8     none
+``weak_wire``    160.4    grade 103, compact 85, B0 and B1 80  111.4    grade 3
+``strong_wire``  102.6    none                                 92.9     none
+===============  =======  ===================================  =======  =================
+
+So only the ``BUFx16f`` keeps every pin within the limit on 100 um of wire. The sign-off limits' ``BUFx4`` gives most
+data inputs an edge of 110 to 145 ps at SS through that wire (``ring_rst_n`` 144.75 ps, ``scan_in[0]`` 138.53 ps on
+B1), so a chip must keep such a driver closer to the pin or buffer the net. The ports beyond the limit are listed
+by the check and were not compared.
+
+The strong driver at the pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier trial's ``buffer`` case, a ``BUFx16f`` right at the pin, read hold 1.10 ps better than flat on the
+compact at SS (``rec_tdata[3]``). The path shows where it comes from::
+
+   flat   drive_rec_tdata_3_/Y   Pi model C2=1.096 Rpi=0.406 C1=4.796, Ceff=5.221   34.296 ps, slew 14.426 ps
+   model  drive_rec_tdata_3_/Y   5.885 fF lumped                                    34.610 ps, slew 14.599 ps
+
+The buffer sees 0.66 fF less of the real net than of the lumped pin, which is 0.31 ps of delay and a sharper edge.
+The rest is the block's own net, which the flat side reaches through the driver's waveform and the model's table
+through an ideal ramp at the port. We tried the cause fix that the earlier record named: the early capacitance of
+each pin set to the effective capacitance under a ``BUFx16f``, read from the flat top's delay calculation and written
+into the compact's SS model by hand. It closes the strong driver and opens the weak one:
+
+=======================  ============================  ===================
+Compact at SS, hold      Early capacitance of the net  Under a ``BUFx16f``
+=======================  ============================  ===================
+``BUFx16f`` at the pin   -0.07 to +1.10 ps             -0.07 to +0.57 ps
+``DFFHQNx1`` at the pin  -0.42 to +0.71 ps             -6.09 to +0.27 ps
+=======================  ============================  ===================
+
+The register, like any weak driver, sees nearly the whole net, and its pin then reads hold up to 6.09 ps worse than
+flat, 18 ports beyond the 2 ps of pessimism. Its cost on the ``BUFx4`` at the end of the wire was not measured. No
+single capacitance serves both drivers at the pin, so the models keep the net's early capacitance, which is right for
+a weak driver. The strong driver at the pin is therefore left out of the check's cases, and its residue of 1.10 ps
+is listed as a miss. On the long top net the wire's resistance stands between any driver and the pin, and both
+drivers read hold at the inputs within 0.08 ps better than flat (see the results).
+
+Outputs into a wire
+~~~~~~~~~~~~~~~~~~~
+
+The outputs are timed in the two wire cases, where each output drives 100 um of wire and then the capturing
+register. The earlier trial read them up to 1.64 ps better on hold at SS (``cod_tdata[88]``) and 1.25 ps better on
+setup at FF (``cod_tdata[61]``). The path of ``cod_tdata[88]`` at SS (min)::
+
+   flat   output24953/Y (BUFx3)  Pi model C2=2.390 Rpi=1.178 C1=18.157, Ceff=12.811   D at 422.417 ps, slew 111.9 ps
+   model  u_block/cod_tdata[88]  Pi model C2=3.308 Rpi=1.005 C1=16.077, Ceff=15.244   D at 424.262 ps, slew 106.1 ps
+
+On the flat block the output buffer drives the block's port net and the wire in series and sees 12.81 of 20.55 fF.
+The model's clock-to-output table was timed with a lumped load at the port, and the timer drives the wire from the
+model's pin with the table's own slew (96 ps at the port, against the buffer's 89 ps at its output), so it sees
+15.24 fF and takes the port net's resistance into the table rather than in series with the wire. The model's
+arrival at the register comes 1.85 ps later at SS. At FF the same reduction goes the other way on setup. This is the
+lumped load of a boundary model and not a figure of the tables, whose clock-to-output arcs the views check reads
+within 0.33 ps of the block at every compared load (the compact at SS, 30 fF). A fix would need the output's drive at the cell inside the block rather than at the port (a
+current-source output model, which the model writer does not give), and was not tried. The figures are listed below.
+
+Results in the top
+~~~~~~~~~~~~~~~~~~
+
+Model less flat, the range over the compared ports of each level, case and corner (ps, positive where the model reads
+better). "Before" is release 1.2's models (run 50) in the same tops. Only the inputs' hold differs between them: the
+setup and output slacks of the two models agree within 0.001 ps, but for A0's ``ring_rst_n`` at SS behind the
+``BUFx4`` (0.37 ps), whose 145 ps edge the tables now reach. B1 has no release model. A first trial of A0's new
+models gave every output 9 to 10 ps of extra delay, because the loads were timed with the 160 ps clock edge that the
+new last point had left on the clock pins. The model session now sets the clock edge back to 110 ps before the loads,
+and the figures below are from the models written after that.
+
+=======  ===============  ======  ==============  ===================  ==================  ==============  ==============  ================
+Level    Case             Corner  Inputs, setup   Inputs, hold before  Inputs, hold after  Outputs, setup  Outputs, hold   Slowest pin edge
+=======  ===============  ======  ==============  ===================  ==================  ==============  ==============  ================
+A0       ``register``     SS      -0.85 to +0.19  +1.25 to +2.99       -0.15 to +0.83      -0.10 to +0.04  -0.04 to +0.14  116.5
+A0       ``register``     FF      -0.93 to +0.31  +0.45 to +1.38       -0.26 to +0.84      -0.05 to +0.02  -0.01 to +0.07  50.4
+A0       ``weak_wire``    SS      -0.11 to +0.11  +0.40 to +0.66       -0.03 to +0.08      -2.73 to -1.36  +1.25 to +2.31  144.8
+A0       ``weak_wire``    FF      -0.01 to +0.28  +0.08 to +0.46       -0.20 to +0.00      -1.19 to +0.83  -1.66 to +0.61  98.8
+A0       ``strong_wire``  SS      -0.03 to +0.30  +0.05 to +0.54       -0.25 to +0.02      -2.73 to -1.36  +1.25 to +2.31  90.8
+A0       ``strong_wire``  FF      -0.00 to +0.21  +0.12 to +0.41       -0.22 to +0.00      -1.19 to +0.83  -1.66 to +0.61  81.6
+B0       ``register``     SS      -0.85 to +0.19  +1.25 to +2.99       -0.19 to +0.83      -0.10 to +0.04  -0.04 to +0.14  116.5 (1 over)
+B0       ``register``     FF      -0.93 to +0.27  +0.44 to +1.38       -0.26 to +0.84      -0.05 to +0.02  -0.01 to +0.07  50.4
+B0       ``weak_wire``    SS      -0.05 to +0.01  +0.46 to +0.62       -0.02 to +0.02      -2.73 to -1.36  +1.25 to +2.31  144.8 (80 over)
+B0       ``weak_wire``    FF      -0.01 to +0.28  +0.09 to +0.46       -0.20 to +0.00      -1.19 to +0.83  -1.66 to +0.61  98.7
+B0       ``strong_wire``  SS      -0.03 to +0.33  +0.00 to +0.54       -0.28 to +0.02      -2.73 to -1.36  +1.25 to +2.31  90.8
+B0       ``strong_wire``  FF      -0.01 to +0.21  +0.09 to +0.41       -0.22 to +0.00      -1.19 to +0.83  -1.66 to +0.61  81.6
+B1       ``register``     SS      -0.85 to +0.19  --                   -0.19 to +0.83      -0.10 to +0.04  -0.04 to +0.14  116.5 (1 over)
+B1       ``register``     FF      -0.93 to +0.27  --                   -0.26 to +0.84      -0.05 to +0.02  -0.01 to +0.07  50.4
+B1       ``weak_wire``    SS      -0.05 to +0.01  --                   -0.02 to +0.02      -2.73 to -1.36  +1.25 to +2.31  144.8 (80 over)
+B1       ``weak_wire``    FF      -0.01 to +0.28  --                   -0.20 to +0.00      -1.19 to +0.83  -1.66 to +0.61  98.7
+B1       ``strong_wire``  SS      -0.03 to +0.33  --                   -0.28 to +0.01      -2.73 to -1.36  +1.25 to +2.31  90.8
+B1       ``strong_wire``  FF      -0.01 to +0.20  --                   -0.22 to +0.00      -1.19 to +0.83  -1.66 to +0.61  81.6
+Grade    ``register``     SS      -0.91 to +0.17  +1.23 to +2.93       -0.24 to +0.82      -0.07 to +0.07  -0.07 to +0.13  148.7 (9 over)
+Grade    ``register``     FF      -2.69 to +0.31  +0.45 to +3.90       -0.25 to +2.37      -0.05 to +0.03  -0.01 to +0.07  63.8
+Grade    ``weak_wire``    SS      -0.04 to +0.07  +0.42 to +0.65       -0.07 to +0.03      -2.54 to -0.92  +0.43 to +1.88  160.4 (103 over)
+Grade    ``weak_wire``    FF      +0.01 to +0.23  +0.09 to +2.05       -0.21 to -0.01      -0.82 to +2.22  -2.31 to +0.34  111.4 (3 over)
+Grade    ``strong_wire``  SS      -0.07 to +0.33  +0.05 to +2.25       -0.35 to +0.03      -2.54 to -0.92  +0.43 to +1.88  102.6
+Grade    ``strong_wire``  FF      +0.00 to +0.29  +0.04 to +1.89       -0.25 to -0.00      -0.82 to +2.22  -2.31 to +0.34  92.9
+Compact  ``register``     SS      -0.82 to +0.21  +1.31 to +6.52       -0.42 to +0.71      -0.08 to +0.04  -0.07 to +0.12  100.8
+Compact  ``register``     FF      -0.66 to +0.33  +0.42 to +3.18       -0.28 to +0.61      -0.03 to +0.02  -0.01 to +0.04  43.9
+Compact  ``weak_wire``    SS      -0.03 to +0.00  +0.46 to +0.61       -0.02 to +0.02      -2.21 to -1.29  +0.80 to +1.64  137.2 (85 over)
+Compact  ``weak_wire``    FF      +0.00 to +0.19  +0.10 to +1.73       -0.18 to -0.00      -0.40 to +1.25  -1.63 to -0.12  92.7
+Compact  ``strong_wire``  SS      -0.03 to +0.33  +0.04 to +2.02       -0.37 to +0.01      -2.21 to -1.29  +0.80 to +1.64  85.2
+Compact  ``strong_wire``  FF      -0.00 to +0.31  +0.03 to +1.67       -0.32 to +0.00      -0.40 to +1.25  -1.63 to -0.12  76.1
+=======  ===============  ======  ==============  ===================  ==================  ==============  ==============  ================
+
+The early capacitance and the limits close the inputs on the long top net: with either buffer on the wire their hold
+reads at most 0.08 ps better than flat on every level and corner, and their setup at most 0.11 ps worse. With the
+register at the pin the inputs read hold at most 0.90 ps better and setup at most 1.05 ps worse, but for five long
+input nets of the grade at FF (``rec_tdata[1]``, ``[6]``, ``[7]``, ``scan_in[9]``, ``[15]``). ``rec_tdata[1]`` runs
+860 ohm and 7.7 fF from the pin to its one load, and the fast register sees only part of it, a shielding that the
+net's early capacitance cannot give. On the wire the same ports read within 0.1 ps. The misses, which the views check
+lists and fails on:
+
+======================================  ================================================  ==================================
+Miss                                    Worst figure                                      Others
+======================================  ================================================  ==================================
+outputs into the wire, hold at SS       +2.31 ps (A0, B0, B1, ``scan_out[13]``)           grade +1.88, compact +1.64
+outputs into the wire, setup at FF      +2.22 ps (grade)                                  compact +1.25, A0, B0, B1 +0.83
+outputs into the wire, setup at SS      -2.73 ps (A0, B0, B1)                             grade -2.54, compact -2.21
+outputs into the wire, hold at FF       -2.31 ps (grade)                                  A0, B0, B1 -1.66, compact -1.63
+``DFFHQNx1`` at the pin, grade at FF    hold +2.37 ps, setup -2.69 ps (``rec_tdata[1]``)  4 more inputs, hold +1.33 to +2.31
+``BUFx16f`` at the pin (no check case)  hold +1.10 ps (compact at SS, ``rec_tdata[3]``)   other levels not timed
+======================================  ================================================  ==================================
+
+With 1 ps of optimism and 2 ps of pessimism allowed, the top comparison fails on every level: on 376 port slacks of
+A0, B0 and B1 each, 232 of the grade and 160 of the compact, all of them outputs into the wire, and on 8 of the grade's
+register case. It lists 81 to 115 inputs beyond their limit on B0, B1, the grade and the compact, none on A0. The
+rest of the views check passed on A0, B0, the grade and the compact (1,072 arcs within 0.53, 0.53, 1.18 and 0.91 ps),
+with its abstract, flat and parasitics checks. The pessimism bound stays at 2 ps: within the limits the inputs read
+at most 1.05 ps worse than flat, and only the outputs into the wire and the grade's five nets go beyond it.
+
+The faults were run through make on A0 (``make fault-view_hold fault-view_hold_small``, each with the views check's
+make given the scratch build's held layout files, so that it could not remake a layout). Both were caught, and each
+added its lines to the 376 of the unchanged views::
+
+   FAULT build/faults/view_hold/views/a0/evaporite_ss.lib: hold of rec_tdata[0] moved 10 ps lower in both tables
+   FAIL ss register: rec_tdata[0] min slack -108.57 ps on the model, -118.50 ps flat
+   FAIL ss weak_wire: rec_tdata[0] min slack -29.85 ps on the model, -39.86 ps flat
+   FAIL ss strong_wire: rec_tdata[0] min slack -48.70 ps on the model, -58.65 ps flat
+
+   FAULT build/faults/view_hold_small/views/a0/evaporite_ss.lib: hold of rec_tdata[0] moved 2 ps lower in both tables
+   FAIL ss register: rec_tdata[0] min slack -116.57 ps on the model, -118.50 ps flat
+   FAIL ss weak_wire: rec_tdata[0] min slack -37.85 ps on the model, -39.86 ps flat
+   FAIL ss strong_wire: rec_tdata[0] min slack -56.70 ps on the model, -58.65 ps flat
+
+``view_hold`` also failed the arc check on the eight moved hold figures (``FAIL ss: rec_tdata[0] hold fall at
+30ps/30ps model 194.45 ps, block 204.45 ps`` and the like). Each fault took about 28 seconds.
+
+B1's stepping is in ``flow/views.mk`` beside B0's, from ``6_b1.odb``, ``6_b1.def`` and B1's final timing
+(``build/b1/timing``) with B0's constraints. In the trial its models and top comparison came from a copy of B1's
+first database and final timing, and they read as B0's do in the table.
+
+Sessions of the trial
+~~~~~~~~~~~~~~~~~~~~~
+
+Every session ran with one thread, at most four side by side, on a machine shared with other runs. A model session
+took 10 to 12 minutes, a flat session of the top 3 to 5 minutes and 1.5 GB, and a model session of the top 10 to 20
+seconds. The five levels took 90 minutes of such slots from the first model session to the last comparison.
+
 Run times
 ~~~~~~~~~
 
@@ -354,10 +579,10 @@ fault took about 50 seconds.
 Still not checked
 ~~~~~~~~~~~~~~~~~
 
-* No view has been used in a real chip. The top of run 51 has registers at the pins and ideal clocks; a
-  chip's own tree, its wires to the pins and its drivers were not modelled. A driver stronger than the
-  top's ``DFFHQNx1`` sees less of a long net's capacitance, so the model's hold optimism can exceed what run
-  51 found on such a net. A chip-level reading of a model with a constraints view would also differ from the
+* No view has been used in a real chip. The top has ideal clocks, and its drivers and wire are the three
+  cases above; a chip's own tree and other wire lengths were not modelled. The outputs into a long wire read up
+  to 2.31 ps better than flat (see "Results in the top"), and a ``BUFx16f`` right at a pin 1.10 ps better on hold at the
+  inputs. A chip-level reading of a model with a constraints view would also differ from the
   block by the driving cell's delay, which a timer computes into the model's pin capacitance rather than
   into the block's clock net: 23.66 ps against 28.45 ps (late, SS) for the ``BUFx4`` on ``clk``.
 * The clock-to-output tables' entries away from the 110 ps clock edge and away from 10 fF are sums of two

@@ -34,6 +34,14 @@ and 2026-12-21, and its figures were read as follows:
   compact's run 39 (*Hand-off views of A0 and B0*, section "Views in a top"). Runs 53 and 54, the
   first trial and the early-load trial on the compact's views, were made before run 51 while run 50
   was building; they are numbered after it because the table was already written up to 52.
+* Run 55 is the B1 stepping, an ECO on release 1.2's B0 database (*B1 stepping*), and gives sign-off's
+  reading; run 56 is B1's own checks and their faults on it.
+* Run 57 rebuilt the compact's run 38 and replayed the route stage of runs 38 and 39 from their
+  clock-tree databases (*Compact derivative*, section "Setup lost in run 39"), in final timing.
+* Run 58 wrote the hand-off views of every level again with early input capacitance and timed them in
+  a small top with three drivers (*Hand-off views of A0 and B0*, section "Early capacitance of the
+  inputs").
+* Run 59 is CI on a clean clone with B1's bench in it.
 
 Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
 enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
@@ -120,6 +128,19 @@ Runs       Commit                      Notes
                                        capacitance range of the pins alone, a change of
                                        ``flow/views_model.tcl`` that was tried uncommitted and
                                        dropped; the top timed with them
+55         ``63707a5``, ``dbf2bd4``    ``make b1-gds b1-design`` in the main build with the
+                                       session of ``63707a5``, then ``signoff run
+                                       signoff/evaporite_b1.toml --record`` at ``dbf2bd4``,
+                                       8 threads
+56         ``4828d89``                 ``make b1-checks b1-check-faults`` on run 55, 4 threads
+57         ``8e26be7``, ``4dcccfc``    ``make compact-gds`` from a clean clone of ``8e26be7``, 4
+                                       threads, and route-stage replays with trial copies of the
+                                       repair, 1 thread; recorded as ``ff56ce1``
+58         ``eaa6288``                 ``make views views-check`` and the view faults in a scratch
+                                       copy of run 50's build and of run 55's B1, with the scripts
+                                       then uncommitted and committed as ``eaa6288``, 4 threads
+59         ``f99cd2e``                 ``.ci/run`` on a clean clone with an empty HOME and PATH
+                                       alone, beside run 58
 =========  ==========================  ==========================================================
 
 In run 21 the kernel killed A0's sign-off for memory after its crossings check, and B0's passed and
@@ -200,4 +221,9 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 52     10           views      --          --        --          --         --        --         compact views check with the top comparison: pass; the view_hold fault caught
 53     10           views      --          --        --          --         --        --         first top trial: port nets unannotated flat, outputs 11 ps and inputs up to 57 ps apart
 54     10           views      --          --        --          --         --        --         early load of the pins alone: hold up to 59 ps pessimistic at SS; not kept
+55     13           sign-off   +44.6       0         +9.2        --         0         --         B1 ECO on B0: 97 patch cells, 39 removed, 488 spares; SIGNOFF PASS, figures recorded
+56     13           checks     --          --        --          --         --        --         B1 own checks pass: 180 cells changed without spares, none moved; 9 of 9 faults caught
+57     12           final      +42.53      0         +9.78       --         0         --         compact: 11 ps hold margin at the route stage only keeps run 38's setup (trial A)
+58     10           views      --          --        --          --         --        --         early input capacitance: inputs within 0.08 ps on a long wire; outputs into it up to 2.31 ps better
+59     --           CI         --          --        --          --         --        --         two streams with B1's bench: 842 s beside run 58
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================

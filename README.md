@@ -7,7 +7,8 @@ and reference windows on two AXI4-Stream inputs, codes every base against the
 reference with adaptive contexts at one bin per lane per cycle, and sends
 lane-tagged coded records out on a 128-bit AXI4-Stream. It is built flat in
 ASAP7 at 850 MHz with 18 SRAM macros, and in a 900 MHz grade for the
-high-end card.
+high-end card. B1, a later stepping, changes two registers by an ECO on B0's
+routed database and carries spare gates.
 
 ![Routed layout of A0](doc/layout.png)
 
@@ -30,39 +31,49 @@ the compact's as in its layout run 39, whose figures were recorded with
 `--record`. The RTL is frozen (see the specification, section "RTL freeze").
 
 The compact derivative, `evaporite-compact`, is A0's RTL at 850 MHz on 90%
-of A0's die (32,487 um2 in run 50) with B0's electrical targets. The hand-off views of
-every level carry their constraints on the clock ports and models over input
-transition and load. Since the release, `make views-check` also times the
-models in a small top against the flat block (run 51 on run 50's views and
-run 52 on the compact's run 39, both at `7af143d`): setup agrees within
-2.7 ps, and the models read hold into the block's inputs up to 6.85 ps better
-than the flat block, inside the 7 ps that the integration notes give a chip
-as a margin.
+of A0's die (32,487 um2 in run 50) with B0's electrical targets.
 
-| Target | Specification | A0 (850 MHz) | B0 | 900 MHz grade | Compact | Measured by |
-|---|---|---|---|---|---|---|
-| Clock | A0, B0 and compact 850 MHz (1.176 ns), grade 900 MHz (1.1111 ns); SS 0.63 V 100 C with 5% OCV | setup +55.5 ps at SS, hold +6.7 ps at FF, both modes | setup +54.8 ps, hold +9.2 ps with 10 ps of uncertainty | setup +43.6 ps, hold +7.0 ps with 10 ps of uncertainty | setup +27.5 ps, hold +9.6 ps with 10 ps of uncertainty | sign-off slack |
-| Uncertainty | 35 ps setup; hold 5 ps (A0), 10 ps (B0, grade, compact) | applied in both modes | applied | applied | applied | sign-off sdc |
-| Maximum transition | 160 ps (A0), 110 ps (B0, grade, compact) | worst data slew 116.4 ps at SS | 100.9 ps | 90.7 ps | 81.7 ps | sign-off electrical |
-| Static IR drop | at most 3% per rail | 2.45% VDD, 2.74% VSS | 2.45%, 2.74% | 2.60%, 2.92% | 2.10%, 2.88% | sign-off ir |
-| Sustained throughput | at least 7.5 bins per cycle | 7.588, 6.45 Gbins/s | same RTL | 7.588, 6.83 Gbins/s | 7.588, 6.45 Gbins/s | bench `workload` |
-| First bin after acceptance | at most 7 cycles | 6 at every start offset | same RTL | same RTL | 6 | bench `latency_offsets` |
-| Flush latency | within F = 10 + 8 x (4 + ceil(M / 16)) | 43 cycles (F = 90 for that case; 2,826 for the longest record) | same RTL | same RTL | 43 cycles | bench `latency_flush` |
-| Size | about 51,000 cells, corrected to 77,000 | 76,600 cells at synthesis | 1,388 cells added or resized | 78,525 cells at synthesis | 76,811 cells at synthesis | sign-off size, `make b0` |
-| Outline | 1.6:1 at 54% starting utilization; compact at most 32,490 um2 | 234.5 x 146.9 um core, 53.8%, die 36,105 um2 | frozen | A0's outline, 54.5% | 223.6 x 138.2 um core, 61.9%, die 32,487 um2 | `check_floorplan`, sign-off goals |
-| SLVT share | at most 28% of cells | 4.52% | 4.46% | 4.33% | 3.30% | `make targets`, `make b0-checks` |
-| Hold buffers | under 10% of cell area | 1.22% | 1.74% | 1.67% | 1.75% | `make targets`, `make b0-checks` |
-| Clock tree | skew at most 5% of the period, insertion at most a third | clk skew 42.8 ps and insertion 305.2 ps at SS (24.2 and 165.1 ps at FF) | frozen | skew 55.4 ps (bound 55.6) and insertion 299.6 ps at SS (34.5 and 166.2 ps at FF) | skew 49.2 ps (bound 58.8) and insertion 292.0 ps at SS (31.9 and 158.2 ps at FF) | `make targets` |
-| Signal layers | M1 to M7, M8/M9 power | met | met | met | met | `check_floorplan`, sign-off routing |
-| Scan | 16 chains, clock gating | 16 chains of 1,687 to 1,688 flops, 983 clock gates on scan_en; every chain shifts | scan order as in A0; every chain shifts | 16 chains, every chain shifts | 16 chains, every chain shifts | `check_floorplan`, `make scan-shift`, `make b0-frozen` |
-| Timing exceptions | each with a reason, none a blanket | 13 over 4,269 endpoints, the shift mode's hold exception narrowed to 51 pins | same | same | same | sign-off exceptions, `make shift-exceptions` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | same RTL | same RTL | same RTL | sign-off mutants |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | same RTL | same RTL | same RTL | sign-off coverage |
-| B0 ECO | at most 2,500 cells added or resized, 1% moved, setup at SS not negative | -- | 1,149 added, 239 resized, 15 moved; setup +54.8 ps | -- | -- | `make b0`, `make b0-frozen`, sign-off goals and frozen |
-| B0 proof | B0 equal to A0 | -- | equal, register by register with scan | -- | -- | `make b0-equivalence`, sign-off equiv |
-| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | flat timing with the views' SDC within 0.001 ps of final timing; 1,072 model arcs within 0.53 ps | the same, within 0.53 ps | the same, within 1.18 ps | the same, within 0.91 ps | `make views`, `make views-check` |
+**Since release 1.2 (release 1.3 in progress, not yet signed off as a
+release).** The B1 stepping, `evaporite-b1`, is B0 with FIRST_BIN holding the
+largest first-bin latency and ID 0x45560002, made as an ECO on B0's routed
+database with 488 spare cells. It has SIGNOFF PASS alone (run 55: B1 built in
+the main build with the scripts of `63707a5` from release 1.2's B0, signed off
+with `--record` at `dbf2bd4`, 29 checks), and its own checks passed with all
+nine of their faults caught (run 56). The hand-off models now carry early
+input capacitance and the block's transition limit (run 58, scripts of
+`eaa6288`); in a small top their inputs read within 0.08 ps of the flat block
+behind a weak or strong driver on 100 um of wire, but outputs into that wire
+read up to 2.31 ps better, so `make views-check` fails on every level as a
+listed miss (see *Open items* below). Release 1.3, the five levels in one
+clean-checkout run, has not been run. The B1 column below comes from runs 55
+and 56; the other columns are release 1.2's (run 50).
 
-Every column comes from the release run (run 50 at commit `67d5764`):
+| Target | Specification | A0 (850 MHz) | B0 | B1 | 900 MHz grade | Compact | Measured by |
+|---|---|---|---|---|---|---|---|
+| Clock | A0, B0, B1 and compact 850 MHz (1.176 ns), grade 900 MHz (1.1111 ns); SS 0.63 V 100 C with 5% OCV | setup +55.5 ps at SS, hold +6.7 ps at FF, both modes | setup +54.8 ps, hold +9.2 ps with 10 ps of uncertainty | setup +44.6 ps, hold +9.2 ps with 10 ps of uncertainty | setup +43.6 ps, hold +7.0 ps with 10 ps of uncertainty | setup +27.5 ps, hold +9.6 ps with 10 ps of uncertainty | sign-off slack |
+| Uncertainty | 35 ps setup; hold 5 ps (A0), 10 ps (B0, B1, grade, compact) | applied in both modes | applied | applied | applied | applied | sign-off sdc |
+| Maximum transition | 160 ps (A0), 110 ps (B0, B1, grade, compact) | worst data slew 116.4 ps at SS | 100.9 ps | 100.9 ps | 90.7 ps | 81.7 ps | sign-off electrical |
+| Static IR drop | at most 3% per rail | 2.45% VDD, 2.74% VSS | 2.45%, 2.74% | 2.45%, 2.74% | 2.60%, 2.92% | 2.10%, 2.88% | sign-off ir |
+| Sustained throughput | at least 7.5 bins per cycle | 7.588, 6.45 Gbins/s | same RTL | 7.588 on B1's RTL | 7.588, 6.83 Gbins/s | 7.588, 6.45 Gbins/s | bench `workload` |
+| First bin after acceptance | at most 7 cycles | 6 at every start offset | same RTL | 6 at every start offset; FIRST_BIN holds 66 for a record behind a busy lane | same RTL | 6 | bench `latency_offsets` |
+| Flush latency | within F = 10 + 8 x (4 + ceil(M / 16)) | 43 cycles (F = 90 for that case; 2,826 for the longest record) | same RTL | 43 cycles | same RTL | 43 cycles | bench `latency_flush` |
+| Size | about 51,000 cells, corrected to 77,000 | 76,600 cells at synthesis | 1,388 cells added or resized | 97 patch cells and 44 buffers added, 39 removed, none resized (180 of 300); 488 spare cells | 78,525 cells at synthesis | 76,811 cells at synthesis | sign-off size, `make b0` |
+| Outline | 1.6:1 at 54% starting utilization; compact at most 32,490 um2 | 234.5 x 146.9 um core, 53.8%, die 36,105 um2 | frozen | frozen | A0's outline, 54.5% | 223.6 x 138.2 um core, 61.9%, die 32,487 um2 | `check_floorplan`, sign-off goals |
+| SLVT share | at most 28% of cells | 4.52% | 4.46% | 4.45% | 4.33% | 3.30% | `make targets`, `make b0-checks`, `make b1-checks` |
+| Hold buffers | under 10% of cell area | 1.22% | 1.74% | 1.74% | 1.67% | 1.75% | `make targets`, `make b0-checks`, `make b1-checks` |
+| Clock tree | skew at most 5% of the period, insertion at most a third | clk skew 42.8 ps and insertion 305.2 ps at SS (24.2 and 165.1 ps at FF) | frozen | frozen; every register on B0's clock net | skew 55.4 ps (bound 55.6) and insertion 299.6 ps at SS (34.5 and 166.2 ps at FF) | skew 49.2 ps (bound 58.8) and insertion 292.0 ps at SS (31.9 and 158.2 ps at FF) | `make targets` |
+| Signal layers | M1 to M7, M8/M9 power | met | met | met | met | met | `check_floorplan`, sign-off routing |
+| Scan | 16 chains, clock gating | 16 chains of 1,687 to 1,688 flops, 983 clock gates on scan_en; every chain shifts | scan order as in A0; every chain shifts | scan order as in B0; every chain shifts; equal to B0 in shift | 16 chains, every chain shifts | 16 chains, every chain shifts | `check_floorplan`, `make scan-shift`, `make b0-frozen` |
+| Timing exceptions | each with a reason, none a blanket | 13 over 4,269 endpoints, the shift mode's hold exception narrowed to 51 pins | same | same | same | same | sign-off exceptions, `make shift-exceptions` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | same RTL | 27 of 30, 20 of 20 on B1's RTL | same RTL | same RTL | sign-off mutants |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | same RTL | 100% lines, 99.6% branches on B1's RTL | same RTL | same RTL | sign-off coverage |
+| B0 ECO | at most 2,500 cells added or resized, 1% moved, setup at SS not negative | -- | 1,149 added, 239 resized, 15 moved; setup +54.8 ps | -- | -- | -- | `make b0`, `make b0-frozen`, sign-off goals and frozen |
+| B0 proof | B0 equal to A0 | -- | equal, register by register with scan | -- | -- | -- | `make b0-equivalence`, sign-off equiv |
+| B1 ECO | at most 300 cells changed without the spares, 1,000 with them, 97 moved; setup at SS not negative | -- | -- | 180 without the spares, 668 with them, none moved; setup +44.6 ps | -- | -- | `make b1`, `make b1-eco-count`, sign-off goals and frozen |
+| B1 proofs | B1 equal to its RTL, and to B0 in shift mode | -- | -- | equal to the patched RTL and its resynthesis, register by register; equal to B0 with scan_en at 1 | -- | -- | sign-off equiv and rtl, `make b1-shift-equivalence` |
+| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | flat timing with the views' SDC within 0.001 ps of final timing; 1,072 model arcs within 0.53 ps | the same, within 0.53 ps | models within 0.08 ps at the inputs on a long wire; outputs into it up to 2.31 ps better (a listed miss) | the same, within 1.18 ps | the same, within 0.91 ps | `make views`, `make views-check` |
+
+The B1 column comes from runs 55 and 56 (B1 signed off alone at `dbf2bd4`, its own checks at `4828d89`) and B1's bench on the sign-off command (run 55); its hand-off views row from run 58 (scripts of `eaa6288`). Every other column comes from the release run (run 50 at commit `67d5764`):
 sign-off's reports for the sign-off, bench, coverage, mutant and size
 figures, the floorplan stage's log for the starting utilization, the own
 checks inside the run for SLVT, hold buffers, clock tree, scan and B0's
@@ -70,24 +81,35 @@ frozen items, and the views check inside the run for the views. The figures equa
 B0 and the grade and run 39's for the compact, whose databases the run
 rebuilt byte for byte. The runs behind them are recorded in `runs/` (*B0 ECO
 and its closure record*, *Final timing as sign-off reads it*, *Hand-off views
-of A0 and B0*, *900 MHz speed grade*, *Compact derivative*).
+of A0 and B0*, *900 MHz speed grade*, *Compact derivative*, *B1 stepping*).
 
-Open items: none in `signoff/pending`. Timing through the SRAM macros and
-the block's power rest on typical-only macro views and are estimates. The
-compact's narrowest margins are its VSS drop (2.88%, 0.12 points inside 3%)
-and its setup (+27.5 ps, after the 11 ps hold margin), both in run 50 at
-`67d5764`; its lanes start at 71.6% of their free area, over the plan's 70%
-(runs 37 to 39, at `1813056`, `8e26be7` and `4dcccfc`, the floorplan that
-run 50 rebuilt). The grade's narrowest margins are its clock skew (0.2 ps
-inside the bound) and its drop on VSS (0.08 points inside 3%), both in run
-50 at `67d5764`; a clock-tree change that would give it 51.1 ps was tried
-(run 48, trial scripts on `1813056`) but not applied to the released grade. The views have been timed in a
-small top with registers at the pins and ideal clocks (run 51 at `7af143d`), not in a
-real chip; the models read hold up to 6.85 ps better than the flat block
-there, inside the 7 ps margin that the check allows and the integration
-notes give. The known weaknesses of the own checks are listed in the
-verification document, section "Own target checks". Chip integration starts
-from the integration notes (*Evaporite-ARE integration notes*).
+Open items: none in `signoff/pending`. Release 1.3 (A0, B0, B1, the grade
+and the compact in one clean-checkout run) has not been run; B1 has been
+signed off alone (run 55). The models of every level read outputs into a
+100 um top wire up to 2.31 ps better on hold and 2.73 ps worse on setup than
+the flat block, and the grade's register at the pin reads hold up to 2.37 ps
+better on five long input nets at FF (run 58), against 1 ps of optimism and
+2 ps of pessimism allowed, so `make views-check` fails on every level; the
+integration notes give a chip the margins for these cases. A strong buffer
+right at an input pin reads 1.10 ps better on the compact, a case the check
+leaves out. The sign-off limits' port driver (BUFx4) on 100 um of wire gives
+80 to 103 inputs an edge beyond 110 ps, so a chip must drive them closer.
+Timing through the SRAM macros and the block's power rest on typical-only
+macro views and are estimates. The compact's narrowest margins are its VSS
+drop (2.88%, 0.12 points inside 3%) and its setup (+27.5 ps), both in run 50
+at `67d5764`. The setup it lost to the 11 ps hold margin came from the route
+stage's setup repair, not from the hold buffers, and placing the margin at
+the route stage alone would have kept it (run 57, recorded in *Compact
+derivative*); the released compact is unchanged. Its lanes start at 71.6% of
+their free area, over the plan's 70%. The grade's narrowest margins are its
+clock skew (0.2 ps inside the bound) and its drop on VSS (0.08 points inside
+3%), both in run 50; a clock-tree change that would give it 51.1 ps was
+tried (run 48) but not applied. B1's bench cannot show from the pins that a
+clear wins over a measurement finishing in the same cycle (*Evaporite-ARE
+verification*, section "B1 stepping"). The known weaknesses of the own checks
+are listed in the verification document, section "Own target checks". Chip
+integration starts from the integration notes (*Evaporite-ARE integration
+notes*).
 
 ## Using the repository
 
@@ -115,11 +137,13 @@ Earlier it took 1,024 s on `ec8a14c` alone on the machine and 1,225 s on
 `faff87a` beside other runs, so CI's margin to its 20 minutes is small.
 
 | Target | What it does |
-|---|---|
+|---|---||---
 | `make synth`, `place`, `cts`, `route`, `final`, `gds` | the layout stages of A0, each redone only when its inputs' content changes |
 | `make final-timing` | A0's final timing as sign-off reads it, func and shift at SS and FF |
 | `make b0`, `b0-gds`, `b0-timing` | the B0 ECO on A0's final database, its GDS and its final timing |
-| `make views`, `views-check` | the hand-off views of A0 and B0, and their check: flat timing with the views' constraints, the models' arcs against the block's own timing, and the models in a small top against the flat block |
+| `make b1-rtl`, `b1-synth`, `b1-patch`, `b1`, `b1-gds`, `b1-timing` | B1's patched RTL and its synthesis, the functional patch of B0's netlist, the ECO on B0's final database, its GDS and picture, and its final timing |
+| `make b1-bench`, `b1-checks`, `b1-check-faults` | the sign-off command's function checks on B1's RTL and bench, B1's own checks against B0, and their faults |
+| `make views`, `views-check` | the hand-off views of A0, B0 and B1, and their check: flat timing with the views' constraints, the models' arcs against the block's own timing, and the models in a small top against the flat block |
 | `make drop-estimate`, `drop-trial` | the static drop on the placed design, and of the macros alone on the floorplan, solved as sign-off solves it |
 | `make hold-compare`, `clock-sinks` | the layout tool's hold against final timing's, endpoint by endpoint, and every register's clock arrival and path |
 | `make targets`, `b0-checks` | the own target checks on A0, and on B0 with its frozen items against A0 |
@@ -129,7 +153,7 @@ Earlier it took 1,024 s on `ec8a14c` alone on the machine and 1,225 s on
 | `make grade-TARGET` | any target above for the 900 MHz grade, in `build/g900` (`make grade-gds`, `grade-final-timing`, `grade-views`, `grade-targets`, `grade-check-faults`) |
 | `make compact-TARGET` | any target above for the compact derivative, in `build/compact` (`make compact-gds`, `compact-views`, `compact-targets`, `compact-check-faults`) |
 | `make picture` | the layout picture above, and the drawing of the floorplan's regions in the specification |
-| `make signoff` | every level to GDS with its views and its own checks, the levels side by side, then the sign-off command on A0, B0, the grade and the compact in turn |
+| `make signoff` | every level to GDS with its views and its own checks, the levels side by side, then the sign-off command on A0, B0, B1, the grade and the compact in turn |
 
 `make signoff SIGNOFF_FLAGS=--record` also records the main figures in
 `runs/signoff.csv`, which later sign-off runs are compared against, and
@@ -141,14 +165,14 @@ run 50 at `67d5764`. Keep `build/`
 outside the checkout if you like (a link works).
 
 | Folder | Contents |
-|---|---|
+|---|---||---
 | `rtl/`, `models/` | SystemVerilog RTL, one module per file, and the context macro's model |
 | `tb/`, `tests/cases/`, `model/` | the bench, its generated cases, and the reference model that writes them |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and the layout flow's `flow.sdc` |
 | `flow/`, `scripts/` | the layout stages as Tcl, and the floorplan and clock reports |
-| `eco/` | the B0 ECO script, its constraint patch and make rules |
+| `eco/` | the B0 and B1 ECO scripts, B0's constraint patch, B1's RTL and bench patches, the patch generator and make rules |
 | `checks/` | the project's own checks of targets the sign-off command does not measure, and their faults |
-| `signoff/` | sign-off configurations of A0, B0, the 900 MHz grade and the compact, their feed points, the locked limits, and `pending` |
+| `signoff/` | sign-off configurations of A0, B0, B1, the 900 MHz grade and the compact, their feed points, the locked limits, and `pending` |
 | `doc/` | specification, interface, design review, verification, integration notes |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
