@@ -20,6 +20,9 @@ if {$stepping ni {a0 b0}} {
   verdict 0 "CHECK_STEPPING is '$stepping', not a0 or b0"
 }
 set b0_stepping [expr {$stepping eq "b0"}]
+# B1 is judged as B0 is, against B0's database, and the lines name the databases as they are
+set checked_name [expr {[info exists ::env(CHECK_STEPPING_NAME)] ? $::env(CHECK_STEPPING_NAME) : [string toupper $stepping]}]
+set base_name [expr {$checked_name eq "B1" ? "B0" : "A0"}]
 
 proc read_lines {path} {
   if {![file exists $path]} {
@@ -131,12 +134,12 @@ if {$b0_stepping} {
   set data_nets [dict filter $net_slew script {net slew} {expr {![dict exists $clock_nets $net]}}]
   if {[dict size $data_nets] > 0} {
     set worst [lindex [lsort -stride 2 -index 1 -real -decreasing $data_nets] 0]
-    lappend misses "B0 has [dict size $data_nets] data nets over [format %.0f $b0_max_transition] ps at SS, worst\
+    lappend misses "$checked_name has [dict size $data_nets] data nets over [format %.0f $b0_max_transition] ps at SS, worst\
       [dict get $net_pin $worst] at [dict get $net_slew $worst] ps on $worst"
   }
   if {[dict size $endpoint_slack] > 0} {
     set worst [lindex [lsort -stride 2 -index 1 -real $endpoint_slack] 0]
-    lappend misses "B0 has [dict size $endpoint_slack] hold endpoints under 0 at FF, worst $worst at\
+    lappend misses "$checked_name has [dict size $endpoint_slack] hold endpoints under 0 at FF, worst $worst at\
       [dict get $endpoint_slack $worst] ps"
   }
 }
@@ -144,11 +147,11 @@ if {$changed > $cell_limit} {
   lappend misses "$changed cells changed, over $cell_limit"
 }
 if {$moved_at_most > $moved_allowed} {
-  lappend misses "up to $moved_at_most cells moved, over 1% of A0's $base_count"
+  lappend misses "up to $moved_at_most cells moved, over 1% of $base_name's $base_count"
 }
 if {[llength $misses] > 0} {
   verdict 0 [join $misses "; "]
 }
-set subject [expr {$b0_stepping ? "B0 meets its transition and hold limits; a further round" : "the ECO's first round"}]
+set subject [expr {$b0_stepping ? "$checked_name meets B0's transition and hold limits; a further round" : "the ECO's first round"}]
 verdict 1 "$subject would add [dict get $trial added] cells and resize [dict get $trial resized] (limit $cell_limit),\
-  and move at most $moved_at_most (limit $moved_allowed, 1% of A0's $base_count cells)"
+  and move at most $moved_at_most (limit $moved_allowed, 1% of $base_name's $base_count cells)"

@@ -57,6 +57,7 @@ clock-targets:
 CHECK_STEPPING ?= a0
 CHECK_A0_DB = $(if $(filter b0,$(CHECK_STEPPING)),$(LAYOUT_DIR)/5_final.odb,$(if $(filter b1,$(CHECK_STEPPING)),$(B0_DIR)/6_b0.odb,$(CHECK_DB)))
 CHECK_ESTIMATE_STEPPING = $(if $(filter b1,$(CHECK_STEPPING)),b0,$(CHECK_STEPPING))
+uc = $(subst a,A,$(subst b,B,$(1)))
 
 b0-readiness:
 	@case '$(CHECK_STEPPING)' in a0|b0|b1) ;; *) echo "CHECK_STEPPING is '$(CHECK_STEPPING)', not a0, b0 or b1"; exit 1 ;; esac
@@ -66,7 +67,8 @@ b0-readiness:
 	$(call check_run,b0_trial,CHECK_MODE=flow $(CHECK_LAYOUT_RUN) checks/b0_readiness.tcl)
 	$(call check_run,b0_a0_cells,THREADS=$(CHECK_THREADS) CHECK_DIR=$(CHECK_DIR) CHECK_DB=$(CHECK_A0_DB) \
 	  FROZEN_DUMP=$(CHECK_DIR)/b0_a0_dump.txt $(call pnr_run,$(CHECK_THREADS)) checks/frozen_dump.tcl)
-	$(call check_run,b0_estimate,CHECK_DIR=$(CHECK_DIR) CHECK_STEPPING=$(CHECK_ESTIMATE_STEPPING) tclsh checks/b0_estimate.tcl)
+	$(call check_run,b0_estimate,CHECK_DIR=$(CHECK_DIR) CHECK_STEPPING=$(CHECK_ESTIMATE_STEPPING) \
+	  CHECK_STEPPING_NAME=$(call uc,$(CHECK_STEPPING)) tclsh checks/b0_estimate.tcl)
 
 # Shift mode's hold exception
 shift-exceptions:

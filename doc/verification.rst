@@ -800,12 +800,11 @@ On B1 of run 55 every check passed (run 56): 141 cells added (97 of the patch),
 39 removed, none resized or moved, 488 spare cells in 61 groups, 26,994
 registers and 983 clock gates as in B0, all 16 chains shifting, SLVT 4.45%
 and hold buffers 1.74% of cell area. ``make b1-check-faults`` caught all nine
-faults on copies of that database. With ``scan_en`` alone held, or nothing,
-the shift proof fails on B1's first_bin inputs, as it should, and with two
-first_bin flops' data inputs swapped in a copy of B0 it passes with
-``scan_en`` held and fails without. Under ``CHECK_STEPPING=b1`` the B0
-readiness lines still speak of A0's cells and B0's hold endpoints, though the
-figures are B0's database and B1's. The clock-tree trace passes only through
+faults on copies of that database. With nothing held, the shift proof fails
+on a trial B1 at 66 points such as first_bin's data inputs, as it should, and
+with ``scan_en`` alone held it passes as with both. With two first_bin flops'
+data inputs swapped in a copy of B0 it passes with ``scan_en`` held and fails
+without. The clock-tree trace passes only through
 buffers, inverters and clock gates, which is all that B0's trees hold.
 
 Some rules cannot be made to fail, or were not tried:
