@@ -72,12 +72,12 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/layout/2_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # continuous integration
-# Three streams run side by side, since each leaves most cores idle for long stretches: the function checks of A0
-# and B1 through the sign-off command, A0's placement, proof and early sign-off, and the grade's placement and early
-# sign-off. The targets inside a stream are independent once the placement is made.
-.PHONY: ci ci-function ci-layout ci-grade
+# Four streams run side by side, since each leaves most cores idle for long stretches: the function checks of A0
+# and B1 through the sign-off command, A0's placement, proof and early sign-off, and the grade's and the compact's
+# placements and early sign-offs. The targets inside a stream are independent once the placement is made.
+.PHONY: ci ci-function ci-layout ci-grade ci-compact
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-function ci-layout ci-grade
+	$(MAKE) --no-print-directory -j 4 ci-function ci-layout ci-grade ci-compact
 
 ci-function:
 	$(MAKE) --no-print-directory cases-check bench b1-bench
@@ -87,6 +87,9 @@ ci-layout:
 
 ci-grade:
 	$(MAKE) --no-print-directory LEVEL=g900 place check_floorplan early
+
+ci-compact:
+	$(MAKE) --no-print-directory LEVEL=compact place check_floorplan early
 
 # full sign-off from a clean checkout
 # Every level is built to GDS with its views and then checked by its own checks, the levels side by side. The
