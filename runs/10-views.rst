@@ -559,6 +559,13 @@ B1's stepping is in ``flow/views.mk`` beside B0's, from ``6_b1.odb``, ``6_b1.def
 (``build/b1/timing``) with B0's constraints. In the trial its models and top comparison came from a copy of B1's
 first database and final timing, and they read as B0's do in the table.
 
+Run 60 then ran ``make views views-check`` on A0, B0 and B1 in the main build with the committed scripts of
+``eaa6288``, 4 sessions side by side, in 55 minutes. On each of the three the views check proper passed
+(``views check build/views/b1: PASS, 0 failures``, 1,072 arcs within 0.53 ps, with the flat, abstract and
+parasitics checks), and the top comparison failed on 376 port slacks each, all of them outputs into the wire, as
+in run 58 (``views in a top build/views/b1/check: FAIL, 376 failures (model at most 1.0 ps better and 2.0 ps worse
+than flat)``).
+
 Sessions of the trial
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -41,7 +41,9 @@ and 2026-12-21, and its figures were read as follows:
 * Run 58 wrote the hand-off views of every level again with early input capacitance and timed them in
   a small top with three drivers (*Hand-off views of A0 and B0*, section "Early capacitance of the
   inputs").
-* Run 59 is CI on a clean clone with B1's bench in it.
+* Run 59 is CI on a clean clone with B1's bench in it, beside run 58; runs 61 and 62 are CI alone on the
+  machine, run 62 with the compact's placement and early sign-off added.
+* Run 60 wrote and checked the views of A0, B0 and B1 in the main build with the committed scripts.
 
 Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
 enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
@@ -141,6 +143,12 @@ Runs       Commit                      Notes
                                        then uncommitted and committed as ``eaa6288``, 4 threads
 59         ``f99cd2e``                 ``.ci/run`` on a clean clone with an empty HOME and PATH
                                        alone, beside run 58
+60         ``eaa6288``                 ``make views views-check`` in the main build on A0, B0 and
+                                       run 55's B1, 4 sessions side by side
+61         ``bb65333``                 ``.ci/run`` on a clean clone with an empty HOME and PATH
+                                       alone, nothing else running
+62         ``a7dd0b0``                 ``.ci/run`` on a clean clone with an empty HOME and PATH
+                                       alone, nothing else running
 =========  ==========================  ==========================================================
 
 In run 21 the kernel killed A0's sign-off for memory after its crossings check, and B0's passed and
@@ -226,4 +234,7 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 57     12           final      +42.53      0         +9.78       --         0         --         compact: 11 ps hold margin at the route stage only keeps run 38's setup (trial A)
 58     10           views      --          --        --          --         --        --         early input capacitance: inputs within 0.08 ps on a long wire; outputs into it up to 2.31 ps better
 59     --           CI         --          --        --          --         --        --         two streams with B1's bench: 842 s beside run 58
+60     10           views      --          --        --          --         --        --         A0, B0, B1 views check pass (arcs within 0.53 ps); top comparison fails on 376 output slacks each
+61     --           CI         --          --        --          --         --        --         three streams with B1's bench and the lock check: 352 s alone on the machine
+62     --           CI         --          --        --          --         --        --         four streams, the compact's placement and early sign-off added: 342 s alone
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================

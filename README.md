@@ -71,9 +71,9 @@ and 56; the other columns are release 1.2's (run 50).
 | B0 proof | B0 equal to A0 | -- | equal, register by register with scan | -- | -- | -- | `make b0-equivalence`, sign-off equiv |
 | B1 ECO | at most 300 cells changed without the spares, 1,000 with them, 97 moved; setup at SS not negative | -- | -- | 180 without the spares, 668 with them, none moved; setup +44.6 ps | -- | -- | `make b1`, `make b1-eco-count`, sign-off goals and frozen |
 | B1 proofs | B1 equal to its RTL, and to B0 in shift mode | -- | -- | equal to the patched RTL and its resynthesis, register by register; equal to B0 with scan_en at 1 | -- | -- | sign-off equiv and rtl, `make b1-shift-equivalence` |
-| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | flat timing with the views' SDC within 0.001 ps of final timing; 1,072 model arcs within 0.53 ps | the same, within 0.53 ps | models within 0.08 ps at the inputs on a long wire; outputs into it up to 2.31 ps better (a listed miss) | the same, within 1.18 ps | the same, within 0.91 ps | `make views`, `make views-check` |
+| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | flat timing with the views' SDC within 0.001 ps of final timing; 1,072 model arcs within 0.53 ps | the same, within 0.53 ps | flat timing and 1,072 model arcs within 0.53 ps; in a top, inputs within 0.08 ps on a long wire, outputs into it up to 2.31 ps better (a listed miss) | the same, within 1.18 ps | the same, within 0.91 ps | `make views`, `make views-check` |
 
-The B1 column comes from runs 55 and 56 (B1 signed off alone at `dbf2bd4`, its own checks at `4828d89`) and B1's bench on the sign-off command (run 55); its hand-off views row from run 58 (scripts of `eaa6288`). Every other column comes from the release run (run 50 at commit `67d5764`):
+The B1 column comes from runs 55 and 56 (B1 signed off alone at `dbf2bd4`, its own checks at `4828d89`) and B1's bench on the sign-off command (run 55); its hand-off views row from runs 58 and 60 (scripts of `eaa6288`). Every other column comes from the release run (run 50 at commit `67d5764`):
 sign-off's reports for the sign-off, bench, coverage, mutant and size
 figures, the floorplan stage's log for the starting utilization, the own
 checks inside the run for SLVT, hold buffers, clock tree, scan and B0's
@@ -123,18 +123,20 @@ The test command, which CI runs through `.ci/run` on a clean checkout, is
 
     make ci THREADS=8
 
-It checks the test cases against their generator, runs the bench, its
-coverage, mutants and the lock through the sign-off command, synthesizes, places, holds
-the placed design to the floorplan and scan targets, proves the placed
-netlist equal to the RTL, and runs the early sign-off on the placed design.
-It then places the 900 MHz grade, holds it to the same targets and runs its
-early sign-off. CI places A0 and the grade only. The compact's synthesis and
-placement took 1.5 to 3 minutes in runs 32 to 39 and its floorplan check
-and early sign-off 4.2 (run 45 at `e5a584c`, beside a CI run), which would
-take a run of about 17 minutes over CI's 20. CI passed on a clean clone of `9e58809` (984 s, with an empty HOME and only
-PATH set, the lock check run; the later commits change documents only).
-Earlier it took 1,024 s on `ec8a14c` alone on the machine and 1,225 s on
-`faff87a` beside other runs, so CI's margin to its 20 minutes is small.
+It runs four streams side by side. The first checks the test cases against
+their generator and runs the bench, its coverage, mutants and the lock
+through the sign-off command, on A0's RTL and then on B1's patched RTL and
+bench. The second synthesizes A0, places it, holds the placed design to the
+floorplan and scan targets, proves the placed netlist equal to the RTL, and
+runs the early sign-off on the placed design. The third and fourth do the
+same for the 900 MHz grade and the compact, without the proof. So CI places
+A0, the grade and the compact and runs the early sign-off on each; it runs
+B1's bench, but B0 and B1, which are ECOs on routed databases, are not built
+in CI. On a clean clone of `a7dd0b0`, with an empty HOME, PATH alone and
+nothing else on the machine, CI passed in 342 s with the lock check run (run
+62); without the compact it took 352 s (run 61 at `bb65333`), and beside a
+views run 842 s (run 59 at `f99cd2e`). When CI ran its steps one after the
+other, it took 984 s on `9e58809`.
 
 | Target | What it does |
 |---|---||---
