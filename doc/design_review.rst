@@ -180,24 +180,24 @@ bench runs are described in *Evaporite-ARE verification*.
      - Under load every accepted header restarts FIRST_BIN's measurement, so a record dealt to a busy lane, whose first bin comes 100 cycles or more later, is always cancelled by the next header about 6 cycles on. Only records dealt to idle lanes finish, and the largest value stays about 6.
      - serious
      - One record at a time is followed, as for FLUSH_MAX: a header starts a measurement only when none is open, in the RTL patch, the specification and the interface.
-     - B1 bench run ``context`` (a slow record behind a busy lane held at 66 cycles, a later fast one that does not replace it, a header accepted during a measurement), FIGURE first_bin_contended
+     - B1 bench run ``context`` (a slow record behind a busy lane held at 66 cycles, a later fast one that does not replace it, a header accepted during a measurement), FIGURE first_bin_contended; runs 55 and 63 in the run records
    * - F2
      - Synthesis gates first_bin's clock, so a cone copy started at the data pins copies nothing, and one that follows the clock pin brings a new gate whose test enable is tied low, so the 32 flops leave B0's gated clock and hold during shift, which the functional-mode proofs cannot see.
      - serious
      - The patch is found by function at every data and enable pin, and B0's gates, test enables and gated clock nets are kept. B1 is proved equal to B0 with ``scan_en`` at 1.
-     - ``make b1-clock-gates`` (every register keeps B0's clock net, every gate's test enable on ``scan_en``), ``make b1-shift-equivalence``, ``make b1-scan-shift`` on all 16 chains, sign-off's frozen clock tree on B1 (faults ``b1_clock_net``, ``b1_gate_tied``, ``b1_shift_swap``, ``b1_scan_cross``)
+     - ``make b1-clock-gates`` (every register keeps B0's clock net, every gate's test enable on ``scan_en``), ``make b1-shift-equivalence``, ``make b1-scan-shift`` on all 16 chains, sign-off's frozen clock tree on B1 (faults ``b1_clock_net``, ``b1_gate_tied``, ``b1_shift_swap``, ``b1_scan_cross``); runs 55, 56 and 63
    * - F3
      - About 69 spare flops would be sinks added to the frozen clock tree or flops off the chains, and using one later would tie its clock to a leaf in a change that can add no buffer.
      - serious
      - No spare flops; a later change that needs a register takes base layers.
-     - ``make b1-clock-gates`` (B1's registers are B0's 26,994, each on B0's clock net), sign-off's frozen clock tree on B1, ``make b1-frozen`` (chain positions as in B0), the spare mix in ``make b1-eco-count``
+     - ``make b1-clock-gates`` (B1's registers are B0's 26,994, each on B0's clock net), sign-off's frozen clock tree on B1, ``make b1-frozen`` (chain positions as in B0), the spare mix in ``make b1-eco-count``; runs 55, 56 and 63
    * - F4
      - Sign-off's added, removed and resized figures count the spares and their tie cells (about 550), so a sign-off goal of 300 on the change fails.
      - minor
      - Sign-off's goals bound the total to 1,000 and the moved cells to 97, and the project's own count holds the change without the spares to 300.
-     - sign-off goals on B1, ``make b1-eco-count`` (fault ``b1_count``)
+     - sign-off goals on B1, ``make b1-eco-count`` (fault ``b1_count``); runs 55, 56 and 63
    * - F5
      - The bench already has the twelve runs that sign-off allows, and ``latency_offsets`` fails any FIRST_BIN other than 6 and feeds the 7-cycle goal, so a contended record there would fail both.
      - minor
      - The new cases join existing runs and ``latency_offsets`` stays as it is.
-     - B1 bench runs ``context``, ``lanes``, ``reset_core``, ``ring`` and ``reset_ring`` (*Evaporite-ARE verification*, section "B1 stepping"), sign-off bench and goals on B1
+     - B1 bench runs ``context``, ``lanes``, ``reset_core``, ``ring`` and ``reset_ring`` (*Evaporite-ARE verification*, section "B1 stepping"), sign-off bench and goals on B1; runs 55 and 63

@@ -799,7 +799,9 @@ compares it with B0's DEF in functional mode alone:
 On B1 of run 55 every check passed (run 56): 141 cells added (97 of the patch),
 39 removed, none resized or moved, 488 spare cells in 61 groups, 26,994
 registers and 983 clock gates as in B0, all 16 chains shifting, SLVT 4.45%
-and hold buffers 1.74% of cell area. ``make b1-check-faults`` caught all nine
+and hold buffers 1.74% of cell area. Every check passed again, at the same
+figures, inside the release run of release 1.3 (run 63) on B1 built from an
+empty folder. ``make b1-check-faults`` caught all nine
 faults on copies of that database. With nothing held, the shift proof fails
 on a trial B1 at 66 points such as first_bin's data inputs, as it should, and
 with ``scan_en`` alone held it passes as with both. With two first_bin flops'

@@ -566,6 +566,16 @@ parasitics checks), and the top comparison failed on 376 port slacks each, all o
 in run 58 (``views in a top build/views/b1/check: FAIL, 376 failures (model at most 1.0 ps better and 2.0 ps worse
 than flat)``).
 
+The release run of release 1.3 (run 63, a clean checkout of ``c188c73``) built and checked the views of all five
+levels inside ``make signoff``. The views check proper passed on each (1,072 arcs within 0.53 ps on A0, B0 and B1,
+1.18 ps on the grade and 0.91 ps on the compact, with the flat, abstract and parasitics checks). The top comparison
+failed as in runs 58 and 60: 376 port slacks on each of A0, B0 and B1, 240 on the grade and 160 on the compact. Read
+from the failing lines' printed slacks, the outputs into the wire read hold up to 2.31 ps better and setup up to
+2.73 ps worse at SS on A0, B0 and B1, the grade's ``rec_tdata[1]`` with the register at the pin reads hold 2.38 ps
+better at FF, and the grade's ``ring_out_data`` reads setup 2.22 ps better at FF. The check listed and left out inputs beyond their
+limit: none on A0, 81 on each of B0 and B1, 115 on the grade (103 behind the ``BUFx4`` at SS, 9 with the register
+at SS, 3 behind the ``BUFx4`` at FF) and 85 on the compact, counted over cases and corners.
+
 Sessions of the trial
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -154,5 +154,8 @@ Mutants, coverage                        27 of 30 and 20 of 20,      27 of 30 an
                                          100% lines, 99.6% branches  100% lines, 99.6% branches
 =======================================  ==========================  ==========================
 
-Not run in this record: B1's hand-off views and their check, which come with the views' own change
-(*Hand-off views of A0 and B0*), and a build of B1 from an empty folder, which the release run does.
+B1's hand-off views and their check come with the views' own change (*Hand-off views of A0 and B0*,
+runs 58 and 60). The release run of release 1.3 (run 63) built B1 from an empty folder at ``c188c73``:
+its DEF equals run 55's byte for byte (``9f1b3ae2...``), every B1 own check passed, and sign-off gave
+SIGNOFF PASS for ``evaporite-b1`` (30 checks) with the release bars and the record check passing, at the
+figures above.
