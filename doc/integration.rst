@@ -9,9 +9,9 @@ pins and clock tree. A0 is layout run 17. B0 is an ECO on A0's routed
 database that meets a tighter hold and transition target. A 900 MHz grade of
 the same RTL, outline and pins is laid out on its own (see "900 MHz grade").
 A compact derivative of the same RTL runs at 850 MHz on 90% of A0's die
-area (see "Compact derivative"). All four are signed off in release 1.2.
-B1 is a later stepping of B0 with a change to two registers, made as an ECO on
-B0's routed database (see "B1 stepping").
+area (see "Compact derivative"). B1 is a later stepping of B0 with a change
+to two registers, made as an ECO on B0's routed database (see "B1 stepping").
+All five are signed off in release 1.3.
 
 Views
 -----
@@ -567,8 +567,9 @@ dealt to a busy lane is 100 cycles or more, where B0 reads the 6 cycles of
 the last record that found an idle lane. The rules for a clear and a core
 reset are in the interface (*Evaporite-ARE interface*, section "Registers").
 
-B1 signed off alone in run 55 (*B1 stepping* in the run records) with B0's
-targets: setup +44.6 ps at SS (B0 +54.8 ps, the new compare into FIRST_BIN
+B1 signed off alone in run 55 (*B1 stepping* in the run records), and again
+in the release run of release 1.3 (run 63) from a database rebuilt byte for
+byte, with B0's targets: setup +44.6 ps at SS (B0 +54.8 ps, the new compare into FIRST_BIN
 being B1's worst path), hold +9.2 ps at FF, a worst data transition of
 100.9 ps, a static drop of 2.45% on VDD and 2.74% on VSS, 16,874.7 um2 of
 cells and 128.60 mW. Its pins, clock insertion and drop are B0's.
@@ -589,7 +590,7 @@ stepping. ``make grade-TARGET`` makes any target for it in ``build/g900``:
 ``make grade-gds`` the layout, ``make grade-views`` its views in
 ``build/g900/views/g900`` under the same names as A0's, and ``make
 grade-views-check`` their check. ``make signoff`` builds and signs it off with
-A0 and B0.
+the other levels.
 
 .. list-table::
    :header-rows: 1
@@ -689,9 +690,9 @@ and not A0's, must be used with it. Its figures are those of layout run 39
 Open items
 ----------
 
-- Nothing is open in sign-off for A0, B0, the grade or the compact. All four
-  were signed off together in release 1.2 (run 50). B1 is signed off alone
-  (run 55) and has not yet been through a release run with the others.
+- Nothing is open in sign-off. A0, B0, B1, the grade and the compact were
+  signed off together in release 1.3 (run 63), which rebuilt every layout
+  byte for byte.
 - Timing through the SRAM macros and the block's power rest on typical-only
   macro views and are estimates (see "Views").
 - The views are not part of the sign-off command's run, and no view has been

@@ -44,6 +44,8 @@ and 2026-12-21, and its figures were read as follows:
 * Run 59 is CI on a clean clone with B1's bench in it, beside run 58; runs 61 and 62 are CI alone on the
   machine, run 62 with the compact's placement and early sign-off added.
 * Run 60 wrote and checked the views of A0, B0 and B1 in the main build with the committed scripts.
+* Run 63 is the release run of release 1.3, and gives sign-off's reading of all five layouts (row B1 is
+  the B1 stepping). Run 64 is CI on a clean clone, beside run 63's own checks.
 
 Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
 enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
@@ -149,6 +151,11 @@ Runs       Commit                      Notes
                                        alone, nothing else running
 62         ``a7dd0b0``                 ``.ci/run`` on a clean clone with an empty HOME and PATH
                                        alone, nothing else running
+63         ``c188c73``                 ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+                                       checkout, 8 threads, the levels built side by side, then
+                                       A0, B0, B1, the grade and the compact signed off in turn
+64         ``b6bb1e8``                 ``.ci/run`` on a clean clone with an empty HOME and PATH
+                                       alone, beside run 63's own checks
 =========  ==========================  ==========================================================
 
 In run 21 the kernel killed A0's sign-off for memory after its crossings check, and B0's passed and
@@ -161,6 +168,15 @@ B0's DEF byte for byte again, gave the same GDS files as run 25, and rebuilt run
 While its sign-offs ran, ``make views-check`` and ``make grade-views-check`` were started beside it in
 the same build folder, at the same commit, so that its own checks found the views' checks made. The
 sign-off command and every other own check ran inside the release run.
+
+Run 63, the release run of release 1.3, rebuilt every DEF byte for byte: A0 (``87d088b5...``), B0
+(``941b4d0b...``), the grade (``5f31d7d0...``) and the compact (``b808de82...``) as in release 1.2, and B1
+(``9f1b3ae2...``) as in run 55. Every check ran inside it. Its own checks passed on all five levels but
+for the views' comparison in a small top, which failed on every level as in runs 58 and 60 (376 port slacks on each of A0, B0 and B1, 240 on the grade, 160 on the compact).
+The run timed A0, B0 and B1 twice and built their views twice: ``make views`` starts a make of its own
+with no prerequisites, which under the run's parallel jobs ran beside the layout and ECO targets in the
+same build folder, so that each stepping's final timing was made twice; the parasitics file carries its
+date, so the views' inputs had changed and the views were made again in the checks. The checks read the second pass. The whole run took 7 h 30 min.
 
 The hand-off views of run 17 and of the B0 ECO have their own record (*Hand-off views of A0 and B0*).
 
@@ -237,4 +253,10 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 60     10           views      --          --        --          --         --        --         A0, B0, B1 views check pass (arcs within 0.53 ps); top comparison fails on 376 output slacks each
 61     --           CI         --          --        --          --         --        --         three streams with B1's bench and the lock check: 352 s alone on the machine
 62     --           CI         --          --        --          --         --        --         four streams, the compact's placement and early sign-off added: 342 s alone
+63 A0  08, 09, 10   sign-off   +55.5       0         +6.7        --         0         --         release 1.3: SIGNOFF PASS, A0 as in release 1.2
+63 B0  08, 09, 10   sign-off   +54.8       0         +9.2        --         0         --         release 1.3, same run: SIGNOFF PASS
+63 B1  13, 10       sign-off   +44.6       0         +9.2        --         0         --         release 1.3, same run: SIGNOFF PASS, run 55 rebuilt
+63 G   10, 11       sign-off   +43.6       0         +7.0        --         0         --         release 1.3, same run: SIGNOFF PASS
+63 C   10, 12       sign-off   +27.5       0         +9.6        --         0         --         release 1.3, same run: SIGNOFF PASS; views' top comparison fails on every level
+64     --           CI         --          --        --          --         --        --         four streams with the package step: 1,029 s beside run 63's checks
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================

@@ -18,35 +18,28 @@ routed database and carries spare gates.
 
 ## Status
 
-**Release 1.2 (A0, B0, the 900 MHz grade and the compact derivative) is the
-signed-off release.** It is `make signoff SIGNOFF_FLAGS=--release` (run 50
-in the table of runs, *Layout runs*) on a clean checkout of commit `67d5764`
-with an empty build folder and 8 threads, 3 h 29 min: SIGNOFF PASS for
+**Release 1.3 (A0, B0, B1, the 900 MHz grade and the compact derivative) is
+the signed-off release.** It is `make signoff SIGNOFF_FLAGS=--release` (run 63
+in the table of runs, *Layout runs*) on a clean checkout of commit `c188c73`
+with an empty build folder and 8 threads, 7 h 30 min: SIGNOFF PASS for
 `evaporite` (A0, 29 checks), `evaporite-b0` (B0, the ECO on A0, 30),
-`evaporite-900` (the 900 MHz grade, 29) and `evaporite-compact` (the compact
-derivative, 29), with the release bars applied, every record check passing
-and every own check and views check passing on all four levels. The run
-rebuilt A0's, B0's and the grade's DEFs byte for byte as in release 1.1, and
-the compact's as in its layout run 39, whose figures were recorded with
-`--record`. The RTL is frozen (see the specification, section "RTL freeze").
+`evaporite-b1` (B1, the ECO on B0, 30), `evaporite-900` (the 900 MHz grade,
+29) and `evaporite-compact` (the compact derivative, 29), with the release
+bars applied and every record check passing. The run rebuilt the DEFs of A0,
+B0, the grade and the compact byte for byte as in release 1.2, and B1's as in
+its run 55, whose figures were recorded with `--record`. Every own target
+check passed on all five levels, with B0's and B1's frozen, count, clock-gate
+and proof checks, and the views check proper passed on all five; the views'
+comparison in a small top failed on every level, as a listed miss: outputs
+into a 100 um top wire read up to 2.31 ps better on hold and 2.73 ps worse on
+setup than the flat block (see *Open items* below), so `make signoff` ended
+with exit status 2 after all five sign-offs passed. The RTL is frozen (see the
+specification, section "RTL freeze"); B1's change is a patch on it.
 
-The compact derivative, `evaporite-compact`, is A0's RTL at 850 MHz on 90%
-of A0's die (32,487 um2 in run 50) with B0's electrical targets.
-
-**Since release 1.2 (release 1.3 in progress, not yet signed off as a
-release).** The B1 stepping, `evaporite-b1`, is B0 with FIRST_BIN holding the
-largest first-bin latency and ID 0x45560002, made as an ECO on B0's routed
-database with 488 spare cells. It has SIGNOFF PASS alone (run 55: B1 built in
-the main build with the scripts of `63707a5` from release 1.2's B0, signed off
-with `--record` at `dbf2bd4`, 29 checks), and its own checks passed with all
-nine of their faults caught (run 56). The hand-off models now carry early
-input capacitance and the block's transition limit (run 58, scripts of
-`eaa6288`); in a small top their inputs read within 0.08 ps of the flat block
-behind a weak or strong driver on 100 um of wire, but outputs into that wire
-read up to 2.31 ps better, so `make views-check` fails on every level as a
-listed miss (see *Open items* below). Release 1.3, the five levels in one
-clean-checkout run, has not been run. The B1 column below comes from runs 55
-and 56; the other columns are release 1.2's (run 50).
+The compact derivative, `evaporite-compact`, is A0's RTL at 850 MHz on 90% of
+A0's die (32,487 um2) with B0's electrical targets. The B1 stepping,
+`evaporite-b1`, is B0 with FIRST_BIN holding the largest first-bin latency and
+ID 0x45560002, made as an ECO on B0's routed database with 488 spare cells.
 
 | Target | Specification | A0 (850 MHz) | B0 | B1 | 900 MHz grade | Compact | Measured by |
 |---|---|---|---|---|---|---|---|
@@ -73,43 +66,50 @@ and 56; the other columns are release 1.2's (run 50).
 | B1 proofs | B1 equal to its RTL, and to B0 in shift mode | -- | -- | equal to the patched RTL and its resynthesis, register by register; equal to B0 with scan_en at 1 | -- | -- | sign-off equiv and rtl, `make b1-shift-equivalence` |
 | Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | flat timing with the views' SDC within 0.001 ps of final timing; 1,072 model arcs within 0.53 ps | the same, within 0.53 ps | flat timing and 1,072 model arcs within 0.53 ps; in a top, inputs within 0.08 ps on a long wire, outputs into it up to 2.31 ps better (a listed miss) | the same, within 1.18 ps | the same, within 0.91 ps | `make views`, `make views-check` |
 
-The B1 column comes from runs 55 and 56 (B1 signed off alone at `dbf2bd4`, its own checks at `4828d89`) and B1's bench on the sign-off command (run 55); its hand-off views row from runs 58 and 60 (scripts of `eaa6288`). Every other column comes from the release run (run 50 at commit `67d5764`):
+Every column comes from the release run (run 63 at commit `c188c73`):
 sign-off's reports for the sign-off, bench, coverage, mutant and size
 figures, the floorplan stage's log for the starting utilization, the own
-checks inside the run for SLVT, hold buffers, clock tree, scan and B0's
-frozen items, and the views check inside the run for the views. The figures equal release 1.1's for A0,
-B0 and the grade and run 39's for the compact, whose databases the run
-rebuilt byte for byte. The runs behind them are recorded in `runs/` (*B0 ECO
+checks inside the run for SLVT, hold buffers, clock tree, scan, B0's and B1's
+frozen items, B1's cell count and its proof against B0 in shift, and the views
+check inside the run for the views. The figures equal release 1.2's (run 50)
+for A0, B0, the grade and the compact, and run 55's for B1, whose databases
+the run rebuilt byte for byte. B1's own checks were each seen to fail on a
+bad input in run 56. The runs behind them are recorded in `runs/` (*B0 ECO
 and its closure record*, *Final timing as sign-off reads it*, *Hand-off views
 of A0 and B0*, *900 MHz speed grade*, *Compact derivative*, *B1 stepping*).
 
-Open items: none in `signoff/pending`. Release 1.3 (A0, B0, B1, the grade
-and the compact in one clean-checkout run) has not been run; B1 has been
-signed off alone (run 55). The models of every level read outputs into a
-100 um top wire up to 2.31 ps better on hold and 2.73 ps worse on setup than
-the flat block, and the grade's register at the pin reads hold up to 2.37 ps
-better on five long input nets at FF (run 58), against 1 ps of optimism and
-2 ps of pessimism allowed, so `make views-check` fails on every level; the
-integration notes give a chip the margins for these cases. A strong buffer
-right at an input pin reads 1.10 ps better on the compact, a case the check
-leaves out. The sign-off limits' port driver (BUFx4) on 100 um of wire gives
-80 to 103 inputs an edge beyond 110 ps, so a chip must drive them closer.
-Timing through the SRAM macros and the block's power rest on typical-only
-macro views and are estimates. The compact's narrowest margins are its VSS
-drop (2.88%, 0.12 points inside 3%) and its setup (+27.5 ps), both in run 50
-at `67d5764`. The setup it lost to the 11 ps hold margin came from the route
-stage's setup repair, not from the hold buffers, and placing the margin at
-the route stage alone would have kept it (run 57, recorded in *Compact
-derivative*); the released compact is unchanged. Its lanes start at 71.6% of
-their free area, over the plan's 70%. The grade's narrowest margins are its
-clock skew (0.2 ps inside the bound) and its drop on VSS (0.08 points inside
-3%), both in run 50; a clock-tree change that would give it 51.1 ps was
-tried (run 48) but not applied. B1's bench cannot show from the pins that a
-clear wins over a measurement finishing in the same cycle (*Evaporite-ARE
-verification*, section "B1 stepping"). The known weaknesses of the own checks
-are listed in the verification document, section "Own target checks". Chip
-integration starts from the integration notes (*Evaporite-ARE integration
-notes*).
+Open items: none in `signoff/pending`. In the release run (run 63) the
+views' comparison in a small top failed on every level, on 376, 376, 376, 240 and 160 port
+slacks: the models read outputs into a 100 um top wire up to 2.31 ps better
+on hold and 2.73 ps worse on setup than the flat block, and the grade's
+register at the pin reads hold up to 2.37 ps better on five long input nets
+at FF, against 1 ps of optimism and 2 ps of pessimism allowed. The cause is
+the boundary model's lumped output load, which a table model cannot avoid;
+the integration notes give a chip the margins for these cases. A strong
+buffer right at an input pin reads 1.10 ps better on the compact, a case the
+check leaves out. The sign-off limits' port driver (BUFx4) on 100 um of wire
+gives 80 to 103 inputs an edge beyond 110 ps, so a chip must drive them
+closer. Timing through the SRAM macros and the block's power rest on
+typical-only macro views and are estimates. The release run timed A0, B0 and
+B1 twice and built their views twice: `make views` starts a make of its own
+with no prerequisites, so under `make signoff`'s parallel jobs it ran beside
+the layout and ECO targets in the same build folder and asked for the same
+final timing, and the parasitics file carries its date, so the views' inputs
+had changed when the checks came. The checks and the views they compared are
+those of the second pass; the order is not yet fixed in make. The compact's narrowest margins are
+its VSS drop (2.88%, 0.12 points inside 3%) and its setup (+27.5 ps). The
+setup it lost to the 11 ps hold margin came from the route stage's setup
+repair, not from the hold buffers, and placing the margin at the route stage
+alone would have kept it (run 57, recorded in *Compact derivative*); the
+released compact is unchanged. Its lanes start at 71.6% of their free area,
+over the plan's 70%. The grade's narrowest margins are its clock skew (0.2 ps
+inside the bound) and its drop on VSS (0.08 points inside 3%); a clock-tree
+change that would give it 51.1 ps was tried (run 48) but not applied. B1's
+bench cannot show from the pins that a clear wins over a measurement
+finishing in the same cycle (*Evaporite-ARE verification*, section "B1
+stepping"). The known weaknesses of the own checks are listed in the
+verification document, section "Own target checks". Chip integration starts
+from the integration notes (*Evaporite-ARE integration notes*).
 
 ## Using the repository
 
@@ -132,10 +132,13 @@ runs the early sign-off on the placed design. The third and fourth do the
 same for the 900 MHz grade and the compact, without the proof. So CI places
 A0, the grade and the compact and runs the early sign-off on each; it runs
 B1's bench, but B0 and B1, which are ECOs on routed databases, are not built
-in CI. On a clean clone of `a7dd0b0`, with an empty HOME, PATH alone and
-nothing else on the machine, CI passed in 342 s with the lock check run (run
-62); without the compact it took 352 s (run 61 at `bb65333`), and beside a
-views run 842 s (run 59 at `f99cd2e`). When CI ran its steps one after the
+in CI. `.ci/run` first installs make, python3 and verilator from Debian
+packages where they are missing. On a clean clone of `a7dd0b0`, with an empty
+HOME, PATH alone and nothing else on the machine, CI passed in 342 s with the
+lock check run (run 62); on `b6bb1e8`, which added the package step, it passed
+in 1,029 s beside the release run's own checks (run 64). Without the compact
+it took 352 s alone (run 61 at `bb65333`), and beside a views run 842 s (run
+59 at `f99cd2e`). When CI ran its steps one after the
 other, it took 984 s on `9e58809`.
 
 | Target | What it does |
@@ -163,7 +166,7 @@ other, it took 984 s on `9e58809`.
 after the other and alone, because a sign-off beside other large runs ran out
 of memory on a 47 GB machine. Release 1.0 (A0 and B0) was signed off by run
 22 at commit `a8c356d`, release 1.1 by run 26 at `2c5465d`, release 1.2 by
-run 50 at `67d5764`. Keep `build/`
+run 50 at `67d5764`, and release 1.3 (with B1) by run 63 at `c188c73`. Keep `build/`
 outside the checkout if you like (a link works).
 
 | Folder | Contents |
