@@ -82,13 +82,14 @@ Open items: none in `signoff/pending`. In the release run (run 63) the
 views' comparison in a small top failed on every level, on 376, 376, 376, 240 and 160 port
 slacks: the models read outputs into a 100 um top wire up to 2.31 ps better
 on hold and 2.73 ps worse on setup than the flat block, and the grade's
-register at the pin reads hold up to 2.37 ps better on five long input nets
-at FF, against 1 ps of optimism and 2 ps of pessimism allowed. The cause is
+register at the pin reads hold up to 2.38 ps better on five long input nets
+at FF (from the printed slacks; 2.37 ps in run 58), against 1 ps of optimism and 2 ps of pessimism allowed. The cause is
 the boundary model's lumped output load, which a table model cannot avoid;
 the integration notes give a chip the margins for these cases. A strong
 buffer right at an input pin reads 1.10 ps better on the compact, a case the
-check leaves out. The sign-off limits' port driver (BUFx4) on 100 um of wire
-gives 80 to 103 inputs an edge beyond 110 ps, so a chip must drive them
+check leaves out (run 58, scripts of `eaa6288`). The sign-off limits' port
+driver (BUFx4) on 100 um of wire gives 81 to 115 inputs of B0, B1, the grade
+and the compact an edge beyond 110 ps (run 63), so a chip must drive them
 closer. Timing through the SRAM macros and the block's power rest on
 typical-only macro views and are estimates. The release run timed A0, B0 and
 B1 twice and built their views twice: `make views` starts a make of its own
@@ -97,13 +98,15 @@ the layout and ECO targets in the same build folder and asked for the same
 final timing, and the parasitics file carries its date, so the views' inputs
 had changed when the checks came. The checks and the views they compared are
 those of the second pass; the order is not yet fixed in make. The compact's narrowest margins are
-its VSS drop (2.88%, 0.12 points inside 3%) and its setup (+27.5 ps). The
+its VSS drop (2.88%, 0.12 points inside 3%) and its setup (+27.5 ps), both in
+run 63 at `c188c73`. The
 setup it lost to the 11 ps hold margin came from the route stage's setup
 repair, not from the hold buffers, and placing the margin at the route stage
 alone would have kept it (run 57, recorded in *Compact derivative*); the
 released compact is unchanged. Its lanes start at 71.6% of their free area,
-over the plan's 70%. The grade's narrowest margins are its clock skew (0.2 ps
-inside the bound) and its drop on VSS (0.08 points inside 3%); a clock-tree
+over the plan's 70% (run 39, the database that run 63 rebuilt). The grade's narrowest margins are its clock skew (0.2 ps
+inside the bound) and its drop on VSS (0.08 points inside 3%), both in run 63
+at `c188c73`; a clock-tree
 change that would give it 51.1 ps was tried (run 48) but not applied. B1's
 bench cannot show from the pins that a clear wins over a measurement
 finishing in the same cycle (*Evaporite-ARE verification*, section "B1
