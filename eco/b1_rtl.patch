@@ -1,9 +1,9 @@
 diff -ru a/rtl/csr.sv b/rtl/csr.sv
 --- a/rtl/csr.sv
 +++ b/rtl/csr.sv
-@@ -209,17 +209,30 @@
-   logic first_wait_bin;
-   logic [LANES-1:0] first_lane;
+@@ -213,6 +213,15 @@
+   logic [2:0] deal_unstarted;
+   logic first_pulse;
    logic first_done;
 +  logic first_open;
 +  logic first_start;
@@ -15,8 +15,11 @@ diff -ru a/rtl/csr.sv b/rtl/csr.sv
 +  assign first_open = first_wait_deal || first_wait_bin;
 +  assign first_start = stat_accept && !first_open;
  
-   // A deal in the cycle of the accept pulse is an older record's.
-   assign first_done = first_wait_bin && |(lane_first_bin & first_lane);
+   // Each record gives its lane one first-bin pulse. A lane can still hold
+   // dealt records whose pulses have not come, and those come before the
+@@ -241,13 +250,17 @@
+   assign first_pulse = first_wait_bin && |(lane_first_bin & first_lane);
+   assign first_done = first_pulse && first_skip == 3'd0;
  
 -  // cycles since the accept pulse, 1 in the cycle after it
 +  // B1 stepping: a finished measurement replaces the held value only when it
@@ -34,7 +37,7 @@ diff -ru a/rtl/csr.sv b/rtl/csr.sv
      .increment (1'b1),
      .value     (first_elapsed)
    );
-@@ -228,7 +241,7 @@
+@@ -256,7 +269,7 @@
      if (rst) begin
        first_wait_deal <= 1'b0;
        first_wait_bin <= 1'b0;
@@ -43,7 +46,7 @@ diff -ru a/rtl/csr.sv b/rtl/csr.sv
        first_wait_deal <= 1'b1;
        first_wait_bin <= 1'b0;
      end else begin
-@@ -247,10 +260,12 @@
+@@ -283,10 +296,12 @@
      end
    end
  

@@ -164,7 +164,14 @@ class WindowTracker:
         bank.state = "ready"
         self.newest = bank.number
         self.next_load += 1
+        self.retire()
         return True
+
+    def retire(self):
+        # a number 128 or more loads behind N would read as a newer window's
+        for bank in self.banks:
+            if bank.state == "ready" and (self.newest - bank.number) % 256 >= 128:
+                bank.state = "free"
 
     def load_free(self):
         while self.load_one():

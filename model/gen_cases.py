@@ -1156,6 +1156,29 @@ def generate(target):
     return results, figures, failures
 
 
+def window_number_check():
+    """The model's window rules on a window number that comes round again after 256 loads.
+
+    Loads run as soon as a bank is free, so windows 0 and 1 are both ready when the records
+    for windows 0, 128, 255 and 0 come, and one-beat loads follow up to the 257th. The first
+    bank of window 0 must not serve the last record, which waits for the 257th load
+    (numbered 0 again).
+    """
+    loads = [model.window_beats([0] * model.WINDOW_BASES, 1) for _ in range(257)]
+    loads[256] = model.window_beats([1] * model.WINDOW_BASES, 1)
+    failures = []
+    for order in ((0, 1), (1, 0)):
+        tracker = model.WindowTracker(loads, eager=True, bank_order=order)
+        for window in (0, 128, 255, 0):
+            bank = tracker.decide(window)
+            tracker.load_free()
+        words = None if bank is None else tracker.banks[bank].words
+        if tracker.next_load != 257 or words is None or words[0] != loads[256][0]:
+            failures.append(f"window numbers: with bank order {order}, the last record for window 0 "
+                            "is not coded against the 257th load")
+    return failures
+
+
 def compare_trees(left, right):
     differences = []
     names = {path.relative_to(left) for path in left.rglob("*") if path.is_file()}
@@ -1185,6 +1208,7 @@ def main():
             shutil.rmtree(CASES)
         CASES.mkdir(parents=True)
         results, figures, failures = generate(CASES)
+    failures += window_number_check()
 
     for name, (case, summary, coded_beats) in results.items():
         decoded = figures.get(name, {})

@@ -208,10 +208,38 @@ module csr
   logic first_wait_deal;
   logic first_wait_bin;
   logic [LANES-1:0] first_lane;
+  logic [2:0] first_skip;
+  logic [2:0] lane_unstarted [LANES];
+  logic [2:0] deal_unstarted;
+  logic first_pulse;
   logic first_done;
 
+  // Each record gives its lane one first-bin pulse. A lane can still hold
+  // dealt records whose pulses have not come, and those come before the
+  // measured record's, so they are counted per lane and skipped.
+  for (genvar lane_index = 0; lane_index < LANES; lane_index++) begin : g_unstarted
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_unstarted[lane_index] <= 3'd0;
+      end else begin
+        lane_unstarted[lane_index] <= lane_unstarted[lane_index] + 3'(deal_valid[lane_index])
+                                      - 3'(lane_first_bin[lane_index]);
+      end
+    end
+  end
+
+  always_comb begin
+    deal_unstarted = 3'd0;
+    for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+      if (deal_valid[lane_index]) begin
+        deal_unstarted = lane_unstarted[lane_index] - 3'(lane_first_bin[lane_index]);
+      end
+    end
+  end
+
   // A deal in the cycle of the accept pulse is an older record's.
-  assign first_done = first_wait_bin && |(lane_first_bin & first_lane);
+  assign first_pulse = first_wait_bin && |(lane_first_bin & first_lane);
+  assign first_done = first_pulse && first_skip == 3'd0;
 
   // cycles since the accept pulse, 1 in the cycle after it
   event_counter #(
@@ -244,6 +272,14 @@ module csr
   always_ff @(posedge clk) begin
     if (first_wait_deal && |deal_valid) begin
       first_lane <= deal_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_wait_deal && |deal_valid) begin
+      first_skip <= deal_unstarted;
+    end else if (first_pulse && first_skip != 3'd0) begin
+      first_skip <= first_skip - 3'd1;
     end
   end
 

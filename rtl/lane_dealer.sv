@@ -1,7 +1,8 @@
 // Lane choice for the head record. A lane can take it when it is enabled,
 // holds fewer than two records, and holds none or has FIFO room for all the
 // record's base beats. An idle lane wins, the lowest number first; otherwise
-// the lane with the most free beats, whose current record ends soonest.
+// the lane with the most free beats, whose current record ends soonest. A base
+// beat still held in the parser's output register counts as taken.
 module lane_dealer #(
   parameter int LANES = 8
 ) (
@@ -9,6 +10,7 @@ module lane_dealer #(
   input  logic [LANES-1:0]         lane_idle,
   input  logic [LANES-1:0]         lane_free,
   input  logic [4*LANES-1:0]       base_space,
+  input  logic [LANES-1:0]         base_pending,
   input  logic [5:0]               needed_beats,
   output logic [$clog2(LANES)-1:0] chosen_lane,
   output logic                     chosen_valid
@@ -28,6 +30,9 @@ module lane_dealer #(
       logic fits;
 
       space = base_space[4*(i % LANES) +: 4];
+      if (base_pending[i % LANES] && space != 4'd0) begin
+        space = space - 4'd1;
+      end
       fits = {2'b00, space} >= needed_beats;
       node_key[LEAVES - 1 + i] = {lane_idle[i % LANES], space};
       node_lane[LEAVES - 1 + i] = INDEX_BITS'(i);

@@ -244,6 +244,7 @@ module record_parser
     .lane_idle    (lane_idle),
     .lane_free    (lane_free),
     .base_space   (base_space),
+    .base_pending (base_valid),
     .needed_beats (needed_beats),
     .chosen_lane  (chosen_lane),
     .chosen_valid (dealer_valid)

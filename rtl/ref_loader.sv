@@ -1,8 +1,8 @@
 // Reference loader: writes the windows from ref_* into the two banks.
 // A load takes a free bank (bank 0 first), numbers it N + 1, writes up to 256
 // words until tlast and marks the bank ready after its last write. A ready bank
-// older than the head record's window drains, and it is freed once no lane and
-// no deal uses it.
+// older than the head record's window, or 128 or more loads behind N, drains,
+// and it is freed once no lane and no deal uses it.
 module ref_loader
   import evaporite_pkg::*;
 #(
@@ -149,9 +149,16 @@ module ref_loader
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [7:0] head_distance;
     logic older_than_head;
+    logic [7:0] newest_distance;
+    logic retired;
 
     assign head_distance = head_window - window[b];
     assign older_than_head = head_valid && head_distance != 8'd0 && !head_distance[7];
+
+    // A number 128 or more loads behind N reads as a newer window's, so its
+    // bank drains as soon as N gets that far.
+    assign newest_distance = newest_window - window[b];
+    assign retired = newest_distance[7];
 
     always_comb begin
       state_next[b] = state[b];
@@ -167,7 +174,7 @@ module ref_loader
           end
         end
         BANK_READY: begin
-          if (older_than_head) begin
+          if (older_than_head || retired) begin
             state_next[b] = BANK_DRAINING;
           end
         end
