@@ -563,7 +563,7 @@ where it stands in B0. For the chip it differs from B0 in these ways:
 
 Firmware tells B1 from the earlier steppings by its ID. Under load, B1's
 FIRST_BIN reads the slowest record that it measured, which for a record
-dealt to a busy lane is 100 cycles or more, where B0 reads the 6 cycles of
+dealt to a busy lane is 100 cycles or more, where B0 reads the 5 to 7 cycles of
 the last record that found an idle lane. The rules for a clear and a core
 reset are in the interface (*Evaporite-ARE interface*, section "Registers").
 

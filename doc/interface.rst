@@ -130,7 +130,9 @@ Record input
 ``rec_tready`` is low during a core reset, in the cycle before the core logic
 leaves reset, and until the context macros have been cleared (128 cycles
 after reset). Otherwise it is low only when the input skid buffer is full,
-which happens while the head record waits for its window or lane. Records
+which happens while the head record waits for its window or lane, and when
+records arrive faster than the parser deals them (*Evaporite-ARE
+specification*, section "Dealing"). Records
 are never dropped: each accepted record leaves as one coded record.
 
 Reference input
@@ -187,6 +189,9 @@ place. It forwards a request with hops above zero with hops reduced by one,
 and forwards responses and kind 11 frames unchanged. A frame leaves on
 ``ring_out_*`` starting two cycles after its last bit came in, so a node
 delays each frame by 50 cycles. Frames may follow each other back to back.
+A response carries the node's state when the request's last bit has come in.
+For example, a read that came in before a core reset reached the ring answers
+OK with the value from before the reset.
 
 .. list-table:: Response status
    :header-rows: 1
@@ -239,8 +244,8 @@ Registers
    * - 0x01
      - CONTROL
      - read, write
-     - 0x000000FF
-     - bits 7:0 lane enable (a lane that is not enabled gets no new records); bit 8 written as 1 clears the statistics registers 0x03 to 0x09, and reads 0
+     - 0x000000FF (eight lanes)
+     - bits 7:0 lane enable, one bit per lane, all set at reset (0x3F at six lanes). A lane that is not enabled gets no new records. Bit 8 written as 1 clears the statistics registers 0x03 to 0x09, and reads 0. The bits of absent lanes and bits 31:9 read 0
    * - 0x02
      - STATUS
      - read
@@ -260,12 +265,12 @@ Registers
      - FORMAT_ERRORS
      - read
      - 0
-     - records with a format error
+     - records with a format error, counted when the record is dealt, and records with a wrong number of base beats, counted at the record's last beat
    * - 0x06
      - WINDOWS
      - read
      - 0
-     - bits 7:0 N (newest loaded window), 15:8 bank 0 window, 23:16 bank 1 window, 31:24 windows loaded, modulo 256
+     - bits 7:0 N (newest loaded window), 15:8 bank 0 window, 23:16 bank 1 window, 31:24 windows loaded, modulo 256. A statistics clear zeroes only bits 31:24, and a free bank's field keeps the number it last held
    * - 0x07
      - LOAD_ERRORS
      - read
@@ -275,7 +280,7 @@ Registers
      - FIRST_BIN
      - read
      - 0
-     - cycles from the acceptance of the latest header beat to its record's first bin (on B1, the largest such count since the statistics were cleared; see below)
+     - cycles from the acceptance of the latest header beat to its record's first bin (on B1, the largest such count since the statistics were cleared; see below). It is the record's own first bin, even when its lane still holds an earlier record that has not had its first bin. A record with no bins (no operations, or a header format error) ends the measurement at its end step
    * - 0x09
      - FLUSH_MAX
      - read
@@ -316,7 +321,7 @@ while the logic behind a port is in reset, and ``cod_tvalid`` is low over the
 same cycles. A transfer offered in the cycle in which ``rst_n`` falls is
 either accepted before the reset arrives, and then lost with the rest of the
 core's work, or not accepted. During a core reset the ring answers every
-register but ID with CORE_RESET. A ring write whose handshake is still open
+address but ID with CORE_RESET. A ring write whose handshake is still open
 when the core enters reset is dropped: after a reset the core takes a write
 only once it has seen the request low. When the core leaves reset, the shadows
 read NOT_VALID until each has been refreshed.

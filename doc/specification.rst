@@ -57,7 +57,7 @@ If the record has more than four CIGAR operations, beat 1 holds operations
      - ignored
    * - 31:16
      - position
-     - first reference base of the alignment, 0 to 8,191 in the window
+     - first reference base of the alignment, 0 to 8,191 in the window. A larger position reads A throughout, as past the window's end
    * - 47:32
      - length
      - read length in bases, 0 to 1,023
@@ -82,9 +82,10 @@ above 12, when length is above 1,023, when an operation code is above 8 or
 an operation length is 0, or when the query length (the sum of the lengths of
 M, I, S, = and X) differs from length. A format error is coded as its raw
 header with the format flag set and no bins, its remaining beats are consumed,
-and FORMAT_ERRORS counts it. The parser takes the record's end from ``tlast``:
-missing base beats read as zero and extra beats are dropped, and both count as
-format errors (counted once per record).
+and FORMAT_ERRORS counts it. The parser takes the record's end from ``tlast``.
+A record with missing or extra base beats is still coded with its bins and its
+format flag clear. Missing bases read as code 0, extra beats are dropped, and
+FORMAT_ERRORS counts the record once.
 
 The longest record therefore has 1,023 bases and 12 operations.
 
@@ -94,9 +95,10 @@ Reference windows
 A window is 8,192 bases at 2 bits each (A 0, C 1, G 2, T 3), loaded as 256
 beats of 64 bits on ``ref_*``; beat j is word j, and base i of a word is at
 bits 2i+1:2i. Windows are numbered in load order from 0 after reset, modulo
-256. A load ends at ``tlast``. A load of fewer than 256 beats leaves the rest
-of the bank as it was, and extra beats up to ``tlast`` are dropped. Both count
-in LOAD_ERRORS.
+256. A load ends at ``tlast``. A load of fewer than 256 beats writes only its
+beats, so after a short load the rest of the bank holds an earlier window's
+words, which depend on timing. Extra beats up to ``tlast`` are dropped. Both
+count in LOAD_ERRORS.
 
 Window numbers compare as serial numbers: a is newer than b when
 (a - b) mod 256 lies in 1 to 127.
@@ -110,6 +112,12 @@ number when it is not free. N is the newest window whose load has completed.
 - The head record is the oldest record that has been accepted and not dealt.
   While the head record names a window w, every ready bank whose number is
   older than w is marked draining, whether w is loaded or not.
+- A ready bank whose number n is 128 or more loads behind N, that is
+  (N - n) mod 256 >= 128, is marked draining as well. So every ready bank's
+  number lies within the last 128 loads, and it can't be mistaken for the
+  window 256 loads later. A record that names a window whose bank has drained
+  this way follows the rules below like any other, so it waits when its
+  window is newer than N and is otherwise coded without a reference.
 - A draining bank becomes free in the first cycle in which no lane holds a
   record that uses it and no record is being dealt against it.
 - The head record is dealt against a ready bank that holds w. If none does and
@@ -119,11 +127,11 @@ number when it is not free. N is the newest window whose load has completed.
   NO_REFERENCE counts it.
 
 So a window with no records never blocks the next load, a record waits only
-for a newer window that has not been loaded, and the outcome for every record
-follows from the record and load order alone, whatever the timing. A record
-whose alignment runs past base 8,191 reads A beyond the end. A format error
-takes no part in the window rules: it drains nothing and is dealt as soon as
-its lane can take it.
+for a newer window that has not been loaded, and, when every load has 256
+beats, the outcome for every record follows from the record and load order
+alone, whatever the timing. A record whose alignment runs past base 8,191
+reads A beyond the end. A format error takes no part in the window rules: it
+drains nothing and is dealt as soon as its lane can take it.
 
 Dealing
 -------
@@ -131,14 +139,16 @@ Dealing
 The parser deals each record to a lane, which holds at most two records (the
 one it codes and the next) and an 8-beat FIFO of their base beats. A lane can
 take the head record when it is enabled, holds fewer than two records, and
-either holds none or has room in its FIFO for all the record's base beats.
+either holds none or has room in its FIFO for all the record's base beats. A
+base beat that the parser still holds for the lane counts as taken.
 Among those lanes the parser picks one that holds no record, the lowest number
 first, and otherwise the one with the most free FIFO beats, whose current
 record is nearest its end, the lowest number among equals. A record of more
 than eight base beats therefore goes to a lane that holds none and streams
 into it. A lane's next record arrives while it codes the current one, and the
 input never waits on one lane while another could take the record. The parser
-numbers records in acceptance order from 0 after reset, modulo 65,536.
+deals at most one record every two cycles, and it numbers records in
+acceptance order from 0 after reset, modulo 65,536.
 
 Which lane codes a record depends on timing. The bins of every record do not,
 since the window rules don't, so the coded bytes of a record follow from its
@@ -371,8 +381,10 @@ Timing of a record
 ------------------
 
 With no contention, a record's first bin is coded 6 cycles after its header
-beat is accepted at the pins, for every start offset in a word (the
-requirement allows 7):
+beat is accepted at the pins (5 when it has no reference or no bins, or starts
+in the window's last word or past it, and one more when it has beat 1). The
+requirement allows 7. The table follows a record of one to four operations
+that starts before the window's last word and is coded against it:
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +419,11 @@ and the context index from the binarizer straight into the macros, so each
 has about 1,000 ps after the macros' early clock and setup. The macros'
 write-side inputs come from registers. The lane uses broadcast words only from
 its own reference buffer, which costs the cycle that the slack of two
-allowed for. FIRST_BIN reads 6 for such a record.
+allowed for. FIRST_BIN reads 6 for such a record. A record without a
+reference or bins, or that starts in the window's last word or past it, needs
+no word k+1, so it is a cycle faster. A record with beat 1 is dealt from beat
+1, a cycle later. A format error that would otherwise wait for its window is
+dealt a cycle late as well, once its format check has settled.
 
 A lane that holds its next record starts it after the end step of the current
 one. The gap between the last bin of one record and the first bin of the next
@@ -421,14 +437,17 @@ above the 7.5 that the requirements ask for.
 
 Flush latency is measured from the cycle of a record's end step to the cycle
 in which its last beat is transferred on ``cod_*`` with ``cod_tready`` high.
-Its worst case, with every lane ending a record in the same cycle, is
+Its worst case, with every lane ending a record in the same cycle, is within
 
-   F = 10 + LANES x (4 + ceil(M / 16))
+   F = 10 + 8 x (4 + ceil(M / 16))
 
 where M is the largest coded record among them in bytes and the 4 beats are a
 previous record's leftovers in the output buffer. For the longest record
-(M = 5,561) that is 2,826 cycles at eight lanes. The constant 10 covers the
-end step, the byte stage, the two merge stages and the output register.
+(M = 5,561) that is 2,826 cycles. The constant 10 covers the end step, the
+byte stage, the two merge stages and the output register. The factor 8 comes
+from a west lane's share of the output under load, one beat in eight, so F
+keeps it for six and seven lanes (section "Packer"). A record whose lane alone has
+beats to send flushes within 14 + ceil(M / 16) cycles.
 
 Packer
 ------
@@ -437,7 +456,10 @@ Lanes 0, 1, 4 and 5 feed the west merge stage and lanes 2, 3, 6 and 7 the east
 one; each picks round robin among its lanes with a beat and registers it. A
 final stage at the east edge picks round robin between the two merge stages
 and drives the output register. So with every lane busy each gets one beat in
-eight. A merge stage passes one beat a cycle.
+eight. A merge stage passes one beat a cycle. With six lanes the west stage
+serves lanes 0, 1, 4 and 5 and the east stage lanes 2 and 3 (seven lanes add
+lane 6 to the east stage), so under load a west lane still gets one beat in
+eight and an east lane more.
 
 Clocks, resets and modes
 ------------------------
@@ -612,7 +634,8 @@ not yet swapped in) counted 76,540 cells:
 A lane is mostly storage: 1,024 flip-flops of base FIFO (8 beats), about 500
 of record descriptors (two records with twelve operations each), 512 of output
 buffer, about 210 of value queue and 192 of reference words. The first
-estimate left these out. LANES may range from 6 to 10, and the value nearest 51,000
+estimate left these out. LANES may be 6 to 8, because CONTROL and STATUS have
+eight lane bits and the control unit can't be built with more. The value nearest 51,000
 cells would be 6, but fewer than 8 lanes can't reach 7.5 bins per cycle, so
 LANES stays 8. The expected size is corrected to 77,000 cells. Nothing was
 added or cut to reach a size.
@@ -653,7 +676,7 @@ and the keep-out (900 um2) fixes the outline:
    * - lane pitch
      - 50.004 um
 
-Loop budget at SS, from the context macro's clock: read 240 ps (218 ps with
+Loop budget at SS, from the context macro's clock: read 218 ps (240 ps with
 10% derate), byte select and bypass 40 ps, LPS lookup 180 ps, subtraction
 120 ps, select 40 ps and renormalization 150 ps, about 770 ps of the 1,141 ps
 left after 35 ps of uncertainty. The macros are clocked about 50 ps ahead of
@@ -696,10 +719,11 @@ before sign-off.
 
 The high-end card gets a faster grade of the same block, level
 ``evaporite-900``. It has the frozen RTL, the outline, the pin edges and the
-macros of A0, and every cycle count, so the first bin still comes exactly 6
-cycles after a record is accepted. It is built from the same scripts in a
-build folder of its own and has no ECO stepping. Its limits differ from A0's
-as follows.
+macros of A0, and every cycle count, so a record's first bin still comes 6
+cycles after its header beat is accepted (5 when it has no reference or no
+bins, or starts in the window's last word or past it, and one more when it has
+beat 1). It is built from the same scripts in a build folder of its own and
+has no ECO stepping. Its limits differ from A0's as follows.
 
 .. list-table::
    :header-rows: 1
@@ -823,7 +847,7 @@ with ``eco/b1_tb.patch``. A0 and B0 are unchanged.
   more, while under load each lane starts a read every 150 to 200 cycles, so
   a single latest value hides the slow records that a latency monitor is
   after. In A0 and B0 every accepted header restarts the measurement, so
-  under load only records dealt to an idle lane (6 cycles) are ever measured.
+  under load only records dealt to an idle lane (5 to 7 cycles) are ever measured.
   B1 follows one record at a time, as FLUSH_MAX does, with the rules in the
   table below.
 * ID reads 0x45560002, so that firmware can tell B1 from A0 and B0

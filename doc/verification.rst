@@ -508,12 +508,10 @@ trial 4 on. A design in which the finished count won in that cycle would move
 the change of outcome to trial 4 and pass.
 
 A record of more than four operations has its first bin 7 cycles after its
-header on A0, B0 and B1 (the parser waits for beat 1), where the
-specification's timing of a record gives 6 for every record without
-contention. The requirement of 7 cycles is met, and latency_offsets, whose
-records have one operation, reads 6. As on A0, the latency of records without
-bins is not checked, and so neither is the end of a measurement that such a
-record starts.
+header on A0, B0 and B1 (the parser waits for beat 1). The requirement of 7
+cycles is met, and latency_offsets, whose records have one operation, reads 6.
+As on A0, the latency of records without bins is not checked, and so neither
+is the end of a measurement that such a record starts.
 
 Results of the bench runs, from the project's simulator (``tools/sim.mk``,
 with the kit's SEQ cell models) at commit ``bb0c810`` with ``eco/b1_tb.patch`` applied:

@@ -48,7 +48,7 @@ ID 0x45560002, made as an ECO on B0's routed database with 488 spare cells.
 | Maximum transition | 160 ps (A0), 110 ps (B0, B1, grade, compact) | worst data slew 116.4 ps at SS | 100.9 ps | 100.9 ps | 90.7 ps | 81.7 ps | sign-off electrical |
 | Static IR drop | at most 3% per rail | 2.45% VDD, 2.74% VSS | 2.45%, 2.74% | 2.45%, 2.74% | 2.60%, 2.92% | 2.10%, 2.88% | sign-off ir |
 | Sustained throughput | at least 7.5 bins per cycle | 7.588, 6.45 Gbins/s | same RTL | 7.588 on B1's RTL | 7.588, 6.83 Gbins/s | 7.588, 6.45 Gbins/s | bench `workload` |
-| First bin after acceptance | at most 7 cycles | 6 at every start offset | same RTL | 6 at every start offset; FIRST_BIN holds 66 for a record behind a busy lane | same RTL | 6 | bench `latency_offsets` |
+| First bin after acceptance | at most 7 cycles; by design 6 (5 with no reference or no bins, or from the window's last word on, one more with beat 1) | 6 at every start offset of a one-operation record against a window | same RTL | 6 at every start offset, as A0; FIRST_BIN holds 66 for a record behind a busy lane | same RTL | 6, as A0 | bench `latency_offsets` |
 | Flush latency | within F = 10 + 8 x (4 + ceil(M / 16)) | 43 cycles (F = 90 for that case; 2,826 for the longest record) | same RTL | 43 cycles | same RTL | 43 cycles | bench `latency_flush` |
 | Size | about 51,000 cells, corrected to 77,000 | 76,600 cells at synthesis | 1,388 cells added or resized | 97 patch cells and 44 buffers added, 39 removed, none resized (180 of 300); 488 spare cells | 78,525 cells at synthesis | 76,811 cells at synthesis | sign-off size, `make b0` |
 | Outline | 1.6:1 at 54% starting utilization; compact at most 32,490 um2 | 234.5 x 146.9 um core, 53.8%, die 36,105 um2 | frozen | frozen | A0's outline, 54.5% | 223.6 x 138.2 um core, 61.9%, die 32,487 um2 | `check_floorplan`, sign-off goals |
