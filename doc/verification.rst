@@ -168,13 +168,20 @@ Runs
        the wrap of the cycle count's low half. Every record comes out on the
        one enabled lane, RECORDS reads 1 after every record, and the
        NO_REFERENCE and FORMAT_ERRORS read after each add up to the case's
-       counts
+       counts. Last, three records built by the bench go back to back to
+       lane 3 alone (66, 96 and 20 bins): FIRST_BIN must give the third
+       record's own first bin, 163 to 175 cycles after its header
    * - latency_flush
      - eight records back to back, ``cod_tready`` always high
      - FLUSH_MAX against F = 10 + 8 x (4 + ceil(M / 16)); record k comes out
        on lane k, because every record outlasts the input of all eight and
        so finds the lanes before it still busy; STATUS shows all eight lanes
-       holding a record while they code
+       holding a record while they code. Then two rounds of records built by
+       the bench: eight records of 256 bases (eight base beats each) on lanes
+       0 to 7 and a one-beat record X right behind the last, which must go to
+       lane 0 and code its first bin 1 to 7 cycles after lane 0's record ends;
+       and eight records of 1, 3, 1, 3, 3, 3, 3 and 1 base beats, after which
+       X must go to lane 0, the lowest of the three lanes with seven free beats
    * - reset_core
      - phase 0, then ``rst_n`` low for 2 us once a third of its records have
        started on ``cod_*``, falling while a record beat and a reference beat
@@ -203,7 +210,10 @@ Runs
      - the windows case, with 10% gaps on records and 30% on the reference
      - output independent of load timing, LOAD_ERRORS and WINDOWS as in
        every run, after 128 loads (N = 127, so every bit of N below bit 7
-       is set)
+       is set). Then, after a core reset, records built by the bench for
+       windows 0, 128, 255 and 0, with one-beat loads between and a fresh
+       window 0 as the 257th load: the last record must wait for that load,
+       carry no no-reference flag and code against its words
    * - alphabet, context
      - their cases, with ``cod_tready`` low in 30% of the cycles
      - those of every run (FLUSH_MAX is not bounded here)
@@ -280,6 +290,22 @@ In latency_offsets the bench holds one record back until its end step falls
 6 cycles before core cycle 65,536, counted from the reset, where the low half
 of the 32-bit cycle count from which FLUSH_MAX is taken wraps. It checks
 afterwards that the flush did span that cycle, and fails the run otherwise.
+
+The records of these three checks are built by the bench itself, each one M
+operation, with their bins worked out from the specification's
+"Binarization" and "Context index" sections, and written straight into the
+stream sources' memories. The bench's own binarization is not compared with
+the reference model; it is held only by the coded bytes of the RTL agreeing
+with it on every such record. Each check was seen to fail on the RTL before
+its repair, on A0's and on B1's RTL: FIRST_BIN read 71 where 163 to 175 were
+due, X went to lane 7 in both rounds, and the last record for window 0 was
+coded before the 257th load with the old window's bytes. The input stall
+behind lane 7 that the first round can cause is not checked, because it did
+not show at the pins of that RTL either. In the second round X's timing is
+not checked on B1, where whether X is measured at all depends on a header
+arriving in the cycle a measurement ends. The window check cannot tell a
+record that never comes from a hang, so on a faulty RTL it can also end on
+the watchdog.
 
 While traffic runs, register reads are judged against bounds taken from the
 pins. RECORDS must lie between the headers accepted when the bound was taken

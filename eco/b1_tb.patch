@@ -24,7 +24,7 @@
    always @(posedge ring_clk)
      if (check_enable && ring_port_reset && ring_out_valid)
        fail("ring_out_valid high while the ring port is in reset");
-@@ -465,6 +473,52 @@
+@@ -465,6 +473,36 @@
      return -1;
    endfunction
  
@@ -58,27 +58,11 @@
 +    end
 +  endtask
 +
-+  // Reads registers once the shadows have followed the last record, all
-+  // answered OK.
-+  task automatic read_settled(input logic [7:0] addresses [$], input string what,
-+                              output logic [31:0] values [$]);
-+    logic [47:0] replies [$];
-+    repeat (RECORD_SETTLE)
-+      @(posedge ring_clk);
-+    read_many(addresses, replies);
-+    values.delete();
-+    foreach (replies[i]) begin
-+      values.push_back(replies[i][31:0]);
-+      if (replies[i][45:44] != OK)
-+        fail($sformatf("%s: read of register %h answered with status %0d", what, addresses[i], replies[i][45:44]));
-+    end
-+  endtask
-+
    // F of the flush bound, with M the largest record predicted so far
    function automatic int flush_bound();
      return 10 + LANES * (4 + (u_sink.largest_bytes + 15) / 16);
-@@ -932,6 +986,298 @@
-     $display("FIGURE first_bin_cycles %0d", largest_first_bin);
+@@ -1287,6 +1325,293 @@
+                      values[0], first + 2, first, first + 1, BEHIND_LANE, low, high));
    endtask
  
 +  // FIRST_BIN holds the largest latency since the last clear and follows one
@@ -94,11 +78,6 @@
 +  function automatic int largest(input int a, input int b);
 +    return a > b ? a : b;
 +  endfunction
-+
-+  task automatic wait_record_done(input int k);
-+    while (u_sink.record_done_cycle[k] < 0)
-+      @(posedge clk);
-+  endtask
 +
 +  task automatic run_first_bin_held();
 +    logic [31:0] values [$];
@@ -376,7 +355,7 @@
    // Every record of this case outlasts the input of all eight, so each one is
    // dealt while the lanes before it still code and goes to the lowest idle
    // lane, record k to the k-th enabled lane.
-@@ -981,9 +1327,11 @@
+@@ -1396,9 +1721,11 @@
    task automatic run_reset_core();
      int tags [$];
      logic [47:0] reply;
@@ -388,7 +367,7 @@
  
      // Two more loads of the last window follow the case's reference. They
      // take only free banks and carry numbers above every window that a record
-@@ -998,21 +1346,48 @@
+@@ -1413,21 +1740,48 @@
        return;
      end
  
@@ -439,7 +418,7 @@
      repeat (6)
        @(posedge ring_clk);
      tags.push_back(u_ring.post({READ, 6'd0, RECORDS, 32'd0}));
-@@ -1038,24 +1413,50 @@
+@@ -1453,24 +1807,50 @@
      while (u_ring.ring_cycle - hold_start < 200)
        @(posedge ring_clk);
  
@@ -491,10 +470,10 @@
  
      wait_case_done();
      check_statistics(1'b1);
-@@ -1368,6 +1769,8 @@
-       "reset_ring":      run_reset_ring();
+@@ -1784,6 +2164,8 @@
        "ring":            run_ring();
        "carry":           run_carry();
+       "windows":         run_windows();
 +      "context":         run_context();
 +      "lanes":           run_lanes();
        default:           run_case();

@@ -694,11 +694,309 @@ module evaporite_tb;
       judge_final(addresses[i], replies[i][45:44], replies[i][31:0]);
   endtask
 
+  task automatic wait_record_done(input int k);
+    while (u_sink.record_done_cycle[k] < 0)
+      @(posedge clk);
+  endtask
+
+  // Reads registers once the shadows have followed the last record, all
+  // answered OK.
+  task automatic read_settled(input logic [7:0] addresses [$], input string what,
+                              output logic [31:0] values [$]);
+    logic [47:0] replies [$];
+    repeat (RECORD_SETTLE)
+      @(posedge ring_clk);
+    read_many(addresses, replies);
+    values.delete();
+    foreach (replies[i]) begin
+      values.push_back(replies[i][31:0]);
+      if (replies[i][45:44] != OK)
+        fail($sformatf("%s: read of register %h answered with status %0d", what, addresses[i], replies[i][45:44]));
+    end
+  endtask
+
+  // Records built by the bench. Each is one M operation, and its bins are
+  // found here from the words of its window, as the case generator would.
+  localparam int MATCH_BIN = 0;
+  localparam int SUB_HIGH_BIN = 1;
+  localparam int SUB_LOW_BIN = 2;
+  localparam int KIND_BIN = 3;
+  localparam int LENGTH_BIN = 4;
+  localparam logic [3:0] BASE_N = 4'd15;
+
+  typedef logic [63:0] window_t [256];
+  typedef logic [3:0] base_queue_t [$];
+  typedef logic [15:0] line_queue_t [$];
+
+  function automatic int reference_base(input window_t words, input int position);
+    return position < 8192 ? int'(words[position / 32][2 * (position % 32) +: 2]) : 0;
+  endfunction
+
+  function automatic logic [7:0] context_index(input window_t words, input int reference_position,
+                                               input int previous, input int read_position);
+    int band;
+    band = read_position / 64 > 3 ? 3 : read_position / 64;
+    return {2'(reference_base(words, reference_position)), 2'(previous),
+            2'(reference_base(words, reference_position + 1)), 2'(band)};
+  endfunction
+
+  function automatic logic [15:0] context_bin(input int kind, input bit value, input logic [7:0] index);
+    return {2'b01, value, 3'(kind), 2'b00, index};
+  endfunction
+
+  function automatic logic [15:0] bypass_bin(input bit value);
+    return {2'b00, value, 13'd0};
+  endfunction
+
+  function automatic line_queue_t match_bins(input window_t words, input int position, input base_queue_t bases);
+    line_queue_t lines;
+    logic [7:0] index;
+    int length;
+    int reference;
+    int base_index;
+    int previous;
+    int symbol;
+
+    // kind and length
+    length = bases.size();
+    index = context_index(words, position, 0, 0);
+    lines.push_back(context_bin(KIND_BIN, 1'b0, index));
+    for (int i = 0; i < 4; i++) begin
+      lines.push_back(context_bin(LENGTH_BIN, length - 1 > i, index));
+      if (length - 1 <= i)
+        break;
+    end
+    if (length >= 5)
+      for (int b = 11; b >= 0; b--)
+        lines.push_back(bypass_bin(((length - 5) >> b) % 2 == 1));
+
+    // bases
+    previous = 0;
+    for (int i = 0; i < length; i++) begin
+      index = context_index(words, position + i, previous, i);
+      reference = reference_base(words, position + i);
+      case (bases[i])
+        4'd1: base_index = 0;
+        4'd2: base_index = 1;
+        4'd4: base_index = 2;
+        4'd8: base_index = 3;
+        default: base_index = -1;
+      endcase
+      lines.push_back(context_bin(MATCH_BIN, base_index == reference, index));
+      if (base_index != reference) begin
+        symbol = base_index < 0 ? 3 : (base_index - reference + 4) % 4 - 1;
+        lines.push_back(context_bin(SUB_HIGH_BIN, symbol >= 2, index));
+        lines.push_back(context_bin(SUB_LOW_BIN, symbol % 2 == 1, index));
+        if (symbol == 3)
+          for (int b = 3; b >= 0; b--)
+            lines.push_back(bypass_bin(bases[i][b]));
+      end
+      previous = base_index < 0 ? 0 : base_index;
+    end
+    return lines;
+  endfunction
+
+  function automatic base_queue_t matching_bases(input window_t words, input int position, input int length);
+    base_queue_t bases;
+    for (int i = 0; i < length; i++)
+      bases.push_back(4'd1 << reference_base(words, position + i));
+    return bases;
+  endfunction
+
+  function automatic base_queue_t unknown_bases(input int length);
+    base_queue_t bases;
+    for (int i = 0; i < length; i++)
+      bases.push_back(BASE_N);
+    return bases;
+  endfunction
+
+  // the window of a case's reference whose load starts at the given beat
+  function automatic window_t case_window(input int first);
+    window_t words;
+    for (int j = 0; j < 256; j++)
+      words[j] = first + j < reference_beats ? u_reference.word(first + j)[63:0] : 64'd0;
+    return words;
+  endfunction
+
+  function automatic window_t pattern_window(input int load);
+    window_t words;
+    for (int j = 0; j < 256; j++)
+      words[j] = {32'(load) * 32'h9E37_79B9 ^ 32'(j) * 32'h85EB_CA6B,
+                  32'(j) * 32'hC2B2_AE35 + 32'(load + 1) * 32'h27D4_EB2F};
+    return words;
+  endfunction
+
+  function automatic bit same_lines(input line_queue_t a, input line_queue_t b);
+    if (a.size() != b.size())
+      return 1'b0;
+    foreach (a[i])
+      if (a[i] != b[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Appends a record to the record stream, and its coded header and bins to
+  // the sink, numbered after the records before it.
+  task automatic add_match_record(input logic [7:0] window, input int position, input base_queue_t bases,
+                                  input window_t words);
+    logic [127:0] data;
+    string message;
+    int beats;
+
+    beats = 1 + (bases.size() + 31) / 32;
+    if (u_records.count + beats > RECORD_BEATS || records >= RECORDS_MAX) begin
+      abort("the record stream is full");
+      return;
+    end
+    data = '0;
+    data[7:0] = window;
+    data[11:8] = 4'd1;
+    data[31:16] = 16'(position);
+    data[47:32] = 16'(bases.size());
+    data[79:64] = {12'(bases.size()), 4'd0};
+    for (int beat = 0; beat < beats; beat++) begin
+      if (beat > 0) begin
+        data = '0;
+        for (int i = 0; i < 32 && 32 * (beat - 1) + i < bases.size(); i++)
+          data[4 * i +: 4] = bases[32 * (beat - 1) + i];
+      end
+      u_records.memory[u_records.count] = {3'b000, beat == beats - 1, 16'hFFFF, data};
+      u_records.count++;
+    end
+
+    message = u_sink.add_record({16'(bases.size()), 16'(position), 8'h10, window, 16'(records)},
+                                match_bins(words, position, bases));
+    if (message != "") begin
+      abort(message);
+      return;
+    end
+    records++;
+    record_start[records] = u_records.count;
+    record_beats = u_records.count;
+  endtask
+
+  // Appends a load of the first beats of a window to the reference stream.
+  task automatic add_load(input window_t words, input int beats);
+    if (u_reference.count + beats > REFERENCE_BEATS) begin
+      abort("the reference stream is full");
+      return;
+    end
+    for (int j = 0; j < beats; j++) begin
+      u_reference.memory[u_reference.count] = {3'b000, j == beats - 1, words[j]};
+      u_reference.count++;
+    end
+    reference_beats = u_reference.count;
+  endtask
+
+  // lets every record built so far go
+  task automatic release_records();
+    @(posedge clk);
+    record_limit <= record_start[records];
+  endtask
+
   task automatic run_case();
     set_lane_mask();
     start_streams(RECORD_BEATS);
     wait_case_done();
     check_statistics(1'b1);
+  endtask
+
+  // Window numbers wrap at 256, so a ready bank that N has moved 128 or more
+  // loads past must be drained, and a later record that names its number must
+  // wait for the next load of that number. After the case, a fresh core loads
+  // window 0 in full and keeps it ready while records for windows 128 and 255
+  // drain the other bank and N moves on through short loads. A record for
+  // window 0 sent while N is 255 must then wait for the 257th load, whose
+  // words differ from those of the first.
+  localparam int WRAP_LOADS = 257;
+  localparam int WRAP_HOLD = 300;
+  localparam int WRAP_BASES = 40;
+
+  task automatic run_windows();
+    run_case();
+    if (!finished)
+      window_wrap();
+  endtask
+
+  task automatic window_wrap();
+    window_t first_words;
+    window_t last_words;
+    int held;
+    int load_end;
+
+    // a fresh core with empty streams
+    restart_streams();
+    rst_n = 1'b0;
+    wait (core_port_reset);
+    #60.0;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    reset_release_ring_cycle = u_ring.ring_cycle;
+    u_sink.clear_records();
+    records = 0;
+    record_start[0] = 0;
+    u_records.count = 0;
+    u_reference.count = 0;
+    record_beats = 0;
+    reference_beats = 0;
+    budget_cycles = cycle + 30000;
+    wait_record_ready();
+    start_streams(0);
+
+    // window 0 in full and a record for it, window 1 short
+    first_words = pattern_window(0);
+    add_load(first_words, 256);
+    add_load(pattern_window(1), 2);
+    add_match_record(8'd0, 0, matching_bases(first_words, 0, WRAP_BASES), first_words);
+    release_records();
+    wait_case_done();
+
+    // records for windows 128 and 255, each sent before its window is loaded
+    for (int step = 0; step < 2; step++) begin
+      automatic int newest = step == 0 ? 128 : 255;
+      automatic window_t words = pattern_window(newest);
+      if (finished)
+        return;
+      add_match_record(8'(newest), 0, matching_bases(words, 0, WRAP_BASES), words);
+      release_records();
+      while (records_seen < records)
+        @(posedge clk);
+      repeat (20)
+        @(posedge clk);
+      for (int load = loads_seen; load < newest; load++)
+        add_load(pattern_window(load), 1);
+      add_load(words, 4);
+      wait_case_done();
+    end
+
+    // a record for window 0 while N is 255, then the 257th load
+    last_words = pattern_window(WRAP_LOADS - 1);
+    if (same_lines(match_bins(first_words, 0, matching_bases(last_words, 0, WRAP_BASES)),
+                   match_bins(last_words, 0, matching_bases(last_words, 0, WRAP_BASES)))) begin
+      abort("windows: the first and the 257th load give the same bins");
+      return;
+    end
+    held = records;
+    add_match_record(8'd0, 0, matching_bases(last_words, 0, WRAP_BASES), last_words);
+    release_records();
+    while (records_seen < records)
+      @(posedge clk);
+    repeat (WRAP_HOLD)
+      @(posedge clk);
+    add_load(last_words, 4);
+    while (loads_seen < WRAP_LOADS)
+      @(posedge clk);
+    load_end = cycle;
+    wait_case_done();
+
+    $display("record %0d for window 0, accepted at cycle %0d while N was 255: first beat at cycle %0d, flags %h; the 257th load ended at cycle %0d",
+             held, header_cycle[held], u_sink.record_first_cycle[held], u_sink.record_flags[held], load_end);
+    if (u_sink.record_first_cycle[held] <= load_end)
+      fail($sformatf("record %0d for window 0, accepted while N was 255, came out at cycle %0d before the 257th load (window 0 again) ended at cycle %0d, so it did not wait for that load",
+                     held, u_sink.record_first_cycle[held], load_end));
+    if (u_sink.record_flags[held][0])
+      fail($sformatf("record %0d for window 0, accepted while N was 255, carries the no-reference flag", held));
   endtask
 
   // The output is stalled ahead of every long run, and the case has at least one.
@@ -930,6 +1228,63 @@ module evaporite_tb;
     write_register(CONTROL, {24'd0, lane_mask});
     check_statistics(1'b0);
     $display("FIGURE first_bin_cycles %0d", largest_first_bin);
+    first_bin_behind_two();
+  endtask
+
+  // FIRST_BIN of a record that waits behind two others on one lane. Records
+  // of 66 and 96 bins go back to back to lane 3 alone, and a short third one
+  // follows while the lane holds both, so its first bin comes only after the
+  // second record's bins. The first bin of the second record must not end the
+  // third record's count. The clear before them makes the B1 rule (the largest
+  // count since the clear) give the same value as the A0 rule (the latest
+  // header).
+  localparam int BEHIND_LANE = 3;
+
+  task automatic first_bin_behind_two();
+    window_t words;
+    logic [31:0] values [$];
+    int first;
+    int accepted [3];
+    int bin_counts [3];
+    int low;
+    int high;
+
+    words = case_window(0);
+    first = records;
+    write_register(CONTROL, {23'd0, 1'b1, 8'd1 << BEHIND_LANE});
+    add_match_record(8'd0, 1000, matching_bases(words, 1000, 49), words);
+    add_match_record(8'd0, 2000, matching_bases(words, 2000, 79), words);
+    add_match_record(8'd0, 3000, matching_bases(words, 3000, 20), words);
+    if (finished)
+      return;
+    budget_cycles += 2000;
+    release_records();
+    wait_record_done(first + 2);
+    read_settled('{FIRST_BIN}, "record behind two on one lane", values);
+    write_register(CONTROL, {24'd0, lane_mask});
+
+    for (int i = 0; i < 3; i++) begin
+      accepted[i] = header_cycle[first + i];
+      bin_counts[i] = u_sink.bin_count[first + i];
+      if (u_sink.record_lane[first + i] != BEHIND_LANE)
+        fail($sformatf("record %0d came out on lane %0d with lane %0d alone enabled",
+                       first + i, u_sink.record_lane[first + i], BEHIND_LANE));
+    end
+
+    // The first record starts on an idle lane, each later one within the
+    // record gap after the end step before it.
+    low = accepted[0] + FIRST_BIN_CYCLES + bin_counts[0] + 1 + bin_counts[1] + 1 - accepted[2];
+    high = accepted[0] + FIRST_BIN_CYCLES + bin_counts[0] - 1 + RECORD_GAP + bin_counts[1] - 1 + RECORD_GAP - accepted[2];
+    $display("records %0d to %0d (%0d, %0d and %0d bins) accepted at cycles %0d, %0d and %0d on lane %0d: FIRST_BIN %0d, expected %0d to %0d",
+             first, first + 2, bin_counts[0], bin_counts[1], bin_counts[2], accepted[0], accepted[1], accepted[2], BEHIND_LANE,
+             values[0], low, high);
+    if (accepted[1] - accepted[0] >= FIRST_BIN_CYCLES || accepted[2] - accepted[0] <= FIRST_BIN_CYCLES
+        || accepted[2] >= accepted[0] + FIRST_BIN_CYCLES + bin_counts[0])
+      fail($sformatf("records %0d to %0d were accepted at cycles %0d, %0d and %0d, not the second before the first one's first bin and the third between that and its end step",
+                     first, first + 2, accepted[0], accepted[1], accepted[2]));
+    else if (values[0] < low || values[0] > high)
+      fail($sformatf("FIRST_BIN reads %0d for record %0d, which waited behind records %0d and %0d on lane %0d; its own first bin gives %0d to %0d",
+                     values[0], first + 2, first, first + 1, BEHIND_LANE, low, high));
   endtask
 
   // Every record of this case outlasts the input of all eight, so each one is
@@ -974,6 +1329,66 @@ module evaporite_tb;
                        k, u_sink.record_lane[k], enabled[k]));
     $display("flush bound %0d cycles for records of up to %0d bytes", flush_bound(), u_sink.largest_bytes);
     $display("FIGURE flush_cycles %0d", flush_max);
+    deal_after_full_lanes('{8, 8, 8, 8, 8, 8, 8, 8}, 1'b1);
+    deal_after_full_lanes('{1, 3, 1, 3, 3, 3, 3, 1}, 1'b0);
+  endtask
+
+  // Dealing against FIFO room. Records A0 to A7 of unknown bases, with the
+  // given number of base beats each, go back to back to the idle lanes 0 to 7,
+  // and record X of one base beat follows in the cycle after A7's last beat,
+  // while that beat can still be on its way into lane 7. X must go to the
+  // lowest lane with the most free FIFO beats, counting lane 7's last beat as
+  // taken, and that is lane 0 in both layouts used here. With every lane full,
+  // X waits for lane 0 to free a beat, not for lane 7.
+  localparam int DEAL_RECORD = LANES;
+
+  task automatic deal_after_full_lanes(input int base_beats [LANES], input bit all_full);
+    window_t words;
+    logic [31:0] values [$];
+    string layout;
+    int first;
+    int lane_end_step;
+    int started;
+
+    words = case_window(0);
+    first = records;
+    write_register(CONTROL, {23'd0, 1'b1, lane_mask});
+    for (int lane = 0; lane < LANES; lane++)
+      add_match_record(8'd0, 512 * lane, unknown_bases(32 * base_beats[lane]), words);
+    add_match_record(8'd0, 5000, matching_bases(words, 5000, 20), words);
+    if (finished)
+      return;
+    budget_cycles += 5000;
+    release_records();
+    wait_case_done();
+
+    for (int lane = 0; lane < LANES; lane++)
+      if (u_sink.record_lane[first + lane] != lane)
+        fail($sformatf("record %0d came out on lane %0d, not on the lowest idle lane %0d",
+                       first + lane, u_sink.record_lane[first + lane], lane));
+    layout = "";
+    foreach (base_beats[lane])
+      layout = {layout, lane == 0 ? "" : ", ", $sformatf("%0d", base_beats[lane])};
+    $display("record %0d after records of %s base beats on lanes 0 to 7: lane %0d, first beat at cycle %0d",
+             first + DEAL_RECORD, layout, u_sink.record_lane[first + DEAL_RECORD],
+             u_sink.record_first_cycle[first + DEAL_RECORD]);
+    if (u_sink.record_lane[first + DEAL_RECORD] != 0)
+      fail($sformatf("record %0d of one base beat came out on lane %0d after records of %s base beats, expected lane 0",
+                     first + DEAL_RECORD, u_sink.record_lane[first + DEAL_RECORD], layout));
+
+    // X is the latest header, and on B1 the only slow one since the clear, so
+    // FIRST_BIN gives its first bin. That must follow A0's end step on lane 0
+    // within the record gap.
+    if (all_full) begin
+      read_settled('{FIRST_BIN}, "record after full lanes", values);
+      lane_end_step = header_cycle[first] + FIRST_BIN_CYCLES + u_sink.bin_count[first];
+      started = header_cycle[first + DEAL_RECORD] + values[0];
+      $display("record %0d: FIRST_BIN %0d, first bin at cycle %0d, record %0d's end step on lane 0 at cycle %0d",
+               first + DEAL_RECORD, values[0], started, first, lane_end_step);
+      if (started <= lane_end_step || started >= lane_end_step + RECORD_GAP)
+        fail($sformatf("record %0d coded its first bin at cycle %0d (FIRST_BIN %0d), not within %0d cycles after record %0d's end step on lane 0 at cycle %0d",
+                       first + DEAL_RECORD, started, values[0], RECORD_GAP - 1, first, lane_end_step));
+    end
   endtask
 
   // A core reset in mid-traffic, with a record beat and a reference beat on
@@ -1368,6 +1783,7 @@ module evaporite_tb;
       "reset_ring":      run_reset_ring();
       "ring":            run_ring();
       "carry":           run_carry();
+      "windows":         run_windows();
       default:           run_case();
     endcase
 

@@ -54,6 +54,8 @@ module stream_sink #(
   int          last_record [LANES];
   bit          delivered [RECORD_DEPTH];
   int          record_done_cycle [RECORD_DEPTH];
+  int          record_first_cycle [RECORD_DEPTH];
+  logic [7:0]  record_flags [RECORD_DEPTH];
   int          record_lane [RECORD_DEPTH];
   int          delivered_count = 0;
   int          largest_bytes = 0;
@@ -218,7 +220,12 @@ module stream_sink #(
     if (!round_robin[rr_line][155])
       return $sformatf("rr_expected.hex has more than the %0d beats predicted", rr_line);
 
-    // fresh state for the run
+    fresh_run();
+    return "";
+  endfunction
+
+  // lanes and counts as a core reset leaves them
+  function automatic void fresh_run();
     for (int l = 0; l < LANES; l++) begin
       coders[l].clear();
       lane_beats[l].delete();
@@ -230,12 +237,44 @@ module stream_sink #(
     for (int i = 0; i < RECORD_DEPTH; i++) begin
       delivered[i] = 1'b0;
       record_done_cycle[i] = -1;
+      record_first_cycle[i] = -1;
       record_lane[i] = -1;
+      record_flags[i] = '0;
     end
     delivered_count = 0;
     received = 0;
     first_cycle = -1;
     last_cycle = -1;
+  endfunction
+
+  // A fresh run with no records, for records that the bench builds itself
+  function automatic void clear_records();
+    prepare();
+    records = 0;
+    first_line[0] = 0;
+    largest_bytes = 0;
+    fresh_run();
+  endfunction
+
+  // Appends a record numbered after the others, given its raw coded header and
+  // its bins without the end step.
+  function automatic string add_record(input logic [63:0] header, input logic [15:0] lines [$]);
+    int line;
+    if (records >= RECORD_DEPTH)
+      return $sformatf("more than %0d records", RECORD_DEPTH);
+    line = first_line[records];
+    if (line + lines.size() + 1 > BIN_DEPTH)
+      return $sformatf("more than %0d bin lines", BIN_DEPTH);
+    if (header[15:0] != 16'(records))
+      return $sformatf("header %h added as record %0d", header, records);
+    foreach (lines[i])
+      bin_lines[line + i] = lines[i];
+    bin_lines[line + lines.size()] = 16'h8000;
+    headers[records] = header;
+    info[records] = {16'(lines.size() + 1), 16'(lines.size())};
+    bin_count[records] = lines.size();
+    records++;
+    first_line[records] = line + lines.size() + 1;
     return "";
   endfunction
 
@@ -290,6 +329,8 @@ module stream_sink #(
     delivered[record] = 1'b1;
     delivered_count++;
     record_lane[record] = lane;
+    record_first_cycle[record] = cycle;
+    record_flags[record] = cod_tdata[31:24];
     last_record[lane] = record;
     lane_beats[lane] = predict(lane, record);
     in_packet[lane] = 1'b1;
