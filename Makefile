@@ -3,8 +3,9 @@ THREADS ?= 8
 SIGNOFF := signoff
 
 # levels
-# A0, with its B0 ECO, builds in build/. The 900 MHz grade builds in build/g900 (make grade-TARGET) and the compact
-# derivative in build/compact (make compact-TARGET) from the same scripts. Their clock and electrical targets reach
+# C0, B1's RTL laid out afresh with B0's targets, builds in build/c0 (make c0-TARGET). The 900 MHz grade builds in
+# build/g900 (make grade-TARGET) and the compact derivative in build/compact (make compact-TARGET), all from the same
+# scripts. A0, with its B0 and B1 ECOs, builds in build/. Their clock and electrical targets reach
 # the constraints through the environment, taken from their sign-off configurations so that the flow and sign-off
 # read the same figures.
 LEVEL ?= a0
@@ -21,8 +22,14 @@ else ifeq ($(LEVEL),compact)
 BUILD := build/compact
 CONFIG := signoff/evaporite_compact.toml
 BUMPS_CONFIG := signoff/evaporite_compact.bumps.toml
+else ifeq ($(LEVEL),c0)
+BUILD := build/c0
+CONFIG := signoff/evaporite_c0.toml
+BUMPS_CONFIG := signoff/evaporite.bumps.toml
+# C0 is laid out from B1's RTL, which make patches and synthesizes in build/c0/b1
+NETLIST := $(BUILD)/b1/synth/evaporite.v
 else
-$(error LEVEL is a0, g900 or compact)
+$(error LEVEL is a0, g900, compact or c0)
 endif
 level_var = $(or $(shell sed -n 's/.*$(1) = "\([0-9.]*\)".*/\1/p' $(CONFIG) | sort -u),$(error $(CONFIG) sets no $(1)))
 export CLK_PERIOD_PS := $(call level_var,CLK_PERIOD_PS)
@@ -41,6 +48,10 @@ grade-%:
 compact-%:
 	$(MAKE) --no-print-directory LEVEL=compact $*
 
+.PHONY: c0-%
+c0-%:
+	$(MAKE) --no-print-directory LEVEL=c0 $*
+
 .PHONY: all
 all: place
 
@@ -52,6 +63,19 @@ include eco/b1.mk
 include eco/b1_patch.mk eco/b1_session.mk eco/b1_checks.mk
 include flow/views.mk
 include checks/faults.mk
+
+# C0's own checks and proof read B1's patched RTL and its synthesis, and its sign-off the design description of it
+ifeq ($(LEVEL),c0)
+bench early signoff-level: $(B1_DIR)/design.json
+
+four-state: RTL_FILES = $(B1_RTL_FILES)
+four-state: $(B1_DIR)/rtl/patched
+
+.PHONY: c0-rtl-equivalence
+c0-rtl-equivalence: $(NETLIST) place
+	$(MAKE) --no-print-directory B1_SYNTH_RUN=1 BUILD=$(B1_DIR) RTL_FILES="$(B1_RTL_FILES)" \
+	  EQ_NETLIST=$(LAYOUT_DIR)/2_place.v EQ_STAGE= rtl-equivalence
+endif
 
 # test cases against their generator
 .PHONY: cases cases-check
@@ -72,18 +96,19 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/layout/2_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # continuous integration
-# Four streams run side by side, since each leaves most cores idle for long stretches: the function checks of A0
-# and B1 through the sign-off command, A0's placement, proof and early sign-off, and the grade's and the compact's
-# placements and early sign-offs. The targets inside a stream are independent once the placement is made.
+# Four streams run side by side, since each leaves most cores idle for long stretches: the function checks of the
+# RTL and of C0's RTL through the sign-off command, C0's placement, proof and early sign-off, and the grade's and the
+# compact's placements and early sign-offs. The targets inside a stream are independent once the placement is made.
 .PHONY: ci ci-function ci-layout ci-grade ci-compact
 ci:
 	$(MAKE) --no-print-directory -j 4 ci-function ci-layout ci-grade ci-compact
 
 ci-function:
-	$(MAKE) --no-print-directory cases-check bench b1-bench
+	$(MAKE) --no-print-directory cases-check bench
+	$(MAKE) --no-print-directory LEVEL=c0 bench
 
 ci-layout:
-	$(MAKE) --no-print-directory place check_floorplan rtl-equivalence early
+	$(MAKE) --no-print-directory LEVEL=c0 place check_floorplan c0-rtl-equivalence early
 
 ci-grade:
 	$(MAKE) --no-print-directory LEVEL=g900 place check_floorplan early
@@ -98,7 +123,9 @@ ci-compact:
 # SIGNOFF_FLAGS=--record writes the main figures into runs/signoff.csv, to be committed after a change moves them.
 B0_CONFIG := signoff/evaporite_b0.toml
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := a0 g900 compact
+# A0 with its B0 and B1 ECOs stays buildable by hand (make LEVEL=a0 level-build), but its layouts are release 1.3's,
+# made at that release's commit from the RTL before the C0 repairs; C0 takes that line's place here.
+SIGNOFF_LEVELS := c0 g900 compact
 SIGNOFF_LOG_DIR := build/signoff
 
 .PHONY: signoff signoff-level signoff-checks level-build signoff-builds
@@ -113,7 +140,10 @@ signoff-checks:
 	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
-level-build: gds b0-gds b0-constraints b1-design b1-gds views
+# The views start a make of their own, so they follow the layout targets rather than run beside them.
+level-build:
+	$(MAKE) --no-print-directory gds b0-gds b0-constraints b1-design b1-gds
+	$(MAKE) --no-print-directory views
 
 signoff-level:
 	@status=0; \
@@ -151,7 +181,9 @@ signoff-checks:
 	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
-level-build: gds views
+level-build:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory views
 
 signoff-level:
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(notdir $(basename $(CONFIG)))

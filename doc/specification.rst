@@ -892,6 +892,32 @@ The change itself adds, removes or resizes at most 300 cells, counted apart
 from the spares, and no kept cell moves. Hold is repaired on the changed nets
 only, 11 ps over the uncertainty as on the other aged levels.
 
+C0 stepping
+-----------
+
+C0 is B1 with three repairs, laid out afresh from the floorplan on, because
+the first repair needs registers and B1's spare gates hold none. Level
+``evaporite-c0`` has B1's limits (B0's targets and A0's outline), and its RTL
+and bench are B1's: the frozen RTL, which carries the repairs, with
+``eco/b1_rtl.patch``, and the bench with ``eco/b1_tb.patch``. It is built in
+``build/c0`` by the same scripts as the grade and the compact, which are laid
+out again from the repaired RTL too. A0, B0 and B1 as released do not carry
+the repairs.
+
+* FIRST_BIN ends at the measured record's own first bin. Every record gives
+  its lane one first-bin pulse, and a lane can still hold dealt records whose
+  pulses have not come. The control unit counts those per lane (three bits a
+  lane) and, at the measured deal, takes the count as the number of the
+  lane's pulses to pass over.
+* A base beat that the parser still holds for a lane counts as taken when
+  the lane's free FIFO beats are compared with a record's (section
+  "Dealing").
+* A ready bank 128 or more loads behind N drains (section "Reference
+  windows"), so a window number that comes round again after 256 loads is
+  never matched to the old bank.
+
+C0's ID reads 0x45560002, as B1's does.
+
 Unit interfaces
 ---------------
 
