@@ -46,6 +46,9 @@ and 2026-12-21, and its figures were read as follows:
 * Run 60 wrote and checked the views of A0, B0 and B1 in the main build with the committed scripts.
 * Run 63 is the release run of release 1.3, and gives sign-off's reading of all five layouts (row B1 is
   the B1 stepping). Run 64 is CI on a clean clone, beside run 63's own checks.
+* Run 65 laid out C0 and laid the grade and the compact out again from the repaired RTL, in the main
+  build, and gives final timing as sign-off reads it; run 66 is ``make signoff`` of those three levels
+  on a clean checkout and gives sign-off's reading (rows C0, G and C). Run 67 is CI beside run 66.
 
 Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
 enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
@@ -156,6 +159,15 @@ Runs       Commit                      Notes
                                        A0, B0, B1, the grade and the compact signed off in turn
 64         ``b6bb1e8``                 ``.ci/run`` on a clean clone with an empty HOME and PATH
                                        alone, beside run 63's own checks
+65         ``9a0f8e8``                 ``make c0-gds`` (8 threads), ``grade-gds`` and
+                                       ``compact-gds`` (4 threads each) side by side, then their
+                                       views, own checks and a trial sign-off of C0, with C0's
+                                       level files then uncommitted and committed as ``a8d60e5``
+66         ``a8d60e5``                 ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+                                       checkout, 8 threads, the levels built side by side, then
+                                       C0, the grade and the compact signed off in turn
+67         ``a8d60e5``                 ``.ci/run`` on a clean clone with an empty HOME and PATH
+                                       alone, beside run 66's layouts
 =========  ==========================  ==========================================================
 
 In run 21 the kernel killed A0's sign-off for memory after its crossings check, and B0's passed and
@@ -177,6 +189,11 @@ The run timed A0, B0 and B1 twice and built their views twice: ``make views`` st
 with no prerequisites, which under the run's parallel jobs ran beside the layout and ECO targets in the
 same build folder, so that each stepping's final timing was made twice; the parasitics file carries its
 date, so the views' inputs had changed and the views were made again in the checks. The checks read the second pass. The whole run took 7 h 30 min.
+
+Run 66 rebuilt run 65's DEFs byte for byte, C0 (``5c0daf79...``), the grade (``395f7315...``) and the
+compact (``25563985...``), though run 65 had laid the grade and the compact out at 4 threads. Every check
+ran inside it. Its own checks passed on all three levels but for the views' comparison in a small top
+(174, 151 and 99 port slacks), and each level's views were made once, after its layout.
 
 The hand-off views of run 17 and of the B0 ECO have their own record (*Hand-off views of A0 and B0*).
 
@@ -259,4 +276,11 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 63 G   10, 11       sign-off   +43.6       0         +7.0        --         0         --         release 1.3, same run: SIGNOFF PASS
 63 C   10, 12       sign-off   +27.5       0         +9.6        --         0         --         release 1.3, same run: SIGNOFF PASS; views' top comparison fails on every level
 64     --           CI         --          --        --          --         --        --         four streams with the package step: 1,029 s beside run 63's checks
+65 C0  14           final      +39.47      0         +7.60       17         0         23,444     C0: B1's RTL with the three repairs, laid out afresh with B0's targets
+65 G   14           final      +36.94      0         +7.61       157        0         23,521     grade laid out again from the repaired RTL
+65 C   14           final      +28.31      0         +9.30       568        0         23,807     compact laid out again from the repaired RTL
+66 C0  14           sign-off   +39.5       0         +7.6        --         0         --         make signoff --record: SIGNOFF PASS, run 65 rebuilt; views' top comparison fails
+66 G   14           sign-off   +36.9       0         +7.6        --         0         --         same run: SIGNOFF PASS, run 65 rebuilt; views' top comparison fails
+66 C   14           sign-off   +28.3       0         +9.3        --         0         --         same run: SIGNOFF PASS, run 65 rebuilt; views' top comparison fails
+67     --           CI         --          --        --          --         --        --         four streams with C0 in place of A0: 852 s beside run 66
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================

@@ -20,19 +20,19 @@ evaporite-900,bench_bins_per_cycle,7.588
 evaporite-900,bench_cycles,26269
 evaporite-900,bench_first_bin_cycles,6
 evaporite-900,bench_flush_cycles,43
-evaporite-900,cell_area_um2,17444.4
+evaporite-900,cell_area_um2,17466.5
 evaporite-900,core_area_um2,34438.7
 evaporite-900,die_area_um2,36104.7
-evaporite-900,excepted_endpoints,4269
+evaporite-900,excepted_endpoints,4317
 evaporite-900,exceptions,13
-evaporite-900,hold_slack_ns,0.007048
+evaporite-900,hold_slack_ns,0.007611
 evaporite-900,max_delays_ns,6.1111
 evaporite-900,period_ns,1.1111
-evaporite-900,power_mw,135.962
-evaporite-900,setup_slack_ns,0.043602
-evaporite-900,synth_cells,78525
-evaporite-900,timed_endpoints,115130
-evaporite-900,wire_length_um,741573
+evaporite-900,power_mw,135.789
+evaporite-900,setup_slack_ns,0.036937
+evaporite-900,synth_cells,78596
+evaporite-900,timed_endpoints,115240
+evaporite-900,wire_length_um,738637
 evaporite-b0,bench_bins_per_cycle,7.588
 evaporite-b0,bench_cycles,26269
 evaporite-b0,bench_first_bin_cycles,6
@@ -70,20 +70,38 @@ evaporite-b1,setup_slack_ns,0.044608
 evaporite-b1,synth_cells,76494
 evaporite-b1,timed_endpoints,115130
 evaporite-b1,wire_length_um,799290
+evaporite-c0,bench_bins_per_cycle,7.588
+evaporite-c0,bench_cycles,26269
+evaporite-c0,bench_first_bin_contended,66
+evaporite-c0,bench_first_bin_cycles,6
+evaporite-c0,bench_flush_cycles,43
+evaporite-c0,cell_area_um2,17389.7
+evaporite-c0,core_area_um2,34438.7
+evaporite-c0,die_area_um2,36104.7
+evaporite-c0,excepted_endpoints,4317
+evaporite-c0,exceptions,13
+evaporite-c0,hold_slack_ns,0.007605
+evaporite-c0,max_delays_ns,6.176
+evaporite-c0,period_ns,1.176
+evaporite-c0,power_mw,128.628
+evaporite-c0,setup_slack_ns,0.039466
+evaporite-c0,synth_cells,77129
+evaporite-c0,timed_endpoints,115240
+evaporite-c0,wire_length_um,744938
 evaporite-compact,bench_bins_per_cycle,7.588
 evaporite-compact,bench_cycles,26269
 evaporite-compact,bench_first_bin_cycles,6
 evaporite-compact,bench_flush_cycles,43
-evaporite-compact,cell_area_um2,17646.6
+evaporite-compact,cell_area_um2,17750.7
 evaporite-compact,core_area_um2,30904.9
 evaporite-compact,die_area_um2,32486.6
-evaporite-compact,excepted_endpoints,4269
+evaporite-compact,excepted_endpoints,4317
 evaporite-compact,exceptions,13
-evaporite-compact,hold_slack_ns,0.009558
+evaporite-compact,hold_slack_ns,0.009298
 evaporite-compact,max_delays_ns,6.176
 evaporite-compact,period_ns,1.176
-evaporite-compact,power_mw,128.691
-evaporite-compact,setup_slack_ns,0.027536
-evaporite-compact,synth_cells,76811
-evaporite-compact,timed_endpoints,115130
-evaporite-compact,wire_length_um,786867
+evaporite-compact,power_mw,128.935
+evaporite-compact,setup_slack_ns,0.028313
+evaporite-compact,synth_cells,76999
+evaporite-compact,timed_endpoints,115240
+evaporite-compact,wire_length_um,859641
