@@ -4,30 +4,37 @@ Evaporite-ARE integration notes
 Evaporite-ARE is the eight-lane arithmetic encoder of aligned sequencing reads
 in the genomic storage controller. It is a flat ASAP7 block with about 96,000
 cells in its final netlist and 18 SRAM macros, a core clock of 850 MHz and a
-register ring at 100 MHz. It comes in two steppings with the same function,
-pins and clock tree. A0 is layout run 17. B0 is an ECO on A0's routed
-database that meets a tighter hold and transition target. A 900 MHz grade of
-the same RTL, outline and pins is laid out on its own (see "900 MHz grade").
-A compact derivative of the same RTL runs at 850 MHz on 90% of A0's die
-area (see "Compact derivative"). B1 is a later stepping of B0 with a change
-to two registers, made as an ECO on B0's routed database (see "B1 stepping").
-All five are signed off in release 1.3.
+register ring at 100 MHz. The current stepping is C0, B1's function with
+three repairs to the RTL, laid out afresh on A0's outline with B0's hold and
+transition targets (see "C0 stepping"). A 900 MHz grade of the same RTL,
+outline and pins is laid out on its own (see "900 MHz grade"), and a compact
+derivative runs at 850 MHz on 90% of A0's die area (see "Compact
+derivative"); both were laid out again from the repaired RTL. The earlier
+steppings, all of release 1.3, have the same pins and function but for the
+repairs: A0 (layout run 17), B0 (an ECO on A0's routed database for a
+tighter hold and transition target) and B1 (a change to two registers, made
+as an ECO on B0's routed database, see "B1 stepping"). None of these levels
+is signed off while the views' comparison in a small top fails (see "Open
+items"), though the sign-off command passes on each.
 
 Views
 -----
 
-``make views`` writes the views of both steppings. The abstract and the
-netlist come from the final databases, ``build/layout/5_final.odb`` for A0 and
-``build/b0/6_b0.odb`` for B0. The parasitics, the constraints and the timing
-models come from each stepping's final timing (``make final-timing``, ``make
-b0-timing``), which reads the routed DEF as sign-off does. Make builds the
-databases and the final timing first only when they are missing or out of
-date. The views go to ``build/views/a0`` and ``build/views/b0`` under the same
-names, and ``make signoff`` builds them too. The GDS of each stepping comes
-from ``make gds`` and ``make b0-gds``. ``make views-check`` reads every view
-back with the open tools, checks that the parasitics are final timing's,
-times the block flat with each constraints view and compares the models'
-port arcs with the block (*Hand-off views of A0 and B0*).
+``make views`` writes a level's views: ``make c0-views`` C0's in
+``build/c0/views/c0``, and ``make grade-views`` and ``make compact-views``
+those of the grade and the compact. The abstract and the netlist come from
+the level's final database (``build/c0/layout/5_final.odb`` for C0). The
+parasitics, the constraints and the timing models come from its final timing
+(``make c0-final-timing``), which reads the routed DEF as sign-off does. Make
+builds the database and the final timing first only when they are missing or
+out of date, and ``make signoff`` builds the views too. The GDS comes from
+``make c0-gds`` (``build/c0/layout/6_final.gds``). ``make c0-views-check``
+reads every view back with the open tools, checks that the parasitics are
+final timing's, times the block flat with each constraints view, compares the
+models' port arcs with the block and times the models in a small top against
+the flat block (*Hand-off views of A0 and B0*). Release 1.3's views of A0, B0
+and B1 are written by ``make views`` at that release's commit, in
+``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -567,9 +574,9 @@ dealt to a busy lane is 100 cycles or more, where B0 reads the 5 to 7 cycles of
 the last record that found an idle lane. The rules for a clear and a core
 reset are in the interface (*Evaporite-ARE interface*, section "Registers").
 
-B1 signed off alone in run 55 (*B1 stepping* in the run records), and again
-in the release run of release 1.3 (run 63) from a database rebuilt byte for
-byte, with B0's targets: setup +44.6 ps at SS (B0 +54.8 ps, the new compare into FIRST_BIN
+B1 passed the sign-off command alone in run 55 (*B1 stepping* in the run
+records), and again in the release run of release 1.3 (run 63) from a
+database rebuilt byte for byte, with B0's targets: setup +44.6 ps at SS (B0 +54.8 ps, the new compare into FIRST_BIN
 being B1's worst path), hold +9.2 ps at FF, a worst data transition of
 100.9 ps, a static drop of 2.45% on VDD and 2.74% on VSS, 16,874.7 um2 of
 cells and 128.60 mW. Its pins, clock insertion and drop are B0's.
@@ -580,11 +587,67 @@ change of logic can use them in the metal layers alone. A change that needs
 a register needs new base layers, since B1 has no spare flops. The spares
 add 40.0 um2 of cells and their leakage, and nothing else.
 
+C0 stepping
+-----------
+
+C0 is B1 with three repairs to the RTL (*Evaporite-ARE specification*, section
+"C0 stepping"), laid out from the floorplan on with the same scripts as the
+other levels, A0's outline, macros, grid and pin edges, and B0's hold
+uncertainty (10 ps) and transition limit (110 ps) in both modes. ``make
+c0-TARGET`` makes any target for it in ``build/c0``. Its registers and
+their behaviour at the pins are B1's, except in these three cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - B1
+     - C0
+   * - FIRST_BIN of a record dealt to a lane that still holds a record which has not had its first bin
+     - ends at that earlier record's first bin
+     - ends at the record's own first bin
+   * - a record dealt to the lane whose last base beat is still on its way in
+     - the lane counts one beat freer than it is, and may take a record it has no room for, so later input waits on it
+     - the beat counts as taken
+   * - a window number that comes round again while a bank still holds the window 256 loads older
+     - the record can be coded against the old window, without a flag
+     - a bank retires once N is 128 loads past its window, so the record waits for the new load
+
+Firmware cannot tell C0 from B1 by ID. Its netlist, parasitics and views are
+its own, and the pins are placed by the same scripts on the same outline, so
+their coordinates come from C0's LEF view (``build/c0/views/c0/evaporite.lef``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 66)
+     - B1 (release 1.3)
+     - C0
+   * - Setup at SS, hold at FF (sign-off)
+     - +44.6 ps, +9.2 ps
+     - +39.5 ps, +7.6 ps
+   * - Worst data transition at SS (sign-off)
+     - 100.9 ps
+     - 90.2 ps
+   * - Static drop on the workload (sign-off)
+     - 2.45% VDD, 2.74% VSS
+     - 2.45% VDD, 2.74% VSS
+   * - Power on the workload at SS (sign-off)
+     - 128.60 mW
+     - 128.63 mW
+   * - ``clk`` insertion and skew at SS (``make targets``)
+     - B0's tree
+     - 304.1 ps, 47.8 ps (167.2 ps and 27.5 ps at FF)
+   * - Cells at synthesis, placed (sign-off)
+     - 76,494, 97,612
+     - 77,129, 102,888
+
 900 MHz grade
 -------------
 
-The grade ``evaporite-900`` is the same RTL, outline, pins, macros and grid,
-laid out again for ``clk`` at 900 MHz (1.1111 ns). It has B0's hold
+The grade ``evaporite-900`` is the repaired RTL (A0's function with C0's
+three repairs) on A0's outline, pins, macros and grid, laid out again for
+``clk`` at 900 MHz (1.1111 ns). It has B0's hold
 uncertainty (10 ps) and transition limit (110 ps) in both modes, and no ECO
 stepping. ``make grade-TARGET`` makes any target for it in ``build/g900``:
 ``make grade-gds`` the layout, ``make grade-views`` its views in
@@ -609,16 +672,16 @@ the other levels.
      - the same in ps, since they stand for wires across the die
    * - ``clk`` insertion and skew at SS, with the ``BUFx4`` driver (``make targets``)
      - 305.2 ps, 42.8 ps
-     - 299.6 ps, 55.4 ps
+     - 300.2 ps, 50.4 ps
    * - the same at FF
      - 165.1 ps, 24.2 ps
-     - 166.2 ps, 34.5 ps
+     - 164.4 ps, 33.4 ps
    * - Static drop on the workload (sign-off)
      - 2.45% VDD, 2.74% VSS
-     - 2.60% VDD, 2.92% VSS
+     - 2.58% VDD, 2.92% VSS
    * - Power on the workload at SS (sign-off)
      - 128.58 mW
-     - 135.96 mW
+     - 135.79 mW
 
 The grade's own netlist comes from synthesis at its period and differs from
 A0's, so its views, and not A0's, must be used with it. The pins, their
@@ -630,7 +693,7 @@ of the drop at this block is smaller by the same amount.
 Compact derivative
 ------------------
 
-The compact ``evaporite-compact`` is A0's netlist laid out again on a die of
+The compact ``evaporite-compact`` is the repaired RTL laid out again on a die of
 227.880 x 142.560 um (32,487 um2, 90% of A0's) for a smaller slot, with
 ``clk`` at 850 MHz and B0's hold uncertainty (10 ps) and transition limit
 (110 ps). It has no ECO stepping. ``make compact-TARGET`` makes any target
@@ -664,35 +727,44 @@ of the north row, which changes nothing at the pins.
      - 23 VDD, 15 VSS
    * - ``clk`` insertion and skew at SS, with the ``BUFx4`` driver (``make targets``)
      - 305.2 ps, 42.8 ps
-     - 292.0 ps, 49.2 ps
+     - 293.5 ps, 54.9 ps
    * - the same at FF
      - 165.1 ps, 24.2 ps
-     - 158.2 ps, 31.9 ps
+     - 162.2 ps, 39.8 ps
    * - Static drop on the workload (sign-off)
      - 2.45% VDD, 2.74% VSS
-     - 2.10% VDD, 2.88% VSS
+     - 2.10% VDD, 2.93% VSS
    * - Power on the workload at SS (sign-off)
      - 128.58 mW
-     - 128.69 mW
+     - 128.94 mW
 
 The grid is A0's, and the feed points follow the same 40 um pattern from
 the core's corner, so VSS loses the column east of x = 192 um and the row
 north of y = 112 um. Sign-off's feed points for the compact are in
 ``signoff/evaporite_compact.bumps.toml``. The chip must land its bumps
 there, or read the block's drop again with its own. The VSS drop leaves
-0.12 points of the 3% to the chip, less than A0's 0.26.
+0.07 points of the 3% to the chip, less than A0's 0.26.
 
 The compact's netlist comes from synthesis with its own constraints (the
-110 ps transition limit), 76,811 cells against A0's 76,600, so its views,
-and not A0's, must be used with it. Its figures are those of layout run 39
-(*Compact derivative* in the run records).
+110 ps transition limit), 76,999 cells, so its views, and not A0's, must be
+used with it. Its figures are those of run 66 (*C0 stepping* in the run
+records).
 
 Open items
 ----------
 
-- Nothing is open in sign-off. A0, B0, B1, the grade and the compact were
-  signed off together in release 1.3 (run 63), which rebuilt every layout
-  byte for byte.
+- The block is not signed off. The sign-off command passed on C0, the grade
+  and the compact (run 66 at ``a8d60e5``), but the views' comparison in a
+  small top, one of the project's own checks, fails on each, and each level's
+  miss stands in ``signoff/pending``. Into a 100 um top wire the models read
+  outputs up to 1.58 ps better on hold and 2.19 ps worse on setup at SS, and
+  up to 2.45 ps better on setup and 2.61 ps worse on hold at FF, against
+  1 ps better and 2 ps worse allowed. With a register at the pin, the grade's
+  rec_tdata[0] reads hold 2.40 ps better at FF. A chip that times the block by
+  its models should leave 2.5 ps of hold margin at the block's outputs and
+  inputs, or time the block flat. Release 1.3's levels failed the same
+  comparison in run 63.
+- C0 reads the same ID as B1 (0x45560002).
 - Timing through the SRAM macros and the block's power rest on typical-only
   macro views and are estimates (see "Views").
 - The views are not part of the sign-off command's run, and no view has been

@@ -657,7 +657,8 @@ RTL freeze
 ----------
 
 The RTL is frozen from commit ``8587f64`` on. Later changes need a reason from
-a report, a review finding or a failing test. At freeze the scan netlist holds
+a report, a review finding or a failing test. The three repairs of C0 are
+such changes, each with a test that failed before it (section "C0 stepping"). At freeze the scan netlist holds
 14,883 um2 of standard cells (12,915 um2 from synthesis and 1,968 um2 of scan
 flop growth), which at 54% starting utilization with the 18 macros (5,899 um2)
 and the keep-out (900 um2) fixes the outline:
