@@ -23,8 +23,8 @@ stepping, is B1's function with three repairs to the RTL, laid out afresh.
 (`evaporite-compact`). `make signoff SIGNOFF_FLAGS=--record` on a clean
 checkout of commit `a8d60e5` with an empty build folder and 8 threads (run 66
 in the table of runs, *Layout runs*) gave SIGNOFF PASS for all three
-(28, 28 and 28 checks) and recorded their figures,
-and every own target check passed on all three. One of the project's own
+(28 checks passed on each, the other six not applicable) and recorded their
+figures, and every own target check passed on all three. One of the project's own
 scripts fails on every level: the views' comparison in a small top
 (`make views-check`) reads port slacks up to 2.45 ps better and 2.70 ps
 worse than the flat block, against 1 ps and 2 ps allowed,
@@ -57,7 +57,7 @@ RTL, which no release uses).
 
 | Target | Specification | C0 (850 MHz) | 900 MHz grade | Compact | Measured by |
 |---|---|---|---|---|---|
-| Clock | C0 and compact 850 MHz (1.176 ns), grade 900 MHz (1.1111 ns); SS 0.63 V 100 C with 5% OCV | setup +39.5 ps at SS, hold +7.6 ps at FF, both modes | setup +36.9 ps, hold +7.6 ps | setup +28.3 ps, hold +9.3 ps | sign-off slack |
+| Clock | C0 and compact 850 MHz (1.176 ns), grade 900 MHz (1.1111 ns); SS 0.63 V 100 C with 5% OCV | setup +39.5 ps at SS, hold +7.6 ps at FF with 10 ps of uncertainty, both modes | setup +36.9 ps, hold +7.6 ps | setup +28.3 ps, hold +9.3 ps | sign-off slack |
 | Uncertainty | 35 ps setup; hold 10 ps (B0's target, on every level here) | applied in both modes | applied | applied | sign-off sdc |
 | Maximum transition | 110 ps | worst data slew 90.2 ps at SS | 84.5 ps | 83.3 ps | sign-off electrical |
 | Static IR drop | at most 3% per rail | 2.45% VDD, 2.74% VSS | 2.58%, 2.92% | 2.10%, 2.93% | sign-off ir |
@@ -111,7 +111,8 @@ Open items, each with the run and commit that gave its figure:
   2.92% on the grade, against 3% (run 66).
 - The bench's checks of the repairs have known limits (*Evaporite-ARE
   verification*, section "Runs"): the input stall behind a full lane is not
-  checked, and the window check cannot tell a missing record from a hang.
+  checked, the window check cannot tell a missing record from a hang, and no
+  bench run builds the block with fewer than eight lanes.
   B1's bench cannot show from the pins that a clear wins over a measurement
   finishing in the same cycle (section "B1 stepping"). The known weaknesses
   of the own checks are listed in the verification document, section "Own
