@@ -2,7 +2,7 @@ Evaporite-ARE integration notes
 ===============================
 
 Evaporite-ARE is the eight-lane arithmetic encoder of aligned sequencing reads
-in the genomic storage controller. It is a flat ASAP7 block with about 96,000
+in the genomic storage controller. It is a flat ASAP7 block with about 103,000
 cells in its final netlist and 18 SRAM macros, a core clock of 850 MHz and a
 register ring at 100 MHz. The current stepping is C0, B1's function with
 three repairs to the RTL, laid out afresh on A0's outline with B0's hold and
