@@ -48,7 +48,8 @@ and 2026-12-21, and its figures were read as follows:
   the B1 stepping). Run 64 is CI on a clean clone, beside run 63's own checks.
 * Run 65 laid out C0 and laid the grade and the compact out again from the repaired RTL, in the main
   build, and gives final timing as sign-off reads it; run 66 is ``make signoff`` of those three levels
-  on a clean checkout and gives sign-off's reading (rows C0, G and C). Run 67 is CI beside run 66.
+  on a clean checkout and gives sign-off's reading (rows C0, G and C). Run 67 is CI beside run 66, and
+  run 68 CI alone on the commit that added run 66's records.
 
 Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
 enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
@@ -168,6 +169,8 @@ Runs       Commit                      Notes
                                        C0, the grade and the compact signed off in turn
 67         ``a8d60e5``                 ``.ci/run`` on a clean clone with an empty HOME and PATH
                                        alone, beside run 66's layouts
+68         ``022ef5e``                 ``.ci/run`` on a clean clone with an empty HOME and PATH
+                                       alone, nothing else running
 =========  ==========================  ==========================================================
 
 In run 21 the kernel killed A0's sign-off for memory after its crossings check, and B0's passed and
@@ -283,4 +286,5 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 66 G   14           sign-off   +36.9       0         +7.6        --         0         --         same run: SIGNOFF PASS, run 65 rebuilt; views' top comparison fails
 66 C   14           sign-off   +28.3       0         +9.3        --         0         --         same run: SIGNOFF PASS, run 65 rebuilt; views' top comparison fails
 67     --           CI         --          --        --          --         --        --         four streams with C0 in place of A0: 852 s beside run 66
+68     --           CI         --          --        --          --         --        --         the same streams with the pending rows and records: 499 s alone
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================
