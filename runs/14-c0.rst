@@ -23,7 +23,10 @@ record check failed because ``runs/signoff.csv`` had no row for ``evaporite-c0``
 8 threads, which built the three levels side by side and signed them off one after the other. It
 rebuilt run 65's DEFs byte for byte (C0 ``5c0daf79...``, grade ``395f7315...``, compact
 ``25563985...``), so the layouts do not depend on the thread count here, and it gave the same own
-check figures. Run 67 is CI on a clean clone of ``a8d60e5`` beside run 66's layouts.
+check figures. Run 67 is CI on a clean clone of ``a8d60e5`` beside run 66's layouts, and run 68 CI alone on
+``022ef5e`` (499 s). Run 69 ran the sign-off command's bench check with the new bench on A0's and B1's
+RTL before the repairs (``024e457``), where each new check failed (13 of 16 items), and with the
+repairs, where all 16 passed.
 
 Results
 -------

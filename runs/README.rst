@@ -49,7 +49,8 @@ and 2026-12-21, and its figures were read as follows:
 * Run 65 laid out C0 and laid the grade and the compact out again from the repaired RTL, in the main
   build, and gives final timing as sign-off reads it; run 66 is ``make signoff`` of those three levels
   on a clean checkout and gives sign-off's reading (rows C0, G and C). Run 67 is CI beside run 66, and
-  run 68 CI alone on the commit that added run 66's records.
+  run 68 CI alone on the commit that added run 66's records. Run 69 is the bench's new checks on the
+  RTL before and after the repairs.
 
 Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
 enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
@@ -171,6 +172,10 @@ Runs       Commit                      Notes
                                        alone, beside run 66's layouts
 68         ``022ef5e``                 ``.ci/run`` on a clean clone with an empty HOME and PATH
                                        alone, nothing else running
+69         ``024e457``, ``8d85ea8``    the sign-off command's bench check (``--only
+                                       lock,design,bench``) on A0's and B1's RTL before the
+                                       repairs, and with the repairs of ``9a0f8e8``, with the new
+                                       bench then uncommitted and committed as ``8d85ea8``
 =========  ==========================  ==========================================================
 
 In run 21 the kernel killed A0's sign-off for memory after its crossings check, and B0's passed and
@@ -287,4 +292,5 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 66 C   14           sign-off   +28.3       0         +9.3        --         0         --         same run: SIGNOFF PASS, run 65 rebuilt; views' top comparison fails
 67     --           CI         --          --        --          --         --        --         four streams with C0 in place of A0: 852 s beside run 66
 68     --           CI         --          --        --          --         --        --         the same streams with the pending rows and records: 499 s alone
+69     14           bench      --          --        --          --         --        --         new checks fail before the repairs (13 of 16 items, A0 and B1), pass after (16 of 16)
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================

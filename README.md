@@ -84,31 +84,43 @@ for SLVT, hold buffers, clock tree, scan and the views. Run 65, in the main
 build from the same scripts, made the same three DEFs and gave the same own
 check figures. The runs behind them are recorded in `runs/` (*C0 stepping*,
 *900 MHz speed grade*, *Compact derivative*); release 1.3's figures are in
-the same records and in the table of runs (run 63).
+the same records and in the table of runs (run 63 at `c188c73`).
 
 Open items, each with the run and commit that gave its figure:
 
-- The views' comparison in a small top fails on every level (run 66 at
-  `a8d60e5`; rows in `signoff/pending`). Into a 100 um top wire the models
-  read outputs up to 1.34 ps (C0), 1.58 ps (grade) and 1.23 ps (compact)
-  better on hold and 2.09, 2.19 and 2.05 ps worse on setup at SS, and at FF
-  up to 2.45 ps better on setup and 2.61 ps worse on hold. With a register at
-  the pin, rec_tdata[0] of the grade reads hold 2.40 ps better and setup
-  2.70 ps worse at FF. The allowance is 1 ps better and 2 ps worse. The cause
-  is the table model's lumped output load, where the flat block's buffer
-  drives the port net and the wire in series; a current-source output model
-  would be needed. The integration notes give a chip the margins.
+- The views' comparison in a small top (`make views-check`) fails on every
+  level in run 66 at `a8d60e5`, and each level's miss is a row of
+  `signoff/pending`, against an allowance of 1 ps better and 2 ps worse than
+  the flat block:
+  - `c0-views-check`: 174 port slacks. Into a 100 um top wire the model reads
+    outputs up to 1.34 ps better on hold and 2.09 ps worse on setup at SS
+    (scan_out[1]), and 2.29 ps better on setup and 2.22 ps worse on hold at
+    FF (scan_out[8]).
+  - `grade-views-check`: 151 port slacks. Outputs into the wire up to 1.58 ps
+    better on hold and 2.19 ps worse on setup at SS (cod_tdata[102]), 2.41 ps
+    better on setup and 2.36 ps worse on hold at FF (ring_out_data); with a
+    register at the pin, rec_tdata[0] reads hold 2.40 ps better and setup
+    2.70 ps worse at FF.
+  - `compact-views-check`: 99 port slacks. Outputs into the wire up to
+    1.23 ps better on hold and 2.05 ps worse on setup at SS (scan_out[14],
+    scan_out[10]), 2.45 ps better on setup and 2.61 ps worse on hold at FF
+    (ref_tready); with a register at the pin, rec_tdata[4] reads hold 1.22 ps
+    better at FF.
+
+  The cause is the table model's lumped output load, where the flat block's
+  buffer drives the port net and the wire in series; a current-source output
+  model would be needed. The integration notes give a chip the margins.
 - C0 reads the same ID as B1 (0x45560002), so firmware cannot tell the two
   apart by ID.
 - The sign-off limits' port driver (BUFx4) on 100 um of wire gives 34 inputs
   of C0, 98 of the grade and 69 of the compact an edge beyond 110 ps (run
-  66), so a chip must drive them closer.
+  66 at `a8d60e5`), so a chip must drive them closer.
 - Timing through the SRAM macros and the block's power rest on typical-only
   macro views and are estimates.
 - The grade's views check reads its model arcs within 1.91 ps of the block,
-  against a tolerance of 2 ps (run 66). The compact's clock skew is 54.9 ps
+  against a tolerance of 2 ps (run 66 at `a8d60e5`). The compact's clock skew is 54.9 ps
   against a bound of 58.8 ps, and the drop on VSS is 2.93% on the compact and
-  2.92% on the grade, against 3% (run 66).
+  2.92% on the grade, against 3% (run 66 at `a8d60e5`).
 - The bench's checks of the repairs have known limits (*Evaporite-ARE
   verification*, section "Runs"): the input stall behind a full lane is not
   checked, the window check cannot tell a missing record from a hang, and no
