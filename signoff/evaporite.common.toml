@@ -74,3 +74,9 @@ scheme = "qualified"
 from = ["u_ring.write_address", "u_ring.write_data"]
 to = ["u_csr.write_target", "u_csr.lane_enable", "u_csr.scratch", "u_csr.write_clear"]
 reason = "register write, held still while the write request is high and taken after the synchronized request"
+
+# a second bench of the same top: statistics after a core reset that meets a count
+[[extra_bench]]
+top = "statistics_reset_tb"
+files = ["tb/reset_monitor.sv", "tb/ring_master.sv", "tests/statistics_reset_tb.sv"]
+plusargs = []
