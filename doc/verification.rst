@@ -7,7 +7,9 @@ We verify Evaporite-ARE at its pins with one self-checking testbench,
 design documents without the RTL of the units. Every run plays one case of the
 reference model, predicts every coded packet and compares it beat by beat, and
 reads the statistics back over the ring. Some runs add resets, back-pressure
-or ring traffic on top.
+or ring traffic on top. A second bench, ``statistics_reset_tb``, adds one test
+that the locked main bench lacks (section "Second bench: statistics after a
+core reset").
 
 Which lane codes a record depends on timing (*Evaporite-ARE specification*,
 section "Dealing"), but its bins do not. A case therefore gives every record's
@@ -313,6 +315,76 @@ and those accepted by the time of the answer, and WINDOWS likewise with the
 loads. NO_REFERENCE, FORMAT_ERRORS and LOAD_ERRORS must not exceed the case's
 final counts, STATUS must show the contexts cleared, and FLUSH_MAX must not
 exceed F.
+
+Second bench: statistics after a core reset
+-------------------------------------------
+
+The bench in ``tb/`` is kept equal to its locked copy, so a test that it lacks
+goes into a second bench of the same top, ``tests/statistics_reset_tb.sv``.
+It uses the bench's reset model and ring master unchanged, offers records
+itself and writes no files. It checks that a core reset clears every
+statistic even when a count is under way as the reset comes: a counter's
+event pulse that the reset did not clear would be counted once the core
+leaves reset.
+
+- The record is one header beat with ``tlast``: one M operation of 4 bases,
+  with a length field of 1,024. That is beyond the largest record, so the
+  header is a format error, coded as its raw header with flags 0x12 and no
+  bins, and FORMAT_ERRORS counts it when the record is dealt. The deal is not
+  before the header's acceptance, and it is before the record's first coded
+  beat.
+- First pass, with no reset under test: a fresh core accepts the header as
+  soon as it is ready, 133 cycles after ``rst_n`` rises, and the first coded
+  beat leaves 147 cycles after it. That beat must carry the raw header with
+  flags 0x12, the first beat must come after the acceptance, and RECORDS and
+  FORMAT_ERRORS must read 1 and NO_REFERENCE, LOAD_ERRORS and WINDOWS 0.
+- Sweep: for each cycle from 4 cycles before the acceptance to the first
+  coded beat (19 cycles), a fresh core is offered the same header with
+  ``cod_tready`` held low, and ``rst_n`` falls a quarter period after that
+  cycle's edge. The header is never offered again after that reset. A header
+  taken before the port reset must have been taken in the same cycle as in
+  the first pass, and one must have been taken when the reset falls at or
+  after the acceptance. Once the core has left reset and the 170 ring cycles
+  in which a read may answer NOT_VALID are over, all five counters must read
+  0 with status OK.
+
+The logic takes its reset from the synchronizer's third stage, so a reset
+that falls just after edge e reaches the logic's registers at edge e + 4. For
+a count made at any edge from the acceptance to the one before the first
+coded beat, one reset of the sweep therefore reaches the logic at the very
+next edge, whatever the depth of the deal behind the pins. The header was
+taken before 18 of the 19 resets.
+
+The second bench runs in the sign-off command's coverage and mutant checks,
+as an extra bench of its configuration (``signoff/evaporite.common.toml``),
+which every level includes. The sign-off bench check runs only the twelve
+runs of the bench in ``tb/``, and the command counts the second bench for
+coverage and mutants except at a release sign-off. It does not print the
+``cycles`` figure, so the recorded bench figures are those of the main bench.
+
+Results (run 70, at commit ``512dba7``):
+
+- On the RTL and on C0's RTL, in the project's simulator and in the sign-off
+  command's function checks (``make bench`` and ``make c0-bench``), it
+  passed. The function checks read the same figures as before: 27 of 30 and
+  20 of 20 mutants caught, 100% of lines and 99.6% of branches.
+- It also passed from X in the project's simulator, with the kit's cell
+  models, on the netlist that synthesis makes of the RTL in ``rtl/``
+  (``make LEVEL=c0 synth``). The sign-off command's gate-level check was not
+  run with the second bench in the configuration: that needs a whole
+  sign-off run, and none was made.
+- With the parser's format-error pulse left out of its reset (in
+  ``record_parser``, the line ``stat_format_error <= 1'b0;`` removed) on a
+  scratch copy of the RTL, the sweep failed once, at the reset that falls one
+  cycle before the acceptance: FORMAT_ERRORS read 1. All twelve runs of the
+  main bench pass on that RTL. ``make bench`` on that copy failed in the
+  coverage and mutant checks, which found the second bench failing with no
+  mutant on; ``make c0-bench`` failed in the same way on C0's RTL with that
+  line removed.
+- The same removal in the parser's no-reference pulse
+  (``stat_no_reference <= 1'b0;``) passes all twelve runs of the main bench
+  and the second bench, which sends no record that is coded without a
+  reference. That fault is not caught.
 
 Figures
 -------

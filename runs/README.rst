@@ -2,7 +2,7 @@ Layout runs
 ===========
 
 Each run that decided something has a record beside this file. Every run was made between 2026-12-19
-and 2026-12-21, and its figures were read as follows:
+and 2026-12-22, and its figures were read as follows:
 
 * Runs 1 to 17 give the layout tool's own figures, with both corners in one session.
 * Runs 18 and 19 are ECOs on run 17's database, and give the ECO's own timing at 10 ps of hold
@@ -51,6 +51,9 @@ and 2026-12-21, and its figures were read as follows:
   on a clean checkout and gives sign-off's reading (rows C0, G and C). Run 67 is CI beside run 66, and
   run 68 CI alone on the commit that added run 66's records. Run 69 is the bench's new checks on the
   RTL before and after the repairs.
+* Run 70 is the second bench (*Evaporite-ARE verification*, section "Second bench: statistics after a
+  core reset") on the RTL and C0's RTL, and on scratch copies of both with the parser's format-error
+  pulse left out of its reset.
 
 Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
 enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
@@ -293,4 +296,5 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 67     --           CI         --          --        --          --         --        --         four streams with C0 in place of A0: 852 s beside run 66
 68     --           CI         --          --        --          --         --        --         the same streams with the pending rows and records: 499 s alone
 69     14           bench      --          --        --          --         --        --         new checks fail before the repairs (13 of 16 items, A0 and B1), pass after (16 of 16)
+70     --           bench      --          --        --          --         --        --         second bench passes on the RTL and C0's; without the format-error pulse's reset, coverage and mutants fail
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================

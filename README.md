@@ -31,8 +31,10 @@ worse than the flat block, against 1 ps and 2 ps allowed,
 so `make signoff` ended with exit status 2. The requirements count the design
 as signed off only when the sign-off command and the own scripts pass in one
 such run, so each level's miss stands in `signoff/pending` with its figure
-until the comparison is met. The later commits change documents and records
-only.
+until the comparison is met. The later commits change documents, records and
+tests only: a second bench of the statistics after a core reset (run 70 at
+`512dba7`), which passes on the RTL and on C0's RTL and leaves every sign-off
+figure that its checks gave as it was; no RTL or layout changed.
 
 C0 is B1 (FIRST_BIN holding the largest first-bin latency, ID 0x45560002)
 with three repairs, in the RTL and in B1's patch: FIRST_BIN now ends at the
@@ -121,6 +123,13 @@ Open items, each with the run and commit that gave its figure:
   against a tolerance of 2 ps (run 66 at `a8d60e5`). The compact's clock skew is 54.9 ps
   against a bound of 58.8 ps, and the drop on VSS is 2.93% on the compact and
   2.92% on the grade, against 3% (run 66 at `a8d60e5`).
+- A core reset that meets the count of a record coded without a reference is
+  not tested: with the parser's no-reference pulse left out of its reset, every
+  run of both benches passes (run 70 at `512dba7`, *Evaporite-ARE verification*, section
+  "Second bench: statistics after a core reset"). The second bench, which
+  catches that fault in the format-error pulse, runs in the sign-off command's
+  coverage and mutant checks, which count it everywhere but at a release
+  sign-off.
 - The bench's checks of the repairs have known limits (*Evaporite-ARE
   verification*, section "Runs"): the input stall behind a full lane is not
   checked, the window check cannot tell a missing record from a hang, and no
@@ -145,7 +154,8 @@ The test command, which CI runs through `.ci/run` on a clean checkout, is
 
 It runs four streams side by side. The first checks the test cases against
 their generator and runs the bench, its coverage, mutants and the lock
-through the sign-off command, on the RTL and then on C0's RTL and bench (the
+through the sign-off command (the coverage and mutant checks run the second
+bench too), on the RTL and then on C0's RTL and bench (the
 RTL and bench with B1's patches). The second synthesizes C0, places it,
 holds the placed design to the floorplan and scan targets, proves the placed
 netlist equal to C0's RTL, and runs the early sign-off on the placed design.
@@ -190,7 +200,7 @@ like (a link works).
 | Folder | Contents |
 |---|---||---
 | `rtl/`, `models/` | SystemVerilog RTL, one module per file, and the context macro's model |
-| `tb/`, `tests/cases/`, `model/` | the bench, its generated cases, and the reference model that writes them |
+| `tb/`, `tests/`, `model/` | the bench (kept equal to its locked copy), a second bench of the statistics after a core reset (`tests/statistics_reset_tb.sv`), the bench's generated cases (`tests/cases/`), and the reference model that writes them |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and the layout flow's `flow.sdc` |
 | `flow/`, `scripts/` | the layout stages as Tcl, and the floorplan and clock reports |
 | `eco/` | B1's RTL and bench patches, which C0 takes too, and release 1.3's B0 and B1 ECO scripts, B0's constraint patch, the patch generator and make rules |
