@@ -53,7 +53,8 @@ and 2026-12-22, and its figures were read as follows:
   RTL before and after the repairs.
 * Run 70 is the second bench (*Evaporite-ARE verification*, section "Second bench: statistics after a
   core reset") on the RTL and C0's RTL, and on scratch copies of both with the parser's format-error
-  pulse left out of its reset.
+  pulse left out of its reset. Run 71 is CI alone on a clean clone of the commit that added the
+  second bench's records.
 
 Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
 enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
@@ -297,4 +298,5 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 68     --           CI         --          --        --          --         --        --         the same streams with the pending rows and records: 499 s alone
 69     14           bench      --          --        --          --         --        --         new checks fail before the repairs (13 of 16 items, A0 and B1), pass after (16 of 16)
 70     --           bench      --          --        --          --         --        --         second bench passes on the RTL and C0's; without the format-error pulse's reset, coverage and mutants fail
+71     --           CI         --          --        --          --         --        --         the same four streams with the second bench: 423 s alone
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================
