@@ -7,7 +7,7 @@ We verify Evaporite-ARE at its pins with one self-checking testbench,
 design documents without the RTL of the units. Every run plays one case of the
 reference model, predicts every coded packet and compares it beat by beat, and
 reads the statistics back over the ring. Some runs add resets, back-pressure
-or ring traffic on top. A second bench, ``statistics_reset_tb``, adds one test
+or ring traffic on top. A second bench, ``statistics_reset_tb``, adds tests
 that the locked main bench lacks (section "Second bench: statistics after a
 core reset").
 
@@ -321,39 +321,65 @@ Second bench: statistics after a core reset
 
 The bench in ``tb/`` is kept equal to its locked copy, so a test that it lacks
 goes into a second bench of the same top, ``tests/statistics_reset_tb.sv``.
-It uses the bench's reset model and ring master unchanged, offers records
-itself and writes no files. It checks that a core reset clears every
+It uses the bench's reset model and ring master unchanged, offers records and
+loads itself and writes no files. It checks that a core reset clears every
 statistic even when a count is under way as the reset comes: a counter's
 event pulse that the reset did not clear would be counted once the core
-leaves reset.
+leaves reset. It reads RECORDS, NO_REFERENCE, FORMAT_ERRORS, LOAD_ERRORS and
+WINDOWS; it does not read FIRST_BIN or FLUSH_MAX.
 
-- The record is one header beat with ``tlast``: one M operation of 4 bases,
-  with a length field of 1,024. That is beyond the largest record, so the
-  header is a format error, coded as its raw header with flags 0x12 and no
-  bins, and FORMAT_ERRORS counts it when the record is dealt. The deal is not
-  before the header's acceptance, and it is before the record's first coded
-  beat.
-- First pass, with no reset under test: a fresh core accepts the header as
-  soon as it is ready, 133 cycles after ``rst_n`` rises, and the first coded
-  beat leaves 147 cycles after it. That beat must carry the raw header with
-  flags 0x12, the first beat must come after the acceptance, and RECORDS and
-  FORMAT_ERRORS must read 1 and NO_REFERENCE, LOAD_ERRORS and WINDOWS 0.
-- Sweep: for each cycle from 4 cycles before the acceptance to the first
-  coded beat (19 cycles), a fresh core is offered the same header with
-  ``cod_tready`` held low, and ``rst_n`` falls a quarter period after that
-  cycle's edge. The header is never offered again after that reset. A header
-  taken before the port reset must have been taken in the same cycle as in
-  the first pass, and one must have been taken when the reset falls at or
-  after the acceptance. Once the core has left reset and the 170 ring cycles
-  in which a read may answer NOT_VALID are over, all five counters must read
-  0 with status OK.
+Each stimulus has a transfer that makes the count under test. A first pass,
+with no reset under test and ``cod_tready`` high, checks the coded header and
+the counters, and measures the cycle after the rise of ``rst_n`` in which a
+fresh core accepts that transfer. Then, for each cycle from 4 cycles before
+that acceptance to the end of a span after it, a fresh core is offered the
+same inputs with ``cod_tready`` held low, and ``rst_n`` falls a quarter period
+after that cycle's edge. Once ``rst_n`` has fallen, a beat on offer stays on
+offer until it moves and no further beat is offered; nothing is offered again
+after the reset. The transfer under test, when taken before the port reset,
+must have been taken in the same cycle as in the first pass, and it must have
+been taken when the reset falls at or after the acceptance. Once the core
+has left reset and the 170 ring cycles in which a read may answer NOT_VALID
+are over, all five counters must read 0 with status OK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus
+     - Transfer under test and span
+     - First pass
+   * - Format error: one header beat, one M operation of 4 bases with a
+       length field of 1,024, beyond the largest record
+     - the header, accepted 133 cycles after ``rst_n`` rises; to the first
+       coded beat at 147 (19 resets)
+     - coded header with flags 0x12; RECORDS and FORMAT_ERRORS 1, the others 0
+   * - No reference: an 8-beat load of window 0 (N = 0), then a record for
+       window 255 (older than N and loaded nowhere), one M operation of 40
+       bases at position 100, a header and two base beats
+     - the header, accepted at 133 after the load has ended (at 13); to the
+       first coded beat at 203 (75 resets)
+     - coded header with flags 0x11; RECORDS, NO_REFERENCE and LOAD_ERRORS 1,
+       FORMAT_ERRORS 0, WINDOWS 0x01000000
+   * - Waiting load: one-beat loads of windows 0 and 1 fill both banks, and a
+       third one-beat load waits on offer with ``ref_tready`` low; a record
+       for window 1 with no operations drains bank 0
+     - the third load's beat, accepted at 137, after the header at 133; to 8
+       cycles after it (13 resets)
+     - coded header with flags 0x00; RECORDS 1, LOAD_ERRORS 3, WINDOWS
+       0x03010202 (three loaded, bank 1 window 1, bank 0 and N window 2)
 
 The logic takes its reset from the synchronizer's third stage, so a reset
-that falls just after edge e reaches the logic's registers at edge e + 4. For
-a count made at any edge from the acceptance to the one before the first
-coded beat, one reset of the sweep therefore reaches the logic at the very
-next edge, whatever the depth of the deal behind the pins. The header was
-taken before 18 of the 19 resets.
+that falls just after edge e reaches the logic's registers at edge e + 4 and
+the port registers at edge e + 3. A record's counts are made when it is
+dealt, after its header's acceptance and before its first coded beat, and the
+loader makes its end-of-load pulses in the cycle after it takes a load's
+last beat from its input buffer, one cycle after the acceptance. So for each
+pulse one reset of the sweep reaches the logic in the cycle after the pulse
+is made. That reset falls 2 cycles before the acceptance for the loader's
+pulses. The beat under test must then already be on offer, which is why the
+loads' sweep is over a beat that waits for a bank: the last beat of a load
+that streams in is offered only once the beat before it has moved, after
+that reset has fallen.
 
 The second bench runs in the sign-off command's coverage and mutant checks,
 as an extra bench of its configuration (``signoff/evaporite.common.toml``),
@@ -362,29 +388,54 @@ runs of the bench in ``tb/``, and the command counts the second bench for
 coverage and mutants except at a release sign-off. It does not print the
 ``cycles`` figure, so the recorded bench figures are those of the main bench.
 
-Results (run 70, at commit ``512dba7``):
+Results (run 72, at commit ``46a1c58``):
 
 - On the RTL and on C0's RTL, in the project's simulator and in the sign-off
   command's function checks (``make bench`` and ``make c0-bench``), it
-  passed. The function checks read the same figures as before: 27 of 30 and
-  20 of 20 mutants caught, 100% of lines and 99.6% of branches.
+  passed. The function checks read 27 of 30 and 20 of 20 mutants caught,
+  100% of lines and 99.6% of branches.
 - It also passed from X in the project's simulator, with the kit's cell
   models, on the netlist that synthesis makes of the RTL in ``rtl/``
-  (``make LEVEL=c0 synth``). The sign-off command's gate-level check was not
-  run with the second bench in the configuration: that needs a whole
-  sign-off run, and none was made.
-- With the parser's format-error pulse left out of its reset (in
-  ``record_parser``, the line ``stat_format_error <= 1'b0;`` removed) on a
-  scratch copy of the RTL, the sweep failed once, at the reset that falls one
-  cycle before the acceptance: FORMAT_ERRORS read 1. All twelve runs of the
-  main bench pass on that RTL. ``make bench`` on that copy failed in the
-  coverage and mutant checks, which found the second bench failing with no
-  mutant on; ``make c0-bench`` failed in the same way on C0's RTL with that
-  line removed.
-- The same removal in the parser's no-reference pulse
-  (``stat_no_reference <= 1'b0;``) passes all twelve runs of the main bench
-  and the second bench, which sends no record that is coded without a
-  reference. That fault is not caught.
+  (``make LEVEL=c0 synth``). The sign-off command's gate-level check has not
+  run the second bench: that needs a whole sign-off run, and none was made
+  since the bench was added.
+- Each of these one-line faults, on scratch copies of the RTL and of C0's
+  RTL, makes the bench fail once, at the reset named, while all twelve runs
+  of the main bench pass:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - File
+       - Line removed
+       - Failing reset
+       - Read after it
+     * - ``record_parser``
+       - ``stat_format_error <= 1'b0;``
+       - format error, 1 cycle before the acceptance
+       - FORMAT_ERRORS 1
+     * - ``record_parser``
+       - ``stat_no_reference <= 1'b0;``
+       - no reference, 2 cycles before
+       - NO_REFERENCE 1
+     * - ``ref_loader``
+       - ``stat_load_error <= 1'b0;``
+       - waiting load, 2 cycles before
+       - LOAD_ERRORS 1
+     * - ``ref_loader``
+       - ``finish_q <= 1'b0;``
+       - waiting load, 2 cycles before
+       - WINDOWS 0x01000000 (one window loaded)
+
+  With each of the last three, ``make bench`` and ``make c0-bench`` on a
+  clone failed in the coverage and mutant checks, which found the second
+  bench failing with no mutant on, so CI fails. The format-error fault was
+  shown the same way in run 70. The same removal in the parser's
+  header-accepted pulse (``stat_accept <= 1'b0;``, the RECORDS count) also
+  makes the bench fail, in the project's simulator on a scratch copy of the
+  RTL.
+- Not probed: faults of the same kind in the measurement logic behind
+  FIRST_BIN and FLUSH_MAX, which this bench does not read.
 
 Figures
 -------

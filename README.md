@@ -32,8 +32,8 @@ so `make signoff` ended with exit status 2. The requirements count the design
 as signed off only when the sign-off command and the own scripts pass in one
 such run, so each level's miss stands in `signoff/pending` with its figure
 until the comparison is met. The later commits change documents, records and
-tests only: a second bench of the statistics after a core reset (run 70 at
-`512dba7`), which passes on the RTL and on C0's RTL and leaves every sign-off
+tests only: a second bench of the statistics after a core reset (run 72 at
+`46a1c58`), which passes on the RTL and on C0's RTL and leaves every sign-off
 figure that its checks gave as it was; no RTL or layout changed.
 
 C0 is B1 (FIRST_BIN holding the largest first-bin latency, ID 0x45560002)
@@ -123,13 +123,12 @@ Open items, each with the run and commit that gave its figure:
   against a tolerance of 2 ps (run 66 at `a8d60e5`). The compact's clock skew is 54.9 ps
   against a bound of 58.8 ps, and the drop on VSS is 2.93% on the compact and
   2.92% on the grade, against 3% (run 66 at `a8d60e5`).
-- A core reset that meets the count of a record coded without a reference is
-  not tested: with the parser's no-reference pulse left out of its reset, every
-  run of both benches passes (run 70 at `512dba7`, *Evaporite-ARE verification*, section
-  "Second bench: statistics after a core reset"). The second bench, which
-  catches that fault in the format-error pulse, runs in the sign-off command's
-  coverage and mutant checks, which count it everywhere but at a release
-  sign-off.
+- The second bench (*Evaporite-ARE verification*, section "Second bench:
+  statistics after a core reset") runs in the sign-off command's coverage and
+  mutant checks, which count it everywhere but at a release sign-off, and the
+  command's gate-level check has not run it, since no whole sign-off was made
+  after it was added. It does not read FIRST_BIN or FLUSH_MAX after a core
+  reset that meets their measurements.
 - The bench's checks of the repairs have known limits (*Evaporite-ARE
   verification*, section "Runs"): the input stall behind a full lane is not
   checked, the window check cannot tell a missing record from a hang, and no
