@@ -57,7 +57,8 @@ and 2026-12-22, and its figures were read as follows:
   second bench's records. Run 72 is the second bench with its no-reference and waiting-load sweeps
   on the RTL and C0's RTL, and on clones of both with the parser's no-reference pulse or one of
   the loader's end-of-load pulses (``stat_load_error``, ``finish_q``) left out of its reset; a sweep
-  over the last beat of a streaming 8-beat load, tried first, missed both loader faults.
+  over the last beat of a streaming 8-beat load, tried first, missed both loader faults. Run 73 is
+  CI alone on a clean clone of the commit that added run 72's records.
 
 Setup is read at SS and hold at FF, both with the flow's constraints (``constraints/flow.sdc``, scan
 enable free). Placement runs time ideal clocks and repair setup only, so they have no hold figure.
@@ -303,4 +304,5 @@ Run    Record       Stage      WNS (ps)    TNS (ps)  Hold (ps)   Overflow   DRC 
 70     --           bench      --          --        --          --         --        --         second bench passes on the RTL and C0's; without the format-error pulse's reset, coverage and mutants fail
 71     --           CI         --          --        --          --         --        --         the same four streams with the second bench: 423 s alone
 72     --           bench      --          --        --          --         --        --         second bench with three sweeps passes on the RTL and C0's; without any one of three more pulse resets, coverage and mutants fail
+73     --           CI         --          --        --          --         --        --         the same four streams with the three sweeps: 456 s alone
 =====  ===========  =========  ==========  ========  ==========  =========  ========  =========  =============================

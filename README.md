@@ -164,7 +164,8 @@ each. `.ci/run` first installs make, python3 and verilator from Debian
 packages where they are missing. On a clean clone of `a8d60e5`, with an empty
 HOME and PATH alone, CI passed in 852 s beside run 66's layouts (run 67), and
 on `022ef5e`, with run 66's records, in 499 s alone (run 68), and on
-`b5389c3`, with the second bench, in 423 s alone (run 71);
+`b5389c3`, with the second bench, in 423 s alone (run 71), and on `c89dfd7`,
+with its three sweeps, in 456 s alone (run 73);
 alone on the machine, the same four streams with A0 in place of C0 took 342 s
 (run 62 at `a7dd0b0`).
 
