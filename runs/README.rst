@@ -184,6 +184,18 @@ Runs       Commit                      Notes
                                        lock,design,bench``) on A0's and B1's RTL before the
                                        repairs, and with the repairs of ``9a0f8e8``, with the new
                                        bench then uncommitted and committed as ``8d85ea8``
+70         ``512dba7``                 the second bench in the simulator on the RTL, C0's RTL and
+                                       the synthesized netlist, ``make bench`` and ``make
+                                       c0-bench`` (8 threads), and both on scratch copies with the
+                                       format-error pulse's reset removed
+71         ``b5389c3``                 ``.ci/run`` on a clean clone with an empty HOME and PATH
+                                       alone, nothing else running
+72         ``46a1c58``                 the second bench in the simulator on the RTL, C0's RTL and
+                                       the synthesized netlist, ``make bench`` and ``make
+                                       c0-bench`` (8 threads), and both on clones with one of
+                                       three pulse resets removed (7 threads)
+73         ``c89dfd7``                 ``.ci/run`` on a clean clone with an empty HOME and PATH
+                                       alone, nothing else running
 =========  ==========================  ==========================================================
 
 In run 21 the kernel killed A0's sign-off for memory after its crossings check, and B0's passed and
